@@ -1,0 +1,171 @@
+Fused-MBConv engine: interface
+==============================
+
+This is what the NPU sees of ``fmbconv``: its ports, the transfer rules on
+each, the register map and the data formats. The function and the internal
+schedule are in the specification (doc/specification.rst).
+
+Ports
+-----
+
+All ports are scalars or packed vectors, active high unless the name ends in
+``_n``. Every port but ``rclk``, ``rrst_n`` and the register port is timed on
+``clk``.
+
+========== ================= ===== ===== ===================================================
+Edge       Port              Dir   Width Function
+========== ================= ===== ===== ===================================================
+south      clk               in    1     core clock, 1.1 GHz
+south      rst_n             in    1     core reset, asynchronous, active low
+west       feat_in_valid     in    1     feature beat offered
+west       feat_in_ready     out   1     feature beat accepted when both are high
+west       feat_in_data      in    64    eight channels of one pixel
+west       wload_valid       in    1     weight word offered
+west       wload_ready       out   1     weight word accepted when both are high
+west       wload_addr        in    12    word address
+west       wload_data        in    128   word
+east       act_out_valid     out   1     output beat offered
+east       act_out_ready     in    1     output beat taken when both are high
+east       act_out_data      out   64    eight channels of one pixel
+north      rclk              in    1     register port clock, 200 MHz, asynchronous to clk
+north      rrst_n            in    1     register port reset, asynchronous, active low
+north      reg_req           in    1     request level
+north      reg_we            in    1     1 for a write
+north      reg_addr          in    8     byte address
+north      reg_wdata         in    32    write data
+north      reg_ack           out   1     acknowledge level
+north      reg_rdata         out   32    read data, valid while reg_ack is high
+north      irq_done          out   1     layer done interrupt, level
+north      scan_en           in    1     scan shift enable and clock-gate test enable
+north      scan_in           in    16    scan chain inputs
+north      scan_out          out   16    scan chain outputs
+========== ================= ===== ===== ===================================================
+
+Streams
+-------
+
+The three streams (feature input, weight load, output) use valid and ready on
+the rising edge of ``clk``. A transfer happens in a cycle where both are high.
+Once valid is high, the sender keeps it and the data stable until the
+transfer. Ready may rise and fall at any time. While the core is in reset
+every ready and ``act_out_valid`` are low.
+
+Feature input. A beat holds channels 8q to 8q + 7 of one pixel, channel
+8q + b in bits 8b + 7 to 8b, as signed INT8. A layer takes exactly H x W x
+Cin / 8 beats in order of row, pixel, octet. ``feat_in_ready`` is high only
+while a layer runs, the row the next beat belongs to has a free row slot, and
+not all the layer's beats have arrived. Beats offered before a start wait.
+
+Weight load. ``wload_addr`` is a word address:
+
+=============== ==================== =============================================
+Address         Memory               Word
+=============== ==================== =============================================
+0x000 to 0x8FF  tap bank addr[11:8]  word addr[7:0], all 128 bits
+0x900 to 0x9FF  project weights      word addr[7:0], all 128 bits
+0xA00 to 0xA7F  expand parameters    entry addr[6:0], bits 63:0
+0xA80 to 0xA9F  project parameters   entry addr[4:0], bits 45:0
+0xAA0 to 0xFFF  none                 accepted and ignored
+=============== ==================== =============================================
+
+The layouts of the words are in the specification, section Memories.
+``wload_ready`` is high whenever the core is out of reset and no layer runs.
+It is low from the start of a layer until done, so a weight load can never
+meet a read of the same single-port memory, and the next layer's weights wait
+until the current layer has finished. A layer starts only after every accepted
+word has been written. Two writes to one word take effect in order.
+
+Output. A beat holds channels 8q to 8q + 7 of one output pixel, as the
+feature input does. A layer sends exactly H x W x Cout / 8 beats in order of
+row, pixel, octet.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``rclk``. The host raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them
+until it sees ``reg_ack``. The block raises ``reg_ack`` once the access is
+done, with ``reg_rdata`` valid for a read (zero for a write). The host then
+lowers ``reg_req``, and the block lowers ``reg_ack``, after which the next
+request may start. An access takes about 10 rclk cycles. Accesses are
+performed one at a time in the order they are made.
+
+Resets at the register port:
+
+* While the core is in reset ``reg_ack`` is withheld. An access pending when
+  the core reset begins is answered after the reset with ``reg_ack`` and read
+  data zero, and has no effect (a write that reached the core before the reset
+  is cleared by it). An access made during the core reset is performed after
+  it.
+* While ``rrst_n`` is low ``reg_ack`` is low. An access pending at a
+  register-port reset is never acknowledged, and it has been performed once
+  or not at all. The core registers and a running layer are not touched by a
+  register-port reset.
+
+Registers
+---------
+
+Registers are 32 bits at word-aligned byte addresses. An address not listed
+(including one with bits 1:0 not zero) reads zero and ignores writes. Fields
+not listed read zero. Every register resets to zero on a core reset unless
+stated.
+
+======= ============ ====== ==========================================================
+Address Name         Access Fields
+======= ============ ====== ==========================================================
+0x00    CAPABILITY   RO     7:0 EXPAND_COLUMNS (4), 15:8 STRIP_PIXELS (8), 23:16 version (1)
+0x04    CONTROL      RW     0 START (write 1, reads 0), 1 IRQ_ENABLE
+0x08    STATUS       RO/W1C 0 BUSY (RO), 1 DONE (W1C), 2 CONFIG_ERROR (W1C)
+0x0C    WIDTH        RW     7:0 W
+0x10    HEIGHT       RW     15:0 H
+0x14    CHANNELS     RW     7:0 Cin, 15:8 Cexp, 23:16 Cout
+0x18    MODE         RW     0 RESIDUAL
+0x1C    SCHEDULE     RO     7:0 T, 15:8 G, of the last layer started
+0x20    PIXELS_OUT   RO     23:0 output pixels fully sent in the running or last layer
+======= ============ ====== ==========================================================
+
+Start. Writing CONTROL with bit 0 set starts a layer if none runs. The shape
+registers are checked first: an illegal shape sets CONFIG_ERROR and starts
+nothing. Otherwise the layer takes a copy of WIDTH, HEIGHT, CHANNELS and MODE,
+sets BUSY, clears PIXELS_OUT and sets SCHEDULE. A START while BUSY is ignored.
+Writing the shape registers while BUSY is allowed and affects only the next
+layer.
+
+Done. When the last output beat of the layer has been taken, BUSY clears and
+DONE sets. ``irq_done`` is DONE and IRQ_ENABLE, from a register, so it follows
+a write of either by a few cycles. Writing STATUS with bit 1 set clears DONE
+and drops ``irq_done``. If a layer finishes in the same cycle as a write that
+clears DONE, DONE ends set.
+
+Requests that meet
+------------------
+
+=============================================== ====================================================
+Case                                            Outcome
+=============================================== ====================================================
+weight word offered while a layer runs          waits, ready is low until done
+START written while BUSY                        ignored
+shape register written while BUSY                takes effect at the next start
+DONE cleared in the cycle the layer finishes    DONE is set
+feature beat offered before START               waits
+output not taken (act_out_ready low)            the engine holds at pass boundaries, nothing is lost
+core reset during a layer                       the layer ends, all core registers clear
+register-port reset during a layer              the layer goes on
+=============================================== ====================================================
+
+Timing at the ports
+-------------------
+
+Budgets count from the mean clock arrival at the port registers, with a
+BUFx4_ASAP7_75t_L driver and a 5 fF load.
+
+================== ======= ============ =============
+Interface          Clock   Input delay  Output delay
+================== ======= ============ =============
+feat_in_*          clk     360 ps       455 ps
+wload_*            clk     410 ps       455 ps
+act_out_*          clk     455 ps       455 ps
+reg_*              rclk    2.5 ns       2.5 ns
+irq_done           clk                  360 ps
+scan_* (shift)     clk     3.0 ns       3.0 ns
+================== ======= ============ =============

@@ -1,0 +1,411 @@
+Fused-MBConv engine: specification
+==================================
+
+The engine computes one stride-1 Fused-MBConv layer on INT8 data. A 3x3
+expand convolution takes up to 32 input channels to up to 128 expanded
+channels, a per-channel requantize and a clamped ReLU or hard-swish bring each
+expanded value back to INT8, a 1x1 project convolution takes the expanded
+channels to up to 32 output channels, a second requantize follows, and a
+saturating residual adder can add the input pixel. Rows are up to 128 pixels
+wide. The block is `fmbconv`, one flat ASAP7 block closed at 1.1 GHz at SS,
+0.63 V, 100 C. What the ports and registers show is specified in the interface
+specification (doc/interface.rst); this document covers the function, the
+schedule, the memories, the clocks and resets, and the floorplan.
+
+The bias, scale, round and saturate steps follow the output data path of the
+NVDLA design ("NVDLA architecture and convolution pipeline", section on the
+single data point processor), and the banked line buffer follows its
+convolution buffer (same document, section on the convolution buffer). The
+numbers below are our own.
+
+Sizes
+-----
+
+Two parameters set the size.
+
+=================== ===== ===========================================
+Parameter           Value Meaning
+=================== ===== ===========================================
+``EXPAND_COLUMNS``  4     expanded channels computed at once (C)
+``STRIP_PIXELS``    8     neighbouring output pixels of a strip (S)
+=================== ===== ===========================================
+
+The RTL elaborates for C = 4 and C = 5. C = 3 is excluded because 128
+channels then need 43 groups and 688 cycles a pixel. The built configuration is
+C = 4; the trial synthesis record in runs/ gives the cell counts that decided
+it. The expand array has 9 x 2 x C multipliers (72) and the project array 2C
+(8).
+
+Layer shape
+-----------
+
+A layer is set by five registers. A shape outside these ranges is refused at
+start (``STATUS.CONFIG_ERROR``).
+
+=========== =========================== ==================================
+Symbol      Legal values                Note
+=========== =========================== ==================================
+W           1 to 128                    row width in pixels
+H           1 to 65535                  rows
+Cin         8, 16, 24, 32               input channels
+Cexp        1 to 128                    expanded channels
+Cout        8, 16, 24, 32               output channels
+residual    0 or 1                      needs Cout = Cin
+=========== =========================== ==================================
+
+Function
+--------
+
+This section is the reference for the model in model/ and for the testbench.
+Every value is an exact integer; ``>>`` is an arithmetic shift and ``sat8``
+clamps to -128..127.
+
+Expand. For output pixel (y, x) and expanded channel e::
+
+    acc(y, x, e) = sum over ky, kx in 0..2 and ci < Cin of
+                   in(y + ky - 1, x + kx - 1, ci) * we(3 ky + kx, e, ci)
+
+where ``in`` is zero outside the image (same padding). The sum fits 24 bits
+signed (at most 9 x 32 x 128 x 128 = 4,718,592 in magnitude).
+
+Requantize. Each channel has a bias (24 bits signed), a multiplier (16 bits
+unsigned) and a shift (6 bits unsigned)::
+
+    s = acc + bias
+    m = s * mult
+    r = m                           if shift = 0
+        (m + 2^(shift - 1)) >> shift  otherwise
+    q = sat8(r)
+
+Rounding is therefore half up, toward positive infinity.
+
+Activation, expand side only, chosen per channel:
+
+======= ================ ==================================================
+Code    Activation       Result z
+======= ================ ==================================================
+0, 3    none             q
+1       clamped ReLU     min(max(q, 0), act_max)
+2       hard-swish       t = min(max(q + (act_max >> 1), 0), act_max);
+                         z = sat8((q * t * act_mul + 2048) >> 12)
+======= ================ ==================================================
+
+``act_max`` is unsigned 8 bits and stands for the level of 6.0 in hard-swish.
+``act_mul`` is unsigned 8 bits and is normally round(4096 / act_max), which
+fits 8 bits for act_max of 17 and more. The expanded value is a(y, x, e) = z.
+
+Project and output::
+
+    p(y, x, o)  = sum over e < Cexp of a(y, x, e) * wp(e, o)
+    v(y, x, o)  = requantize of p with the project parameters of o
+    out(y, x, o) = sat8(v + in(y, x, o))   with residual
+                   v                        without
+
+p fits 23 bits signed. The project requantize has no activation.
+
+Memories
+--------
+
+All twenty memories are single-port ASAP7 fakeram macros behind the wrappers
+``fmb_sram_*``. They are written only through the weight-load port (or the
+feature input for the line buffer) and only read while a layer runs, because
+``wload_ready`` is low from start to done.
+
+================== ================= ===== ===============================================
+Memory             Macro             Count Contents
+================== ================= ===== ===============================================
+line buffer        fakeram_256x64    8     4 row slots of 128 pixels x 32 channels
+tap weights        fakeram_256x128   9     bank t holds tap t = 3 ky + kx
+project weights    fakeram_256x128   1     128 x 32 project weights
+expand parameters  fakeram7_128x64   1     one 64-bit entry per expanded channel
+project parameters fakeram_32x46     1     one 46-bit entry per output channel
+================== ================= ===== ===============================================
+
+Line buffer. Input row y is kept in row slot y mod 4. Pixel x, channel octet
+q (channels 8q to 8q + 7) is word ``{x[6:1], q[1:0]}`` of bank
+``{slot[1:0], x[0]}``. Byte b of the word is channel 8q + b.
+
+Tap weights. Word ``2e + h`` of bank t holds, in byte b, the weight from input
+channel 16h + b to expanded channel e at tap t. One word therefore serves one
+expanded channel and 16 input channels, whatever C is, so a pass never needs a
+word that another C would pack differently.
+
+Project weights. Word ``2e + h`` holds, in byte b, the weight from expanded
+channel e to output channel 16h + b.
+
+Expand parameters, entry e:
+
+======= ======== ===========================
+Bits    Field    Type
+======= ======== ===========================
+23:0    bias     signed
+39:24   mult     unsigned
+45:40   shift    unsigned
+47:46   act      activation code
+55:48   act_max  unsigned
+63:56   act_mul  unsigned
+======= ======== ===========================
+
+Project parameters, entry o: bias in 23:0, mult in 39:24, shift in 45:40, as
+above.
+
+The weight-load word address map is in the interface specification. Unused
+bytes (channels beyond Cin, Cexp or Cout) are never used in a result.
+
+Schedule
+--------
+
+The datapath is weight-stationary and the whole schedule is fixed by the
+configuration. A strip is S = 8 neighbouring output pixels of one row; the
+last strip of a row may run past W, and those pixels are computed from zero
+input and never sent. The loop order is row, strip, group, pass slot, pixel.
+
+* A group produces C expanded channels (e = gC to gC + C - 1) for the whole
+  strip. A row has G = ceil(Cexp / C) groups per strip. Columns with
+  e >= Cexp give zero to the project array.
+* A group slot lasts T pass slots, and a pass slot lasts S = 8 cycles. Pass
+  slot k < Cin / 2 carries the pass of input channel pair k: one cycle for each
+  pixel of the strip, all nine taps, both channels, all C columns. The other
+  pass slots are expand-idle.
+* The pixel time is
+
+  ::
+
+      T = max(Cin / 2, Cout / 2, C, ceil(Cout / G))
+
+  The first two terms are the expand and project work of a group, the third
+  lets the expand requantize lane drain a group (8 C values), and the fourth
+  lets the project requantize lane drain a strip (8 Cout values) at one value a
+  cycle. A pixel costs G x T cycles: 32 x 16 = 512 for a 32-128-32 layer at
+  C = 4, and 26 x 16 = 416 at C = 5.
+
+Examples at C = 4:
+
+=============== ==== ==== ================ ==========================
+Layer           G    T    cycles a pixel   note
+=============== ==== ==== ================ ==========================
+32-128-32       32   16   512              the sign-off workload
+32-4-32         1    32   32               T set by the project lane
+8-8-8           2    4    8                T set by C
+8-128-32        32   16   512              12 of 16 slots expand-idle
+=============== ==== ==== ================ ==========================
+
+Group slots follow each other without a gap through strips and rows. The
+expand array accumulates group n during group slot n; the project array
+consumes group n during group slot n + 1, in lockstep, without back-pressure
+between the arrays. One more group slot after the last closes the layer.
+
+Expand-idle slots and hold slots are different things. In an expand-idle slot
+only the expand array rests; the partial-sum drain, the project array, both
+requantize lanes and the residual reads go on, because the project of the
+previous group needs every slot of the group time. A hold slot is an empty pass
+slot inserted by the sequencer: no unit starts new work in it, and work already
+started finishes, because every command travels beside its data through
+fixed-latency pipelines. A hold only delays the schedule, so it never lets one
+piece of work overtake another.
+
+The sequencer inserts a hold slot at a pass boundary when
+
+* the next window fill needs an input row that is not yet complete, or
+* a drain burst in the coming pass slot would start the first group of a pixel
+  whose accumulator slot has not yet been copied out by the project lane.
+
+A hold is taken only at a pass boundary where no drain burst is open. At
+C = 4, T is always a multiple of 4, so every pass boundary qualifies.
+
+Expand side
+-----------
+
+Window. The window stands beside the expand array and holds one channel octet
+of 3 rows x 10 columns (pixels 8s - 1 to 8s + 8), double buffered. A run of
+four passes uses one octet. The fill of the next run starts at the pass
+boundary where the current run's first pass starts and reads the six banks of
+the three rows in parallel, five words each, through one station. It has at
+least four pass slots (32 cycles) to finish. Positions outside the image are
+filled with zero and not read. For pass k, pixel i, the window gives the 18
+bytes of rows 0..2, columns i..i + 2, channels 2k and 2k + 1 of the octet.
+
+Tap weights. Each pass needs, per tap, two bytes for each of the C columns.
+During pass slot k the sequencer reads, in cycles 0 to C - 1, word
+``2e + (k >> 3)`` for column c = cycle (e = gC + c) of all nine tap banks at
+once; this is the prefetch for the pass in slot k + 1. A station beside each
+bank selects bytes ``(2k mod 16)`` and the next one from the word, so each
+tap bus carries 16 bits, and a second station near the array drives the shadow
+registers. The weight latency is 3 (see below). At the pass boundary the
+active weight registers take the shadow values, aligned with the first pixel
+of the pass in the pipeline.
+
+Expand array. Each column multiplies 18 bytes of window by its 18 active
+weights, sums them and adds the sum into its partial sum for pixel i. The
+partial sums are two banks of 8 pixels x C columns x 24 bits (ping-pong): group
+n accumulates into bank n mod 2 and the first pass of a group overwrites.
+
+Drain. During group slot n + 1 the bank of group n is read one value a cycle:
+pixel i, column c in cycle iT + c of the slot. C values of one pixel form a
+burst. The expand requantize lane reads the parameter entry e for each value,
+requantizes and applies the activation, and the result goes to project row c.
+
+Project side
+------------
+
+The project array has C rows of two multipliers. Row c takes a(y, x, gC + c)
+into its operand register exactly 7 edges after the drain read (the hand-off
+latency), holds it for T cycles, and in the Cout / 2 cycles after the load
+multiplies it by the weights of output pair j = 0, 1, ... A registered sum
+chain runs down the rows: row c adds its two products to the pair sum that row
+c - 1 formed one cycle before, so the value of row c meets its pair one cycle
+after row c - 1. The last row's pair sums go into the accumulator slot of the
+pixel.
+
+Row weights. Each row keeps two banks of the 32 project weights of one
+expanded channel. The weights for group g are read (two words per row) in
+cycles 8T - 16 to 8T - 17 + 2C of group slot g's expand time and written into
+bank g mod 2 of the rows, after the previous user of that bank has finished.
+
+Accumulator slots. There are S + 1 = 9 slots of 32 output channels x 23 bits.
+Strip pixels are numbered in order over the whole layer, and pixel p uses slot
+p mod 9. The first group of a strip overwrites its slot and later groups add.
+After the last group the pixel is finished and waits in its slot.
+
+Project requantize lane. The lane takes finished pixels in order. To start a
+pixel it needs a whole pixel's room in the output queue (Cout / 8 beats) and
+its residual words. It then copies the slot into its own buffer, which frees
+the slot at once, and produces one channel a cycle: parameter read,
+requantize, residual add, then eight channels form a beat of the output queue.
+Pixels past W are skipped.
+
+Residual. The residual reads of a pixel (Cout / 8 words of input row y) are
+made ahead of the lane, into a buffer of two pixels. Window fills have
+priority at a bank and a residual read waits for a free cycle.
+
+Output queue. Eight beats. ``act_out_valid`` shows the head; a beat leaves on
+``act_out_valid`` and ``act_out_ready``. The lane never starts a pixel that
+the queue cannot take, so the queue cannot overflow and the arrays never wait
+for the output port except through a hold.
+
+Fixed latencies
+---------------
+
+Both latencies are counted in core clock edges and are constants of the
+design.
+
+=========== ============================================ ============================================== ===== =====
+Latency     Edge 0                                       Last edge                                      Value Limit
+=========== ============================================ ============================================== ===== =====
+weight      a tap bank samples the read address          the word's bytes are loaded into the shadow    3     5
+hand-off    a sum is read out of the partial-sum buffer  its INT8 result loads the project operand      7     8
+=========== ============================================ ============================================== ===== =====
+
+The weight path is: bank (edge 0), byte-select station beside the bank (edge 1),
+station near the array (edge 2), shadow register (edge 3). The hand-off path is:
+partial-sum read (edge 0), bias (1), two multiply stages (2, 3), round and
+saturate (4), two activation stages (5, 6), project operand register (7).
+
+These latencies cannot be seen at the ports. The latency bench binds probes to
+the following signals, which the RTL keeps under these names:
+
+================== ================================== ==============================================
+Module             Signal                             Meaning, in the cycle before the edge
+================== ================================== ==============================================
+fmb_tap_weights    ``bank_read[8:0]``                 bank t samples a read address
+fmb_tap_weights    ``read_column``                    column of that read
+fmb_tap_weights    ``shadow_load[t][c]``              shadow register of tap t, column c loads
+fmb_expand_array   ``drain_read``, ``drain_column``   a partial sum of column c is read out
+fmb_project_array  ``operand_load[c]``                the operand register of row c loads
+================== ================================== ==============================================
+
+Line buffer rows
+----------------
+
+Input row y is written into row slot y mod 4 once row y - 4 has been released.
+Output row r needs input rows r - 1, r and r + 1 (rows outside the image are
+zero) for its windows and row r for its residual. Input row q is released when
+the project lane has started the last pixel of output row q + 1, and at the
+end of the layer. This is later than both the last window read of row q (made
+for output row q + 1) and its last residual read (made for output row q), so
+an eight-pixel row whose residual reads lag far behind its window reads is
+still safe. Output row r starts when input row min(r + 1, H - 1) is complete.
+
+A slot that is being written is never read, so feature writes never meet window
+or residual reads at a bank.
+
+Clocks, resets and modes
+------------------------
+
+======= ======== =========== ============================== ===================
+Clock   Port     Period      Domain                         Setup / hold uncert.
+======= ======== =========== ============================== ===================
+clk     clk      0.909 ns    everything but the port front   30 / 10 ps
+rclk    rclk     5.0 ns      register port front end         150 / 10 ps
+======= ======== =========== ============================== ===================
+
+The clocks are asynchronous. Modes are ``func`` and ``shift``; in ``shift``
+both clocks run at 10 ns with ``scan_en`` = 1. There are 16 scan chains, 15
+on clk and one on rclk, stitched by location after the first global placement.
+
+Resets. ``rst_n`` (core) and ``rrst_n`` (register port) are active low and
+asynchronous at the pins. Each is synchronized in its own domain by
+``fmb_reset_sync``, and every flop with a reset resets synchronously, so every
+flop can be a scan flop. Control flops reset; datapath storage (window,
+weights, partial sums, accumulator slots, stations) has no reset, because it
+is always written before it is read. Every clock gate is open while its domain
+is in reset, so that flops behind it see the reset.
+
+While the core is in reset, ``feat_in_ready``, ``wload_ready``,
+``act_out_valid`` and ``irq_done`` are low and ``reg_ack`` is withheld. A core
+reset clears every core register and ends a running layer.
+
+Register crossing. The register port runs on rclk and the register file on
+clk. A request crosses by a four-phase level handshake: the rclk side raises a
+request level with address, write flag and data held stable, the core answers
+with an acknowledge level and held read data, and both levels return to zero.
+Each level passes a two-flop synchronizer (``fmb_sync``); the held buses are
+sampled only while the synchronized level says they are stable.
+
+Each domain's reset state also crosses to the other, as a flag that stays set
+until the other side has answered it:
+
+* The core raises its reset flag while in reset and keeps it set after reset
+  until the rclk side returns a synchronized answer and has dropped its
+  request. Until then the core ignores requests. A core reset of any length,
+  even shorter than an rclk period, is therefore seen by the rclk side, and an
+  old request cannot run again after it.
+* The rclk side does the same with its own reset flag, and the core ignores
+  requests while that flag is set.
+
+Fate of a pending access:
+
+* Core reset. An access that is pending (``reg_req`` high, ``reg_ack`` low)
+  when the rclk side sees the core's reset flag is not performed after the
+  reset. The rclk side answers it with ``reg_ack`` and read data zero once the
+  core's flag has cleared. If the core had performed it before the reset, the
+  reset has cleared its effect. An access that starts while the core is in
+  reset waits, and is performed after the reset.
+* Register-port reset. A pending access is dropped without ``reg_ack``. It has
+  been performed exactly once or not at all, depending on whether the core had
+  seen it. A register-port reset alone leaves the core registers and a running
+  layer untouched.
+
+Test. ``scan_en`` is the test enable of every clock gate and selects the scan
+path. The RTL declares ``scan_in`` and ``scan_out``, with ``scan_out`` tied
+low until stitching.
+
+Floorplan and clocking
+----------------------
+
+The macros stand in one row along the south edge: the line buffer as four
+columns of two banks in the west, then the nine tap banks in tap order, then
+the project bank. Pin edges face in pairs across shared channels, and one
+channel lies at the middle of the die, where ``clk`` and ``rst_n`` enter and
+the clock trunk rises. The logic band above holds, from west to east, the
+feature input over the line buffer, the window and expand array over the
+middle of the tap banks, the requantize lanes with the parameter memories, the
+project array, the residual adder and the output queue at the east edge. The
+register port and the sequencer lie along the north edge. The derivation of
+the outline, the channels, the power grid and the clock tree is in the flow
+document (doc/flow.rst).
+
+Because each tap station selects two bytes beside its bank, the tap buses are
+9 x 16 bits wide and not 9 x 128: the station does the byte selection the
+array would otherwise need, and the channels above the banks carry an eighth
+of the wires.
