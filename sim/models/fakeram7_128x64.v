@@ -1,0 +1,38 @@
+// Simulation model of the fakeram7_128x64 macro: writes replace the word, and a
+// read shows the word after the clock edge until the next enabled edge
+
+module fakeram7_128x64 (
+  output reg [63:0] rd_out,
+  input      [6:0] addr_in,
+  input            we_in,
+  input      [63:0] wd_in,
+  input            clk,
+  input            ce_in
+);
+
+  reg [63:0] mem [0:127];
+
+  integer word;
+
+  // An unknown enable, write flag or address spoils what it may touch
+  always @(posedge clk) begin
+    if (ce_in !== 1'b0) begin
+      if (ce_in === 1'b1 && ^addr_in !== 1'bx)
+        rd_out <= mem[addr_in];
+      else
+        rd_out <= {64{1'bx}};
+
+      if (we_in !== 1'b0) begin
+        if (^addr_in === 1'bx) begin
+          for (word = 0; word < 128; word = word + 1)
+            mem[word] <= {64{1'bx}};
+        end else if (ce_in === 1'b1 && we_in === 1'b1) begin
+          mem[addr_in] <= wd_in;
+        end else begin
+          mem[addr_in] <= {64{1'bx}};
+        end
+      end
+    end
+  end
+
+endmodule
