@@ -1,0 +1,131 @@
+// Feature input port and line-buffer writes
+//
+// Beats arrive in row, pixel, octet order and are written into row slot
+// y mod 4 at bank {slot, x[0]}, word {x[6:1], q}. A new row may begin only
+// while fewer than four rows are held, a row being held from its first beat
+// until the sequencer releases it. The port takes exactly H x W x Cin/8 beats
+// after each start and counts the rows that are completely written.
+
+module fmb_feat_in (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        start,
+  input  logic [7:0]  cfg_width,
+  input  logic [15:0] cfg_height,
+  input  logic [7:0]  cfg_cin,
+
+  input  logic        feat_in_valid,
+  output logic        feat_in_ready,
+  input  logic [63:0] feat_in_data,
+
+  output logic        lb_wr,
+  output logic [2:0]  lb_wr_bank,
+  output logic [7:0]  lb_wr_addr,
+  output logic [63:0] lb_wr_data,
+  output logic [15:0] rows_complete,
+  input  logic        row_release
+);
+
+  logic [6:0]  last_pixel;
+  logic [15:0] last_row;
+  logic [1:0]  last_octet;
+
+  logic        running;
+  logic        row_begin;
+  logic [1:0]  octet;
+  logic [6:0]  pixel;
+  logic [15:0] row;
+  logic [2:0]  rows_held;
+  logic        row_written;
+
+  logic        accept;
+  logic        row_end;
+  logic        layer_end;
+  logic        running_next;
+  logic        row_begin_next;
+  logic [2:0]  rows_held_next;
+
+  // Layer shape
+  always_ff @(posedge clk) begin
+    if (start) begin
+      last_pixel <= 7'(cfg_width - 8'd1);
+      last_row   <= cfg_height - 16'd1;
+      last_octet <= 2'(cfg_cin / 8'd8 - 8'd1);
+    end
+  end
+
+  // Beat position
+  assign accept    = feat_in_valid && feat_in_ready;
+  assign row_end   = octet == last_octet && pixel == last_pixel;
+  assign layer_end = row_end && row == last_row;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      octet <= '0;
+      pixel <= '0;
+      row   <= '0;
+    end else if (accept) begin
+      if (octet == last_octet) begin
+        octet <= '0;
+        if (pixel == last_pixel) begin
+          pixel <= '0;
+          row   <= row + 16'd1;
+        end else begin
+          pixel <= pixel + 7'd1;
+        end
+      end else begin
+        octet <= octet + 2'd1;
+      end
+    end
+  end
+
+  // Row slots and ready
+  assign running_next   = start || (running && !(accept && layer_end));
+  assign row_begin_next = start || (accept ? row_end : row_begin);
+  assign rows_held_next = start ? 3'd0 : rows_held + 3'(accept && row_begin) - 3'(row_release);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running       <= 1'b0;
+      row_begin     <= 1'b0;
+      rows_held     <= '0;
+      feat_in_ready <= 1'b0;
+    end else begin
+      running       <= running_next;
+      row_begin     <= row_begin_next;
+      rows_held     <= rows_held_next;
+      feat_in_ready <= running_next && !(row_begin_next && rows_held_next == 3'd4);
+    end
+  end
+
+  // Line-buffer write
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lb_wr       <= 1'b0;
+      row_written <= 1'b0;
+    end else begin
+      lb_wr       <= accept;
+      row_written <= accept && row_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      lb_wr_bank <= {row[1:0], pixel[0]};
+      lb_wr_addr <= {pixel[6:1], octet};
+      lb_wr_data <= feat_in_data;
+    end
+  end
+
+  // Completed rows, counted from the start
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      rows_complete <= '0;
+    else if (row_written)
+      rows_complete <= rows_complete + 16'd1;
+  end
+
+  // Checks
+  release_of_held_row: assert property (@(posedge clk) disable iff (rst) row_release |-> rows_held != 3'd0);
+
+endmodule
