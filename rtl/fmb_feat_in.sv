@@ -41,9 +41,10 @@ module fmb_feat_in (
   logic        accept;
   logic        row_end;
   logic        layer_end;
-  logic        running_next;
-  logic        row_begin_next;
-  logic [2:0]  rows_held_next;
+  logic [2:0]  rows_held_taken;
+  logic [2:0]  rows_held_waiting;
+  logic        ready_taken;
+  logic        ready_waiting;
 
   // Layer shape
   always_ff @(posedge clk) begin
@@ -80,9 +81,12 @@ module fmb_feat_in (
   end
 
   // Row slots and ready
-  assign running_next   = start || (running && !(accept && layer_end));
-  assign row_begin_next = start || (accept ? row_end : row_begin);
-  assign rows_held_next = start ? 3'd0 : rows_held + 3'(accept && row_begin) - 3'(row_release);
+  // The next state is worked out both for a beat taken and for none, and
+  // feat_in_valid only picks one, because it arrives late in the cycle.
+  assign rows_held_taken   = rows_held + 3'(row_begin) - 3'(row_release);
+  assign rows_held_waiting = rows_held - 3'(row_release);
+  assign ready_taken       = !layer_end && !(row_end && rows_held_taken == 3'd4);
+  assign ready_waiting     = running && !(row_begin && rows_held_waiting == 3'd4);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -90,11 +94,19 @@ module fmb_feat_in (
       row_begin     <= 1'b0;
       rows_held     <= '0;
       feat_in_ready <= 1'b0;
+    end else if (start) begin
+      running       <= 1'b1;
+      row_begin     <= 1'b1;
+      rows_held     <= '0;
+      feat_in_ready <= 1'b1;
+    end else if (accept) begin
+      running       <= !layer_end;
+      row_begin     <= row_end;
+      rows_held     <= rows_held_taken;
+      feat_in_ready <= ready_taken;
     end else begin
-      running       <= running_next;
-      row_begin     <= row_begin_next;
-      rows_held     <= rows_held_next;
-      feat_in_ready <= running_next && !(row_begin_next && rows_held_next == 3'd4);
+      rows_held     <= rows_held_waiting;
+      feat_in_ready <= ready_waiting;
     end
   end
 
@@ -109,12 +121,12 @@ module fmb_feat_in (
     end
   end
 
+  // The write bus loads every cycle and counts only with lb_wr, which keeps
+  // feat_in_valid off the enables of the data flops.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      lb_wr_bank <= {row[1:0], pixel[0]};
-      lb_wr_addr <= {pixel[6:1], octet};
-      lb_wr_data <= feat_in_data;
-    end
+    lb_wr_bank <= {row[1:0], pixel[0]};
+    lb_wr_addr <= {pixel[6:1], octet};
+    lb_wr_data <= feat_in_data;
   end
 
   // Completed rows, counted from the start

@@ -175,10 +175,15 @@ module fmb_regs #(
   end
 
   // Shape check
-  assign cin_legal   = cin == 8'd8 || cin == 8'd16 || cin == 8'd24 || cin == 8'd32;
-  assign cout_legal  = cout == 8'd8 || cout == 8'd16 || cout == 8'd24 || cout == 8'd32;
-  assign shape_legal = width != 8'd0 && width <= 8'd128 && height != 16'd0 && cin_legal &&
-                       cexp != 8'd0 && cexp <= 8'd128 && cout_legal && (!residual || cout == cin);
+  // The check is registered, one cycle behind the shape registers, which is
+  // safe because two accesses are always several core cycles apart.
+  assign cin_legal  = cin == 8'd8 || cin == 8'd16 || cin == 8'd24 || cin == 8'd32;
+  assign cout_legal = cout == 8'd8 || cout == 8'd16 || cout == 8'd24 || cout == 8'd32;
+
+  always_ff @(posedge clk) begin
+    shape_legal <= width != 8'd0 && width <= 8'd128 && height != 16'd0 && cin_legal &&
+                   cexp != 8'd0 && cexp <= 8'd128 && cout_legal && (!residual || cout == cin);
+  end
 
   assign start_request = write && command_address == ADDRESS_CONTROL && command_data[0] && !busy;
   assign layer_start   = start_request && shape_legal;

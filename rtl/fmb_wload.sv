@@ -46,11 +46,11 @@ module fmb_wload (
       port_valid <= wload_valid && wload_ready;
   end
 
+  // The word flops load every cycle, so that wload_valid drives only the
+  // valid flop and not 140 enables.
   always_ff @(posedge clk) begin
-    if (wload_valid && wload_ready) begin
-      port_addr <= wload_addr;
-      port_data <= wload_data;
-    end
+    port_addr <= wload_addr;
+    port_data <= wload_data;
   end
 
   // Decode station
