@@ -70,7 +70,11 @@ module fmb_regs #(
   logic        core_flag_again;
 
   logic        access;
+  logic        perform;
   logic        write;
+  logic        access_write;
+  logic [7:0]  access_address;
+  logic [23:0] access_data;
 
   logic        irq_enable;
   logic        done;
@@ -162,16 +166,31 @@ module fmb_regs #(
   end
 
   // Access handshake
-  assign access = request_sync && !acknowledge && !core_flag && !core_flag_clearing && !port_flag_sync;
-  assign write  = access && command_write;
+  // The command is copied into core flops in the cycle the request is seen
+  // and performed from that copy in the next, so that nothing but the copy
+  // samples the flops of the other domain.
+  assign access = request_sync && !perform && !acknowledge && !core_flag && !core_flag_clearing && !port_flag_sync;
+  assign write  = perform && access_write;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (access) begin
+      access_write   <= command_write;
+      access_address <= command_address;
+      access_data    <= command_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      perform     <= 1'b0;
       acknowledge <= 1'b0;
-    else if (access)
-      acknowledge <= 1'b1;
-    else if (!request_sync)
-      acknowledge <= 1'b0;
+    end else begin
+      perform <= access;
+      if (perform)
+        acknowledge <= 1'b1;
+      else if (!request_sync)
+        acknowledge <= 1'b0;
+    end
   end
 
   // Shape check
@@ -185,7 +204,7 @@ module fmb_regs #(
                    cexp != 8'd0 && cexp <= 8'd128 && cout_legal && (!residual || cout == cin);
   end
 
-  assign start_request = write && command_address == ADDRESS_CONTROL && command_data[0] && !busy;
+  assign start_request = write && access_address == ADDRESS_CONTROL && access_data[0] && !busy;
   assign layer_start   = start_request && shape_legal;
 
   // Control and status
@@ -208,16 +227,16 @@ module fmb_regs #(
 
       if (layer_done)
         done <= 1'b1;
-      else if (write && command_address == ADDRESS_STATUS && command_data[1])
+      else if (write && access_address == ADDRESS_STATUS && access_data[1])
         done <= 1'b0;
 
       if (start_request && !shape_legal)
         config_error <= 1'b1;
-      else if (write && command_address == ADDRESS_STATUS && command_data[2])
+      else if (write && access_address == ADDRESS_STATUS && access_data[2])
         config_error <= 1'b0;
 
-      if (write && command_address == ADDRESS_CONTROL)
-        irq_enable <= command_data[1];
+      if (write && access_address == ADDRESS_CONTROL)
+        irq_enable <= access_data[1];
     end
   end
 
@@ -231,17 +250,17 @@ module fmb_regs #(
       cout     <= '0;
       residual <= 1'b0;
     end else if (write) begin
-      if (command_address == ADDRESS_WIDTH)
-        width <= command_data[7:0];
-      if (command_address == ADDRESS_HEIGHT)
-        height <= command_data[15:0];
-      if (command_address == ADDRESS_CHANNELS) begin
-        cin  <= command_data[7:0];
-        cexp <= command_data[15:8];
-        cout <= command_data[23:16];
+      if (access_address == ADDRESS_WIDTH)
+        width <= access_data[7:0];
+      if (access_address == ADDRESS_HEIGHT)
+        height <= access_data[15:0];
+      if (access_address == ADDRESS_CHANNELS) begin
+        cin  <= access_data[7:0];
+        cexp <= access_data[15:8];
+        cout <= access_data[23:16];
       end
-      if (command_address == ADDRESS_MODE)
-        residual <= command_data[0];
+      if (access_address == ADDRESS_MODE)
+        residual <= access_data[0];
     end
   end
 
@@ -274,7 +293,7 @@ module fmb_regs #(
 
   // Read data
   always_comb begin
-    case (command_address)
+    case (access_address)
       ADDRESS_CAPABILITY: read_value = {8'd0, VERSION, 8'(STRIP_PIXELS), 8'(EXPAND_COLUMNS)};
       ADDRESS_CONTROL:    read_value = {30'd0, irq_enable, 1'b0};
       ADDRESS_STATUS:     read_value = {29'd0, config_error, done, busy};
@@ -289,12 +308,12 @@ module fmb_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (access)
-      read_hold <= command_write ? '0 : read_value;
+    if (perform)
+      read_hold <= access_write ? '0 : read_value;
   end
 
   // Checks
   layer_done_when_busy: assert property (@(posedge clk) disable iff (rst) layer_done |-> busy);
-  acknowledge_after_request: assert property (@(posedge clk) disable iff (rst) $rose(acknowledge) |-> request_sync);
+  acknowledge_after_request: assert property (@(posedge clk) disable iff (rst) $rose(acknowledge) |-> $past(perform));
 
 endmodule
