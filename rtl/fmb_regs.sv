@@ -5,7 +5,7 @@
 // going back. A START write checks the shape, takes a copy of it for the
 // layer and sets BUSY until the last output beat has been taken. Each domain's
 // reset state crosses as a flag that the other side must answer before
-// accesses flow again, so no access is lost or replayed by a one-sided reset.
+// accesses flow again, so a reset of one domain never replays an access.
 
 module fmb_regs #(
   parameter int EXPAND_COLUMNS = 4,
