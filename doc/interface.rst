@@ -92,15 +92,23 @@ performed one at a time in the order they are made.
 
 Resets at the register port:
 
-* While the core is in reset ``reg_ack`` is withheld. An access pending when
-  the core reset begins is answered after the reset with ``reg_ack`` and read
-  data zero, and has no effect (a write that reached the core before the reset
-  is cleared by it). An access made during the core reset is performed after
-  it.
-* While ``rrst_n`` is low ``reg_ack`` is low. An access pending at a
-  register-port reset is never acknowledged, and it has been performed once
-  or not at all. The core registers and a running layer are not touched by a
-  register-port reset.
+* The rclk side learns of a core reset from the core's reset flag, about 2
+  clk and 3 rclk cycles (up to about 17 ns) after ``rst_n`` falls. An access
+  that is pending when the rclk side sees the flag is answered after the reset
+  with ``reg_ack`` and read data zero, and has no effect (a write that reached
+  the core before the reset is cleared by it). An access that completed
+  before the rclk side saw the flag returns its normal data, and the reset then
+  clears its effect. An access made after the rclk side has seen the flag
+  waits and is performed after the reset.
+* While the register-port reset is in force ``reg_ack`` is low. An access
+  pending at a register-port reset is never acknowledged, and it has been
+  performed once or not at all. A ``reg_req`` still high when the reset ends
+  is ignored until it falls. The core registers and a running layer are not
+  touched by a register-port reset.
+
+A reset takes effect at the third rising edge of its own clock after the pin
+falls, and the pin must be low across at least one rising edge to be seen.
+From then until the reset ends the ports behave as stated for reset.
 
 Registers
 ---------
@@ -124,7 +132,9 @@ Address Name         Access Fields
 0x20    PIXELS_OUT   RO     23:0 output pixels fully sent in the running or last layer
 ======= ============ ====== ==========================================================
 
-Start. Writing CONTROL with bit 0 set starts a layer if none runs. The shape
+Start. Writing CONTROL with bit 0 set starts a layer if none runs. Every
+write of CONTROL also sets IRQ_ENABLE from bit 1, so a start with the
+interrupt enabled writes 0x3. A start clears neither DONE nor CONFIG_ERROR. The shape
 registers are checked first: an illegal shape sets CONFIG_ERROR and starts
 nothing. Otherwise the layer takes a copy of WIDTH, HEIGHT, CHANNELS and MODE,
 sets BUSY, clears PIXELS_OUT and sets SCHEDULE. A START while BUSY is ignored.
