@@ -1,0 +1,62 @@
+# Tool invocations of the flow, included by the Makefile
+# Synthesis: gatesyn. Layout: laypnr. Equivalence: eqcheck.
+
+SYNTH_SCRIPT := tools/synth.tcl
+STAGE_TIMER  := /usr/bin/time -f 'stage %C: %e s elapsed, %M KiB peak'
+
+# Synthesis
+define run_synth
+	@mkdir -p $(LOGS) $(RESULTS) $(REPORTS)
+	rm -rf $(RESULTS)/stages
+	DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(STAGE_TIMER) -o $(LOGS)/1_synth.time \
+	  gatesyn --run-record $(LOGS)/1_synth.record.json $(SYNTH_SCRIPT) > $(LOGS)/1_synth.log 2>&1 \
+	  || { tail -30 $(LOGS)/1_synth.log; exit 1; }
+	@grep -h 'FLOW-040\|PROOF-001' $(LOGS)/1_synth.log; cat $(LOGS)/1_synth.time
+endef
+
+# Layout stage $(1), from flow/$(1).tcl
+define run_layout
+	@mkdir -p $(LOGS) $(RESULTS) $(REPORTS)
+	$(STAGE_TIMER) -o $(LOGS)/$(1).time \
+	  laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	  || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@cat $(LOGS)/$(1).time
+endef
+
+# Equivalence of netlist $(1) with the RTL
+# The checker refuses symbolic links and inputs in its own folder, so it runs
+# in the resolved build folder with its inputs one level down. Scan outputs go
+# from both sides and scan_en is held at 0; with two clocks the glitch and
+# crossing rule is off.
+EQUIV_DIR = $(abspath $(realpath $(BUILD_DIR)))/equivalence
+define run_equivalence
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+	gatesyn ref --top $(DESIGN) $(foreach lib,$(LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/inputs/findings.txt \
+	  -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(LOGS)/equivalence_ref.log 2>&1 \
+	  || { tail -20 $(LOGS)/equivalence_ref.log; exit 1; }
+	tools/remove_port.py $(1) $(DESIGN) scan_out $(EQUIV_DIR)/inputs/netlist.v
+	cp -r $(RESULTS)/stages $(EQUIV_DIR)/inputs/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: $(DESIGN)"; \
+	  echo "verilog_design2_top: $(DESIGN)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(LIB_FILES) $(MACRO_LIB_FILES)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, rclk]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: equivalence.json"; \
+	  echo "log_file: equivalence.log"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(STAGE_TIMER) -o equivalence.time eqcheck --config job.yaml > equivalence.out 2>&1; \
+	  status=$$?; tail -5 equivalence.out; cat equivalence.time; exit $$status
+endef
+comma := ,
+empty :=
+space := $(empty) $(empty)
