@@ -1,0 +1,127 @@
+# Build of the fmbconv block: synthesis, floorplan and placement
+
+DESIGN      := fmbconv
+RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILE    := constraints/fmbconv.sdc
+BUILD_DIR   ?= build/$(DESIGN)
+RESULTS     := $(BUILD_DIR)/results
+REPORTS     := $(BUILD_DIR)/reports
+LOGS        := $(BUILD_DIR)/logs
+HASHES      := $(BUILD_DIR)/hashes
+THREADS     := 4
+
+# Platform
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+VT_TAGS      := L SL
+SC_LEFS      := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+slow_libs     = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+LIB_FILES    := $(call slow_libs,LVT) $(call slow_libs,SLVT)
+MACROS       := fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram_32x46
+MACRO_LEFS   := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+MACRO_LIB_FILES := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+RC_FILE      := $(PLATFORM_DIR)/setRC.tcl
+TRACKS_FILE  := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Cells kept out of synthesis and repair
+# The plain flops without a scan twin and the smallest drive strengths stay out;
+# scan flops come in only by the swap after the floorplan.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
+SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF*
+
+export DESIGN RTL_FILES SDC_FILE THREADS PLATFORM_DIR TECH_LEF SC_LEFS LIB_FILES MACRO_LEFS MACRO_LIB_FILES \
+       RC_FILE TRACKS_FILE DONT_USE_CELLS
+export RESULTS_DIR := $(RESULTS)
+export REPORTS_DIR := $(REPORTS)
+export LOGS_DIR    := $(LOGS)
+
+FLOW_COMMON := flow/load.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILE)
+
+include tools/tools.mk
+
+# Stages
+.PHONY: all synth floorplan place_global scan place equivalence picture check_floorplan test_floorplan_check clean
+all: place
+synth:        $(RESULTS)/1_synth.v
+floorplan:    $(RESULTS)/2_floorplan.odb
+place_global: $(RESULTS)/3_place_global.odb
+scan:         $(RESULTS)/4_scan.odb
+place:        $(RESULTS)/5_place.odb
+
+# Content hashes
+# Each stage hashes its inputs and its settings; the hash file is rewritten only
+# when they change, so a stage reruns on new content and not on a new date.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's/ .*//'; printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_VARS = $(DESIGN) $(THREADS) $(LIB_FILES) $(MACRO_LIB_FILES) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(DONT_USE_CELLS)
+
+$(HASHES)/synth: FORCE
+	$(call hash_inputs,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT),$(FLOW_VARS) $(SYNTH_DONT_USE))
+$(HASHES)/floorplan: FORCE | $(RESULTS)/1_synth.v
+	$(call hash_inputs,$(RESULTS)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl,$(FLOW_VARS))
+$(HASHES)/place_global: FORCE | $(RESULTS)/2_floorplan.odb
+	$(call hash_inputs,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/place_global.tcl,$(FLOW_VARS))
+$(HASHES)/scan: FORCE | $(RESULTS)/3_place_global.odb
+	$(call hash_inputs,$(RESULTS)/3_place_global.odb $(FLOW_COMMON) flow/scan_stitch.tcl,$(FLOW_VARS))
+$(HASHES)/place: FORCE | $(RESULTS)/4_scan.odb
+	$(call hash_inputs,$(RESULTS)/4_scan.odb $(FLOW_COMMON) flow/place_detail.tcl,$(FLOW_VARS))
+
+$(RESULTS)/1_synth.v: $(HASHES)/synth
+	$(call run_synth)
+$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def &: $(HASHES)/floorplan
+	$(call run_layout,floorplan)
+$(RESULTS)/3_place_global.odb: $(HASHES)/place_global
+	$(call run_layout,place_global)
+$(RESULTS)/4_scan.odb $(RESULTS)/4_scan.v $(RESULTS)/4_scan.def &: $(HASHES)/scan
+	$(call run_layout,scan_stitch)
+$(RESULTS)/5_place.odb $(RESULTS)/5_place.def &: $(HASHES)/place
+	$(call run_layout,place_detail)
+
+# Continuous integration
+# The flow through scan stitching after the first global placement, with its
+# checks, the floorplan check on that placement, and the proof that the
+# stitched netlist equals the RTL.
+.PHONY: ci
+ci:
+	$(MAKE) scan
+	$(MAKE) check_floorplan PLACED_DEF=$(RESULTS)/4_scan.def
+	$(MAKE) test_floorplan_check PLACED_DEF=$(RESULTS)/4_scan.def
+	$(MAKE) equivalence
+
+equivalence: $(RESULTS)/4_scan.v
+	$(call run_equivalence,$(RESULTS)/4_scan.v)
+
+# Views and checks
+# The picture and the floorplan check run in OpenROAD, from the DEF.
+OPENROAD_VIEW = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR))/xdg openroad -no_splash -exit
+picture: $(REPORTS)/5_place.png
+$(REPORTS)/5_place.png: $(RESULTS)/5_place.def flow/picture.tcl
+	@mkdir -p $(BUILD_DIR)/xdg
+	PICTURE_DEF=$< PICTURE_FILE=$@ $(OPENROAD_VIEW) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture.log; exit 1; }
+PLACED_DEF ?= $(RESULTS)/5_place.def
+check_floorplan: $(RESULTS)/2_floorplan.def $(PLACED_DEF)
+	CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def openroad -no_splash -exit flow/check_floorplan.tcl \
+	  > $(LOGS)/check_floorplan.log 2>&1; status=$$?; grep '^check_floorplan\|^FAULT\|^Error' $(LOGS)/check_floorplan.log; \
+	  exit $$status
+	CHECK_STAGE=placed CHECK_DEF=$(PLACED_DEF) openroad -no_splash -exit flow/check_floorplan.tcl \
+	  > $(LOGS)/check_placed.log 2>&1; status=$$?; grep '^check_floorplan\|^FAULT\|^Error' $(LOGS)/check_placed.log; \
+	  exit $$status
+test_floorplan_check: $(PLACED_DEF)
+	tests/floorplan_check/moved_port.sh $<
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
+.PHONY: FORCE

@@ -1,0 +1,37 @@
+# Port buffers, design repair, detailed placement and the placed timing
+
+set input_db 4_scan.odb
+source flow/load.tcl
+source flow/checks.tcl
+set block [ord::get_db_block]
+
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+check_supplies
+
+# Timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+set memories [get_cells -filter "ref_name =~ fakeram*" *]
+set timing $reports/5_place_timing.txt
+report_wns -digits 1 > $timing
+report_tns -digits 1 >> $timing
+foreach {category selection} [list \
+    reg2reg [list -from [all_registers -clock_pins] -to [all_registers -data_pins]] \
+    input [list -from [all_inputs]] \
+    output [list -to [all_outputs]] \
+    macro_read [list -from [get_pins -of_objects $memories -filter "direction == output"]] \
+    macro_write [list -to [get_pins -of_objects $memories -filter "direction == input"]]] {
+    set stream [open $timing a]
+    puts $stream "\n== $category"
+    close $stream
+    report_checks -path_delay max -group_path_count 3 -digits 1 -fields {slew cap fanout} {*}$selection >> $timing
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_limits.txt
+report_design_area
+
+write_db $results/5_place.odb
+write_def $results/5_place.def

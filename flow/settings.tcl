@@ -1,0 +1,45 @@
+# Flow settings by stage
+
+# Floorplan
+set target_utilization 0.52
+set aspect_ratio 2.2
+set core_margin 2.16
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Macros
+set macro_halo 2.0
+set pin_channel 10.0
+set back_gap 4.0
+set band_gap 6.0
+set channel_mouth 6.0
+set row_min_width 15.0
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set strap_layer_low M8
+set strap_layer_high M9
+set m8_width 1.6
+set m8_pitch 10.8
+set m9_width 1.6
+set m9_pitch 10.8
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.65
+
+# Scan
+set scan_chains 16
+set register_scan_chain 15
