@@ -55,13 +55,13 @@ module fmb_expand_array #(
   logic [2:0]                              product_pixel;
   logic signed [15:0]                      product [EXPAND_COLUMNS][TAPS][2];
 
-  // Tree halves, one a channel of the pair
+  // Tree thirds, one a kernel row
   logic                                    tree_valid;
   logic                                    tree_first;
   logic                                    tree_last;
   logic                                    tree_bank;
   logic [2:0]                              tree_pixel;
-  logic signed [19:0]                      tree_sum [EXPAND_COLUMNS][2];
+  logic signed [18:0]                      tree_sum [EXPAND_COLUMNS][3];
 
   // Partial sums
   logic [1:0][EXPAND_COLUMNS-1:0][23:0]    ring_head;
@@ -100,7 +100,9 @@ module fmb_expand_array #(
     product_pixel <= operand_pixel;
   end
 
-  // Adder trees, nine products a half
+  // Adder trees. The six products of each kernel row are summed here and the
+  // three row sums with the partial sum in the next stage, which keeps both
+  // stages to about three full-adder levels and a carry chain.
   fmb_clock_gate u_tree_gate (
     .clk         (clk),
     .enable      (rst || product_valid),
@@ -110,12 +112,14 @@ module fmb_expand_array #(
 
   always_ff @(posedge tree_clk) begin
     for (int column = 0; column < EXPAND_COLUMNS; column++) begin
-      for (int channel = 0; channel < 2; channel++) begin
-        logic signed [19:0] total;
+      for (int line = 0; line < 3; line++) begin
+        logic signed [18:0] total;
         total = '0;
-        for (int tap = 0; tap < TAPS; tap++)
-          total = total + 20'(product[column][tap][channel]);
-        tree_sum[column][channel] <= total;
+        for (int tap = 3 * line; tap < 3 * line + 3; tap++) begin
+          for (int channel = 0; channel < 2; channel++)
+            total = total + 19'(product[column][tap][channel]);
+        end
+        tree_sum[column][line] <= total;
       end
     end
     tree_first <= product_first;
@@ -137,7 +141,7 @@ module fmb_expand_array #(
   // Accumulate at the head of the ring. The first pass of a group overwrites.
   always_comb begin
     for (int column = 0; column < EXPAND_COLUMNS; column++) begin
-      accumulated[column] = 24'(tree_sum[column][0]) + 24'(tree_sum[column][1]);
+      accumulated[column] = 24'(tree_sum[column][0]) + 24'(tree_sum[column][1]) + 24'(tree_sum[column][2]);
       if (!tree_first)
         accumulated[column] = accumulated[column] + $signed(ring_head[tree_bank][column]);
     end

@@ -4,9 +4,9 @@
 // row c - 1, and in the Cout/2 cycles that follow multiplies it by the weights
 // of output pairs 0, 1, ... A registered chain adds each row's two products to
 // the pair sums that the row above formed a cycle earlier, and the last row
-// adds them into the accumulator slot of the pixel. A slot is a ring of Cout/2
-// pairs that turns once for every pair added, and once for every pair the
-// project lane copies out.
+// adds them into the accumulator slot of the pixel, a word of two channels a
+// cycle. Nine slots hold the pixels of a strip and one more, until the
+// project lane copies them out.
 
 module fmb_project_array #(
   parameter int EXPAND_COLUMNS = 4,
@@ -42,6 +42,7 @@ module fmb_project_array #(
 
   input  logic                   copy_valid,
   input  logic [3:0]             copy_slot,
+  input  logic [3:0]             copy_pair,
   input  logic                   copy_begin,
   input  logic                   skip_valid,
   input  logic [3:0]             skip_slot,
@@ -66,7 +67,6 @@ module fmb_project_array #(
   logic [ROWS-1:0]                      operand_load;
 
   logic [3:0]                           last_pair;
-  logic [1:0]                           last_quarter;
 
   // Row weights, two banks of 32 bytes a row
   logic                                 read_valid;
@@ -95,21 +95,26 @@ module fmb_project_array #(
   logic [ROWS-1:0]                      multiplying;
   logic [ROWS-1:0]                      adding;
 
-  // Accumulate stage behind the last row
+  // Pair sums of the last row, then the slot read and the add
+  logic                                 add_first;
+  logic                                 add_finish;
+  logic [3:0]                           add_slot;
+  logic [3:0]                           add_pair;
   logic                                 accumulate;
   logic                                 accumulate_first;
   logic                                 accumulate_finish;
   logic [3:0]                           accumulate_slot;
+  logic [3:0]                           accumulate_pair;
   logic [45:0]                          accumulate_head;
   logic [45:0]                          accumulate_tail;
+  logic                                 head_clk;
 
   // Slots
-  logic [SLOTS-1:0][45:0]               slot_head;
+  logic [SLOTS-1:0][45:0]               slot_read;
   slot_state_t                          slot_state [SLOTS];
   logic                                 copy_clk;
 
   assign last_pair    = 4'(cfg_cout[5:1] - 6'd1);
-  assign last_quarter = last_pair[3:2];
 
   // Weight bank reads, two words a row
   always_ff @(posedge clk) begin
@@ -261,8 +266,8 @@ module fmb_project_array #(
 
     assign chain[row] = sums;
 
-    // The last row carries the pixel's slot along its pipeline, because the
-    // next pixel can load the operand before the last pair is added.
+    // The last row carries the pixel's slot and pair along its pipeline,
+    // because the next pixel can load the operand before the last pair is added.
     if (row == ROWS - 1) begin : gen_last
       logic       select_first;
       logic       select_last;
@@ -270,9 +275,7 @@ module fmb_project_array #(
       logic       multiply_first;
       logic       multiply_finish;
       logic [3:0] multiply_slot;
-      logic       add_first;
-      logic       add_finish;
-      logic [3:0] add_slot;
+      logic [3:0] multiply_pair;
 
       always_ff @(posedge clk) begin
         if (operand_load[row]) begin
@@ -280,15 +283,18 @@ module fmb_project_array #(
           select_last  <= expanded_last;
           select_slot  <= expanded_slot;
         end
-        multiply_first  <= operand_load[row] ? expanded_first : select_first;
-        multiply_finish <= (operand_load[row] ? expanded_last : select_last) && pair_now == last_pair;
-        multiply_slot   <= operand_load[row] ? expanded_slot : select_slot;
-        add_first       <= multiply_first;
-        add_finish      <= multiply_finish;
-        add_slot        <= multiply_slot;
+        multiply_first    <= operand_load[row] ? expanded_first : select_first;
+        multiply_finish   <= (operand_load[row] ? expanded_last : select_last) && pair_now == last_pair;
+        multiply_slot     <= operand_load[row] ? expanded_slot : select_slot;
+        multiply_pair     <= pair_now;
+        add_first         <= multiply_first;
+        add_finish        <= multiply_finish;
+        add_slot          <= multiply_slot;
+        add_pair          <= multiply_pair;
         accumulate_first  <= add_first;
         accumulate_finish <= add_finish;
         accumulate_slot   <= add_slot;
+        accumulate_pair   <= add_pair;
       end
     end
   end
@@ -300,8 +306,46 @@ module fmb_project_array #(
       accumulate <= adding[ROWS-1];
   end
 
-  // Add into the slot. The first group of a pixel overwrites.
-  assign accumulate_head = slot_head[accumulate_slot];
+  // Slot words. A slot reads the pair that the add stage or the lane's copy
+  // asks for, and every pair word has its own clock gate for the write.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
+    logic [PAIRS-1:0][45:0] words;
+    logic [3:0]             read_pair;
+
+    for (genvar pair = 0; pair < PAIRS; pair++) begin : gen_pair
+      logic        word_clk;
+      logic [45:0] stored;
+
+      fmb_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (rst || (accumulate && accumulate_slot == 4'(slot) && accumulate_pair == 4'(pair))),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        stored <= accumulate_tail;
+      end
+
+      assign words[pair] = stored;
+    end
+
+    assign read_pair       = (adding[ROWS-1] && add_slot == 4'(slot)) ? add_pair : copy_pair;
+    assign slot_read[slot] = words[read_pair];
+  end
+
+  // Read of the pair a cycle ahead of its add. The first group of a pixel
+  // overwrites.
+  fmb_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (rst || adding[ROWS-1]),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    accumulate_head <= slot_read[add_slot];
+  end
 
   always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
@@ -309,31 +353,6 @@ module fmb_project_array #(
       if (!accumulate_first)
         accumulate_tail[23 * channel +: 23] = accumulate_tail[23 * channel +: 23] + accumulate_head[23 * channel +: 23];
     end
-  end
-
-  // Slot rings. The pair added last goes to position Cout/2 - 1.
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
-    logic        slot_clk;
-    logic [45:0] entry [PAIRS];
-
-    fmb_clock_gate u_slot_gate (
-      .clk         (clk),
-      .enable      (rst || (accumulate && accumulate_slot == 4'(slot)) || (copy_valid && copy_slot == 4'(slot))),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      for (int pair = 0; pair < PAIRS - 1; pair++) begin
-        if (pair % 4 == 3 && last_quarter == 2'(pair / 4))
-          entry[pair] <= accumulate_tail;
-        else
-          entry[pair] <= entry[pair + 1];
-      end
-      entry[PAIRS - 1] <= accumulate_tail;
-    end
-
-    assign slot_head[slot] = entry[0];
   end
 
   // Copy into the project lane
@@ -345,12 +364,12 @@ module fmb_project_array #(
   );
 
   always_ff @(posedge copy_clk) begin
-    copy_data <= slot_head[copy_slot];
+    copy_data <= slot_read[copy_slot];
   end
 
   // Slot states. A slot is free as soon as the lane begins to copy it. The
-  // copy takes at most 16 cycles, and the first pair of the next pixel in
-  // that slot arrives at least 18 cycles after the sequencer has seen it free.
+  // copy reads for at most 16 cycles, and the next pixel in that slot reads
+  // its first pair at least 17 cycles after the sequencer has seen it free.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int slot = 0; slot < SLOTS; slot++)
@@ -381,7 +400,7 @@ module fmb_project_array #(
     accumulate |-> slot_state[accumulate_slot] == BUSY);
   copy_of_finished_slot: assert property (@(posedge clk) disable iff (rst)
     copy_begin || skip_valid |-> slot_state[copy_begin ? copy_slot : skip_slot] == FINISHED);
-  no_copy_meets_accumulate: assert property (@(posedge clk) disable iff (rst)
-    accumulate && copy_valid |-> accumulate_slot != copy_slot);
+  no_copy_meets_slot_read: assert property (@(posedge clk) disable iff (rst)
+    adding[ROWS-1] && copy_valid |-> add_slot != copy_slot);
 
 endmodule

@@ -23,6 +23,7 @@ module fmb_project_lane (
 
   output logic        copy_valid,
   output logic [3:0]  copy_slot,
+  output logic [3:0]  copy_pair,
   output logic        copy_begin,
   input  logic [45:0] copy_data,
   output logic        skip_valid,
@@ -70,7 +71,6 @@ module fmb_project_lane (
 
   // Copy of the slot
   logic        copy_active;
-  logic [3:0]  copy_pair;
   logic        write_valid;
   logic [3:0]  write_pair;
   logic [PAIRS-1:0][45:0] lane_pair;

@@ -148,6 +148,7 @@ module fmbconv #(
   logic [8:0]  slot_finished;
   logic        copy_valid;
   logic [3:0]  copy_slot;
+  logic [3:0]  copy_pair;
   logic        copy_begin;
   logic [45:0] copy_data;
   logic        skip_valid;
@@ -449,6 +450,7 @@ module fmbconv #(
     .claim_slot       (drain_slot),
     .copy_valid       (copy_valid),
     .copy_slot        (copy_slot),
+    .copy_pair        (copy_pair),
     .copy_begin       (copy_begin),
     .skip_valid       (skip_valid),
     .skip_slot        (skip_slot),
@@ -472,6 +474,7 @@ module fmbconv #(
     .residual_ready (residual_ready),
     .copy_valid     (copy_valid),
     .copy_slot      (copy_slot),
+    .copy_pair      (copy_pair),
     .copy_begin     (copy_begin),
     .copy_data      (copy_data),
     .skip_valid     (skip_valid),
