@@ -89,6 +89,9 @@ module fmb_sequencer #(
   logic [4:0]  passes;
   logic [4:0]  last_pass_slot;
   logic [5:0]  last_group;
+  logic [5:0]  work_time;
+  logic [5:0]  floor_time;
+  logic [5:0]  pixel_time;
   logic [3:0]  last_strip;
 
   // Position of the running or pending pass slot
@@ -191,21 +194,24 @@ module fmb_sequencer #(
 
   // Pixel time T = max(Cin/2, Cout/2, C, ceil(Cout/G)). The last term only
   // counts for G = 1, where it is Cout, because G >= 2 gives at most Cout/2.
+  // C only counts above 4, because Cin/2 is at least 4.
+  assign work_time = 6'(cfg_cout[5:1]) > 6'(passes) ? 6'(cfg_cout[5:1]) : 6'(passes);
+
+  if (COLUMNS > 4) begin : gen_column_floor
+    assign floor_time = 6'(COLUMNS) > work_time ? 6'(COLUMNS) : work_time;
+  end else begin : gen_no_column_floor
+    assign floor_time = work_time;
+  end
+
+  assign pixel_time = (groups == 6'd1 && 6'(cfg_cout) > floor_time) ? 6'(cfg_cout) : floor_time;
+
   always_ff @(posedge clk) begin
-    logic [5:0] pixel_time;
     if (rst) begin
       sched_t        <= '0;
       sched_g        <= '0;
       last_pass_slot <= '0;
       last_group     <= '0;
     end else if (phase == TIMING) begin
-      pixel_time = 6'(passes);
-      if (6'(cfg_cout[5:1]) > pixel_time)
-        pixel_time = 6'(cfg_cout[5:1]);
-      if (6'(COLUMNS) > pixel_time)
-        pixel_time = 6'(COLUMNS);
-      if (groups == 6'd1 && 6'(cfg_cout) > pixel_time)
-        pixel_time = 6'(cfg_cout);
       sched_t        <= 8'(pixel_time);
       sched_g        <= 8'(groups);
       last_pass_slot <= 5'(pixel_time - 6'd1);
@@ -400,7 +406,7 @@ module fmb_sequencer #(
         burst_index  <= burst_index + 4'd1;
         burst_wait   <= last_pass_slot;
         burst_pixel  <= burst_index[2:0];
-        burst_column <= COLUMNS > 1 ? 3'd1 : 3'd0;
+        burst_column <= 3'd1;
       end else begin
         if (burst_wait != 5'd0)
           burst_wait <= burst_wait - 5'd1;
