@@ -183,13 +183,20 @@ module fmb_sequencer #(
 
   // Layer shape
   always_ff @(posedge clk) begin
-    if (start) begin
-      groups_numerator <= 9'(cfg_cexp) + 9'(COLUMNS - 1);
-      passes           <= cfg_cin[5:1];
-      last_strip       <= 4'((cfg_width - 8'd1) >> 3);
+    if (rst) begin
+      groups_numerator <= '0;
+      passes           <= '0;
+      last_strip       <= '0;
+      groups           <= '0;
+    end else begin
+      if (start) begin
+        groups_numerator <= 9'(cfg_cexp) + 9'(COLUMNS - 1);
+        passes           <= cfg_cin[5:1];
+        last_strip       <= 4'((cfg_width - 8'd1) >> 3);
+      end
+      if (phase == SHAPE)
+        groups <= 6'((18'(groups_numerator) * 18'(RECIPROCAL)) >> 10);
     end
-    if (phase == SHAPE)
-      groups <= 6'((18'(groups_numerator) * 18'(RECIPROCAL)) >> 10);
   end
 
   // Pixel time T = max(Cin/2, Cout/2, C, ceil(Cout/G)). The last term only
