@@ -20,7 +20,8 @@ module fmb_line_buffer (
   input  logic                   fill_valid,
   input  logic [2:0]             fill_step,
   input  logic [2:0][1:0]        fill_row_slot,
-  input  logic [2:0]             fill_row_valid,
+  input  logic                   fill_above_valid,
+  input  logic                   fill_below_valid,
   input  logic [1:0][7:0]        fill_address,
   input  logic [1:0]             fill_column_valid,
 
@@ -39,6 +40,8 @@ module fmb_line_buffer (
   logic                  read_valid;
   logic [2:0]            read_step;
   logic [2:0][1:0]       read_row_slot;
+  logic                  read_above_valid;
+  logic                  read_below_valid;
   logic [2:0]            read_row_valid;
   logic [1:0][7:0]       read_address;
   logic [1:0]            read_column_valid;
@@ -68,10 +71,14 @@ module fmb_line_buffer (
   always_ff @(posedge clk) begin
     read_step         <= fill_step;
     read_row_slot     <= fill_row_slot;
-    read_row_valid    <= fill_row_valid;
+    read_above_valid  <= fill_above_valid;
+    read_below_valid  <= fill_below_valid;
     read_address      <= fill_address;
     read_column_valid <= fill_column_valid;
   end
+
+  // The middle row is always in the image.
+  assign read_row_valid = {read_below_valid, 1'b1, read_above_valid};
 
   // Banks
   for (genvar bank = 0; bank < 8; bank++) begin : gen_bank

@@ -110,7 +110,7 @@ module fmb_project_array #(
   logic                                 head_clk;
 
   // Slots
-  logic [SLOTS-1:0][45:0]               slot_read;
+  logic [15:0][45:0]                    slot_read;
   slot_state_t                          slot_state [SLOTS];
   logic                                 copy_clk;
 
@@ -333,6 +333,9 @@ module fmb_project_array #(
     assign read_pair       = (adding[ROWS-1] && add_slot == 4'(slot)) ? add_pair : copy_pair;
     assign slot_read[slot] = words[read_pair];
   end
+
+  // Slot numbers stop at 8, so the rest of the select never comes into play.
+  assign slot_read[15:SLOTS] = '0;
 
   // Read of the pair a cycle ahead of its add. The first group of a pixel
   // overwrites.

@@ -61,6 +61,7 @@ module fmb_project_lane (
   logic        strip_last;
   logic        row_last;
 
+  logic [15:0] finished_slots;
   logic        finished;
   logic        room;
   logic        residual_present;
@@ -97,7 +98,8 @@ module fmb_project_lane (
   assign strip_last = strip_x + 8'd8 >= cfg_width;
 
   // Start conditions
-  assign finished         = running && slot_finished[slot];
+  assign finished_slots   = 16'(slot_finished);
+  assign finished         = running && finished_slots[slot];
   assign room             = 5'(free_beats) >= 5'(reserved) + 5'(pixel_beats);
   assign residual_present = !cfg_residual || residual_ready[entry];
   assign take             = finished && visible && busy_count == 5'd0 && room && residual_present;

@@ -46,7 +46,8 @@ module fmb_sequencer #(
   output logic                   fill_valid,
   output logic [2:0]             fill_step,
   output logic [2:0][1:0]        fill_row_slot,
-  output logic [2:0]             fill_row_valid,
+  output logic                   fill_above_valid,
+  output logic                   fill_below_valid,
   output logic [1:0][7:0]        fill_address,
   output logic [1:0]             fill_column_valid,
 
@@ -455,7 +456,8 @@ module fmb_sequencer #(
       fill_valid            <= 1'b0;
       fill_step             <= '0;
       fill_row_slot         <= '0;
-      fill_row_valid        <= '0;
+      fill_above_valid      <= 1'b0;
+      fill_below_valid      <= 1'b0;
       fill_address          <= '0;
       fill_column_valid     <= '0;
       drain_valid           <= 1'b0;
@@ -496,9 +498,8 @@ module fmb_sequencer #(
       fill_step  <= cycle;
       for (int line = 0; line < 3; line++)
         fill_row_slot[line] <= fill_row_base + 2'(line) - 2'd1;
-      fill_row_valid[0]    <= fill_next_row || !row_first;
-      fill_row_valid[1]    <= 1'b1;
-      fill_row_valid[2]    <= fill_next_row ? !row_next_last : !row_last;
+      fill_above_valid     <= fill_next_row || !row_first;
+      fill_below_valid     <= fill_next_row ? !row_next_last : !row_last;
       fill_address[0]      <= {6'({fill_strip, 2'b00}) + 6'(cycle), fill_octet};
       fill_address[1]      <= {6'({fill_strip, 2'b00}) + 6'(cycle) - 6'd1, fill_octet};
       fill_column_valid[0] <= 8'({fill_strip, 3'b000}) + 8'({cycle, 1'b0}) < cfg_width;

@@ -94,7 +94,8 @@ module fmbconv #(
   logic                   fill_valid;
   logic [2:0]             fill_step;
   logic [2:0][1:0]        fill_row_slot;
-  logic [2:0]             fill_row_valid;
+  logic                   fill_above_valid;
+  logic                   fill_below_valid;
   logic [1:0][7:0]        fill_address;
   logic [1:0]             fill_column_valid;
   logic                   drain_valid;
@@ -284,7 +285,8 @@ module fmbconv #(
     .fill_valid            (fill_valid),
     .fill_step             (fill_step),
     .fill_row_slot         (fill_row_slot),
-    .fill_row_valid        (fill_row_valid),
+    .fill_above_valid      (fill_above_valid),
+    .fill_below_valid      (fill_below_valid),
     .fill_address          (fill_address),
     .fill_column_valid     (fill_column_valid),
     .drain_valid           (drain_valid),
@@ -315,7 +317,8 @@ module fmbconv #(
     .fill_valid        (fill_valid),
     .fill_step         (fill_step),
     .fill_row_slot     (fill_row_slot),
-    .fill_row_valid    (fill_row_valid),
+    .fill_above_valid  (fill_above_valid),
+    .fill_below_valid  (fill_below_valid),
     .fill_address      (fill_address),
     .fill_column_valid (fill_column_valid),
     .residual_request  (residual_request),
