@@ -55,7 +55,7 @@ module fmb_expand_array #(
   logic [2:0]                              product_pixel;
   logic signed [15:0]                      product [EXPAND_COLUMNS][TAPS][2];
 
-  // Tree thirds, one a kernel row
+  // Kernel-row sums
   logic                                    tree_valid;
   logic                                    tree_first;
   logic                                    tree_last;
@@ -204,8 +204,8 @@ module fmb_expand_array #(
   assign sum_bank   = issue_stage_bank[3];
   assign sum_tag    = issue_stage_tag[3];
 
-  // Checks: a bank is drained only after its group's last pass, and takes the
-  // next group only after the drain
+  // Checks: a bank is drained only after its group's last pass, and never
+  // while it accumulates
   logic [1:0] bank_complete;
 
   always_ff @(posedge clk) begin

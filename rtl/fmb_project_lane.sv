@@ -91,7 +91,7 @@ module fmb_project_lane (
   assign pixel_beats  = 3'(cfg_cout[5:3]);
 
   assign pixel_x    = strip_x + 8'(pixel);
-  assign visible     = pixel_x < cfg_width;
+  assign visible    = pixel_x < cfg_width;
   assign row_end    = pixel_x == cfg_width - 8'd1;
   assign row_last   = row == cfg_height - 16'd1;
   assign layer_end  = row_end && row_last;
