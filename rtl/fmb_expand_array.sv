@@ -64,7 +64,7 @@ module fmb_expand_array #(
   logic signed [18:0]                      tree_sum [EXPAND_COLUMNS][3];
 
   // Partial sums
-  logic [1:0][EXPAND_COLUMNS-1:0][23:0]    ring_head;
+  logic [1:0][2**COLUMN_BITS-1:0][23:0]    ring_head;
   logic signed [23:0]                      accumulated [EXPAND_COLUMNS];
 
   // Drain command on its way to the rings
@@ -194,6 +194,13 @@ module fmb_expand_array #(
       end
 
       assign ring_head[bank][column] = partial[0];
+    end
+  end
+
+  // Columns past C, when C is not a power of two, are never drained.
+  for (genvar bank = 0; bank < 2; bank++) begin : gen_unused
+    for (genvar column = EXPAND_COLUMNS; column < 2**COLUMN_BITS; column++) begin : gen_column
+      assign ring_head[bank][column] = '0;
     end
   end
 
