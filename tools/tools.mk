@@ -11,7 +11,8 @@ define run_synth
 	DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(STAGE_TIMER) -o $(LOGS)/1_synth.time \
 	  gatesyn --run-record $(LOGS)/1_synth.record.json $(SYNTH_SCRIPT) > $(LOGS)/1_synth.log 2>&1 \
 	  || { tail -30 $(LOGS)/1_synth.log; exit 1; }
-	@grep -h 'FLOW-040\|PROOF-001' $(LOGS)/1_synth.log; cat $(LOGS)/1_synth.time
+	@grep -h 'FLOW-040\|FLOW-041\|FLOW-042\|PROOF-001' $(LOGS)/1_synth.log | tee $(REPORTS)/synth_excerpt.txt
+	@cat $(LOGS)/1_synth.time
 endef
 
 # Layout stage $(1), from flow/$(1).tcl
@@ -27,7 +28,9 @@ endef
 # The checker refuses symbolic links and inputs in its own folder, so it runs
 # in the resolved build folder with its inputs one level down. Scan outputs go
 # from both sides and scan_en is held at 0; with two clocks the glitch and
-# crossing rule is off.
+# crossing rule is off. Both resets are held for four cycles, which covers
+# their synchronizers, and registers without a reset (the datapath storage)
+# may power up to any value.
 EQUIV_DIR = $(abspath $(realpath $(BUILD_DIR)))/equivalence
 define run_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
@@ -37,7 +40,7 @@ define run_equivalence
 	  || { tail -20 $(LOGS)/equivalence_ref.log; exit 1; }
 	tools/remove_port.py $(1) $(DESIGN) scan_out $(EQUIV_DIR)/inputs/netlist.v
 	cp -r $(RESULTS)/stages $(EQUIV_DIR)/inputs/stages
-	{ echo "input_paths:"; \
+	@{ echo "input_paths:"; \
 	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
 	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
 	  echo "verilog_design1_top: $(DESIGN)"; \
@@ -48,6 +51,9 @@ define run_equivalence
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, rclk]"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0, rrst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "unset_registers: chosen_after_reset"; \
 	  echo "control_rule: off"; \
 	  echo "hints: ['inputs/stages']"; \
 	  echo "threads: $(THREADS)"; \
