@@ -106,7 +106,7 @@ equivalence: $(RESULTS)/4_scan.v
 OPENROAD_VIEW = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR))/xdg openroad -no_splash -exit
 picture: $(REPORTS)/5_place.png
 $(REPORTS)/5_place.png: $(RESULTS)/5_place.def flow/picture.tcl
-	@mkdir -p $(BUILD_DIR)/xdg
+	@mkdir -p -m 700 $(BUILD_DIR)/xdg
 	PICTURE_DEF=$< PICTURE_FILE=$@ $(OPENROAD_VIEW) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
 PLACED_DEF ?= $(RESULTS)/5_place.def

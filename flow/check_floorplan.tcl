@@ -29,8 +29,8 @@ foreach {name range} [list signal $signal_layers clock $clock_layers] {
         fault "settings: $name layers $range reach above M7"
     }
 }
-if {$strap_layer_low ne "M8" || $strap_layer_high ne "M9"} {
-    fault "settings: supply straps on $strap_layer_low and $strap_layer_high, not M8 and M9"
+if {$strap_layer_high ne "M9"} {
+    fault "settings: supply straps on $strap_layer_high, not M9"
 }
 
 # Outline and utilization
@@ -204,7 +204,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # Supply and signal layers
-# Supply wires lie on the rails (M1, M2) and straps (M8, M9) only; the layers
+# Supply wires lie on the rails (M1, M2) and on M8 and M9 only; the layers
 # between carry the via stacks and their fill. Signal wires, where routed,
 # stay on M1 to M7.
 foreach net [$block getNets] {

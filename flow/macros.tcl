@@ -93,7 +93,9 @@ set row_top [expr {[[[lindex $columns 0 end] getBBox] yMax] / double($dbu)}]
 
 # Parameter memories
 # Both stand at the east end of the band with their pins facing west. The
-# small one is set between a VDD and a VSS strap of M9 so that both reach it.
+# small one is narrower than a VDD and VSS pair of M9 straps: it is set so that
+# the VSS strap lies wholly on its supply pins and the VDD strap covers their
+# west end by about half a micron, which the stacks were seen to need.
 set expand_param [lindex $memory(expand_param) 0]
 set project_param [lindex $memory(project_param) 0]
 set expand_width [expr {[[$expand_param getMaster] getWidth] / double($dbu)}]
@@ -103,11 +105,12 @@ set expand_y [expr {$row_top + $band_gap}]
 place_macro -macro_name [$expand_param getName] -orientation R0 \
     -location [list [expr {$core_urx - $expand_width}] $expand_y]
 
-set strap_x [expr {$core_llx + $m9_pitch / 2}]
-while {$strap_x + $m9_pitch - $m9_width / 4 + $project_width <= $core_urx} {
-    set strap_x [expr {$strap_x + $m9_pitch}]
+set vdd_strap [expr {$core_llx + $m9_pitch / 2}]
+set project_shift [expr {$m9_width / 2 - 0.5}]
+while {$vdd_strap + $m9_pitch + $project_shift + $project_width <= $core_urx} {
+    set vdd_strap [expr {$vdd_strap + $m9_pitch}]
 }
-set project_x [expr {$strap_x - $m9_width / 4}]
+set project_x [expr {$vdd_strap + $project_shift}]
 place_macro -macro_name [$project_param getName] -orientation R0 \
     -location [list $project_x [expr {$expand_y + $expand_height + $band_gap}]]
 

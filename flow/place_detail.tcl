@@ -9,9 +9,28 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 improve_placement
 check_placement -verbose
 check_supplies
+
+# Threshold flavours
+set counts [dict create L 0 SL 0 R 0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] eq "CORE" &&
+        [regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> flavour]} {
+        dict incr counts $flavour
+    }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+set stream [open $reports/5_place_flavours.txt w]
+dict for {flavour count} $counts {
+    puts $stream [format "%-3s %7d  %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+}
+close $stream
 
 # Timing at the slow corner, ideal clocks
 estimate_parasitics -placement

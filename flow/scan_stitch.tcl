@@ -130,8 +130,13 @@ if {[llength $chains] != $scan_chains || $register_scan_chain != $scan_chains - 
 # SI of each flop takes QN of the one before, so the chain inverts at every
 # flop. scan_in drives the first SI, and the last QN drives scan_out in place
 # of the tie cell that synthesis left on it.
+set first_stages [llength [lmap inst [concat $flops(clk) $flops(rclk)] {
+    expr {[first_stage $inst] ? $inst : [continue]}
+}]]
 set report [open $reports/4_scan_chains.txt w]
-puts $report [format "%-6s %-5s %7s %s" chain clock flops "inversions from scan_in to scan_out"]
+puts $report "Every flop inverts: a chain of N flops passes scan_in to scan_out inverted N times."
+puts $report "Synchronizer first stages found: $first_stages; none ends a chain."
+puts $report [format "%-6s %-5s %7s %s" chain clock flops "last flop"]
 for {set i 0} {$i < $scan_chains} {incr i} {
     set chain [lindex $chains $i]
     set last [lindex $chain end]
@@ -172,7 +177,7 @@ for {set i 0} {$i < $scan_chains} {incr i} {
     $scan_out connect $net
 
     set clock [lindex {clk rclk} [expr {$i == $register_scan_chain}]]
-    puts $report [format "%-6d %-5s %7d %d" $i $clock [llength $chain] [llength $chain]]
+    puts $report [format "%-6d %-5s %7d %s" $i $clock [llength $chain] [[lindex $chain end] getName]]
 }
 close $report
 

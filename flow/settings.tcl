@@ -26,10 +26,7 @@ set tap_distance 25
 
 # Power grid
 set rail_width 0.018
-set strap_layer_low M8
 set strap_layer_high M9
-set m8_width 1.6
-set m8_pitch 10.8
 set m9_width 1.6
 set m9_pitch 10.8
 
