@@ -1,0 +1,196 @@
+Fused-MBConv engine: floorplan and flow
+=======================================
+
+The block is laid out as one flat ASAP7 design with the SRAMs in a single row
+along the south edge and the logic in a band above them. This document derives
+the outline, the macro row, the pins, the power grid and the scan chains, and
+lists the flow's stages. The scripts named here are in ``flow/``; the settings
+they share are in ``flow/settings.tcl``. The tools that run each stage are
+listed in ``tools/README.rst``.
+
+Outline
+-------
+
+Utilization is the standard-cell area plus the macro area over the core area,
+both taken from the synthesized netlist before scan and repair. The target is
+52%. The die is a 2.2:1 rectangle, long side east to west, and the core lies
+2.16 um (eight rows) inside it on every side.
+
+With cell area A\ :sub:`c`, macro area A\ :sub:`m`, aspect k = 2.2 and margin
+m = 2.16 um, the die height h solves
+
+    (k h - 2m)(h - 2m) = (A\ :sub:`c` + A\ :sub:`m`) / 0.52
+
+The core height is then rounded to whole rows (0.27 um) and the core width to
+whole sites (0.054 um), so utilization and aspect move by a few hundredths of
+a percent. For example, a netlist with 10,585 um\ :sup:`2` of cells and the
+20,092 um\ :sup:`2` of the twenty macros asks for a core of 58,993
+um\ :sup:`2`. The floorplan makes it 362.772 x 162.540 um (602 rows) in a die
+of 367.092 x 166.860 um, which is 52.03%. ``flow/floorplan.tcl`` computes this
+from every netlist, so the outline follows the RTL until it is frozen, and
+writes the figures to ``reports/2_floorplan_area.txt``.
+
+Macro row
+---------
+
+All twenty SRAMs have their signal and clock pins on the west edge on M4 and
+obstruct M1 to M4. The row holds fourteen columns of 16.72 um, west to east:
+
+=========== ============================== ========================
+Columns     Contents                       Height
+=========== ============================== ========================
+0 to 3      line-buffer banks 2c and 2c+1  2 x 42 um, even bank below
+4 to 12     tap banks 0 to 8               84 um
+13          project weight bank            84 um
+=========== ============================== ========================
+
+Columns pair up (0 and 1, 2 and 3, and so on). The west column of a pair is
+mirrored (MY), so its pins face east across a 10 um pin channel to the pins of
+its partner, which stands in R0. Pairs stand back to back 4 um apart, which
+the 2 um halo on each side fills, so no row is left between them. The row is
+therefore
+
+    14 x 16.72 + 7 x 10 + 6 x 4 = 328.1 um
+
+wide. Pair 3 (tap banks 2 and 3) has its channel on the die's vertical centre
+line, where ``clk`` and ``rst_n`` enter and the clock trunk rises. In the
+example outline that leaves 17.4 um of core on each side of the row. All
+banks sit on the core's south edge, so the row is 84 um high and the logic
+band above it, from the halo over the row to the top of the core, is
+76.5 um high.
+
+The expand parameter memory (16.72 x 21.6 um) stands at the east end of the
+band, flush with the core's east edge and 6 um above the row, pins facing
+west towards the requantize lanes. The project parameter memory (6.08 x 11.2
+um) stands 6 um above it. It is narrower than a VDD and VSS pair of M9 straps,
+so its position is taken from the strap grid (see below).
+
+Keep-outs. Rows are cut 2 um around every macro, and every row piece narrower
+than 15 um is removed. This removes the rows in the pin channels and any strip
+beside the row that is too narrow: such pieces would get no tap cell, and no
+M9 strap is sure to cross them. Soft placement blockages, 6 um deep, cover the
+mouth of each pin channel. They keep the placer from packing cells where the
+channel wires rise into the band, and still let repair place buffers there.
+
+The flow finds the macros by master and hierarchical name, through the table
+at the top of ``flow/macros.tcl``; the bank index is the generate index in
+the instance name. A netlist with a different count of any kind stops the
+floorplan.
+
+Pins
+----
+
+====== ================================================ ================
+Edge   Ports                                            Layer
+====== ================================================ ================
+west   ``feat_in_*``, ``wload_*``                       M4
+east   ``act_out_*``                                    M4
+north  ``rclk``, ``rrst_n``, ``reg_*``, ``irq_done``,   M5
+       ``scan_en``, ``scan_in``, ``scan_out``
+south  ``clk``, ``rst_n``, in the middle channel        M5
+====== ================================================ ================
+
+West and east pins are kept above the macro row, so their wires enter the
+band and not the SRAM channels. Each interface is one group in bit order. The
+pins are placed again after a first global placement, so that each group lies
+next to the logic it serves.
+
+Power grid
+----------
+
+The cell rails run on M1 and M2 (0.018 um, following the rows). The only
+straps are on M9: vertical, 1.6 um wide, a VDD and a VSS strap every 10.8 um,
+the VDD strap first, half a pitch into the core. The M9 straps are the
+block's supply pins over their whole length. Every crossing of an M9 strap
+with a rail of its net gets a via stack from M2 to M9, two cuts wide, and
+every crossing with an SRAM supply pin (M4, across the macro) gets a stack
+from M4 to M9.
+
+M8 carries no straps. A horizontal strap on M8 would lie over the rails, and
+over the SRAMs' M4 pins, and would block the stacks to everything beneath it;
+in a trial, M8 straps over the SRAMs blocked about half of their stacks.
+
+Each SRAM of 16.72 um is crossed by at least one strap of each net. The
+project parameter memory of 6.08 um is placed so that the VSS strap lies
+wholly on its supply pins and the VDD strap covers their west end by 0.45 um;
+with both straps only partly on the pins, the stacks could not be built.
+
+Static drop, estimated. With the straps fed along their length, the drop is
+in the rails and the stacks. A rail of one net carries the current of 0.54 um
+of row height and is fed every 10.8 um. Taking the logic at 150 mW (an
+assumption until the power figure of a routed run exists) over the 27,800
+um\ :sup:`2` of the band gives 4.6 uA per um of rail. With M1 and M2 in
+parallel (28 ohm/um) the drop at mid-span is
+
+    4.6e-6 x 10.8\ :sup:`2` / 8 x 28 = 1.9 mV
+
+and each stack (about 40 ohm for two cuts from V2 to V8) carries 50 uA, another
+2 mV. That is about 0.6% of 0.63 V on each rail, against the limit of 2%. The
+SRAMs (3 mW for a 256x128 bank) reach M9 through about a hundred stacks each
+and add well under 0.1%. These figures rest on the platform's wire values;
+sign-off measures the drop with the kit's.
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge, in the channel between tap
+banks 2 and 3, whose clock pins face that channel; the tree's trunk rises
+there into the band. ``rclk`` enters on the north edge beside the register
+port. Until clock tree synthesis, the placed timing uses ideal clocks.
+
+Scan
+----
+
+After the floorplan every ``DFFHQNx<n>`` becomes the ``SDFHx<n>`` of its
+threshold flavour, under the same instance name, with ``SE`` on ``scan_en``.
+After the first global placement the flops are stitched by location into 16
+chains. The clk flops are cut into 15 vertical slabs of equal count, west to
+east, one chain each; a chain runs down the west half of its slab and up the
+east half, so both ends are near the north edge. Chain 15 holds the rclk
+flops. A chain never ends on the first stage of a synchronizer.
+
+``SDFH`` has only an inverting output, so a bit shifted through a chain of N
+flops arrives at ``scan_out`` inverted N times. ``reports/4_scan_chains.txt``
+gives each chain's clock and length. ``scan_en`` is buffered as a tree.
+
+Constraints
+-----------
+
+``constraints/fmbconv.sdc`` holds both modes. Sign-off reads it once for each
+mode, which it names in ``SIGNOFF_MODE``: ``func`` holds ``scan_en`` at 0 and
+``shift`` holds it at 1 with both clocks at 10 ns. The flow reads the file with
+no mode; it then gets the func clocks with ``scan_en`` free, so that placement
+and repair also see the paths from each flop to the next one in its chain.
+Every input is driven by a BUFx4 and every output carries 5 fF in every mode.
+The functional ports keep their budgets in shift, and the scan ports get the
+3.0 ns of shift there and the 455 ps of the other core ports otherwise.
+
+Stages
+------
+
+Each stage is one Tcl script that reads the previous stage's database and
+writes its own. A stage runs again when the content of its inputs changes:
+the scripts, the netlist or database before it, and the settings. Make keeps
+a hash of them for each stage in ``build/fmbconv/hashes``.
+
+============== ============================ ===================================================
+Target         Script                       Result
+============== ============================ ===================================================
+synth          ``tools/synth.tcl``          ``1_synth.v``
+floorplan      ``flow/floorplan.tcl``       ``2_floorplan.odb``, ``.def``: outline, macros,
+                                            pins, taps, power grid, scan flops
+place_global   ``flow/place_global.tcl``    ``3_place_global.odb``
+scan           ``flow/scan_stitch.tcl``     ``4_scan.odb``, ``.def``, ``.v``: chains,
+                                            ``scan_en`` tree
+place          ``flow/place_detail.tcl``    ``5_place.odb``, ``.def``: port buffers, repair,
+                                            legal placement, timing by category
+============== ============================ ===================================================
+
+The floorplan stops on an unconstrained endpoint, on a query in the
+constraints that matches nothing, on a misplaced macro and on an unconnected
+supply pin or grid. The scan stage repeats these checks after stitching.
+``make ci`` runs the flow to the stitched netlist, the floorplan check on it
+(``flow/check_floorplan.tcl``), the test of that check
+(``tests/floorplan_check/moved_port.sh``, which moves one port into the die and
+expects the check to fail), and the equivalence of the stitched netlist with
+the RTL. ``make picture`` draws ``reports/5_place.png``.
