@@ -190,10 +190,18 @@ Layer           G    T    cycles a pixel   note
 8-128-32        32   16   512              12 of 16 slots expand-idle
 =============== ==== ==== ================ ==========================
 
-Group slots follow each other without a gap through strips and rows. The
-expand array accumulates group n during group slot n; the project array
-consumes group n during group slot n + 1, in lockstep, without back-pressure
-between the arrays. One more group slot after the last closes the layer.
+Group slots follow each other without a gap through strips and rows, and are
+numbered n over the whole layer. The expand array accumulates group n during
+group slot n; the project array consumes group n during group slot n + 1, in
+lockstep, without back-pressure between the arrays. One more group slot after
+the last closes the layer. Before group slot 0 an initial pass slot fills the
+first window run and prefetches the weights of pass 0; it waits until input row
+min(1, H - 1) is complete and every accepted weight word has been written.
+
+The cycle numbers in this document are the cycles in which the sequencer
+issues a command. Each unit acts at a fixed offset after that (the drain read,
+for example, is the fifth edge after its command), so the offsets cancel in
+every latency and rate.
 
 Expand-idle slots and hold slots are different things. In an expand-idle slot
 only the expand array rests; the partial-sum drain, the project array, both
@@ -211,7 +219,9 @@ The sequencer inserts a hold slot at a pass boundary when
   whose accumulator slot has not yet been copied out by the project lane.
 
 A hold is taken only at a pass boundary where no drain burst is open. At
-C = 4, T is always a multiple of 4, so every pass boundary qualifies.
+C = 4, T is always a multiple of 4, so every pass boundary qualifies. At C = 5
+the sequencer checks, at a boundary where a hold can be taken, every burst up
+to the next such boundary, which is conservative but never misses a case.
 
 Expand side
 -----------
@@ -226,10 +236,11 @@ filled with zero and not read. For pass k, pixel i, the window gives the 18
 bytes of rows 0..2, columns i..i + 2, channels 2k and 2k + 1 of the octet.
 
 Tap weights. Each pass needs, per tap, two bytes for each of the C columns.
-During pass slot k the sequencer reads, in cycles 0 to C - 1, word
-``2e + (k >> 3)`` for column c = cycle (e = gC + c) of all nine tap banks at
-once; this is the prefetch for the pass in slot k + 1. A station beside each
-bank selects bytes ``(2k mod 16)`` and the next one from the word, so each
+During pass slot k the sequencer prefetches for the next pass k' (k + 1,
+or pass 0 of the next group in a group's last slot). In cycles 0 to C - 1 it
+reads word ``2e + (k' >> 3)`` for column c = cycle (e = gC + c) of all nine
+tap banks at once. A station beside each bank selects bytes ``(2k' mod 16)``
+and the next one from the word, so each
 tap bus carries 16 bits, and a second station near the array drives the shadow
 registers. The weight latency is 3 (see below). At the pass boundary the
 active weight registers take the shadow values, aligned with the first pixel
@@ -259,8 +270,11 @@ pixel.
 
 Row weights. Each row keeps two banks of the 32 project weights of one
 expanded channel. The weights for group g are read (two words per row) in
-cycles 8T - 16 to 8T - 17 + 2C of group slot g's expand time and written into
-bank g mod 2 of the rows, after the previous user of that bank has finished.
+cycles 8T - 16 to 8T - 17 + 2C of the group's own expand slot n and written
+into bank n mod 2 of the rows, after the previous user of that bank has
+finished. The bank follows the slot number n and not the group number g,
+because with an odd G the last group of one strip and the first of the next
+would otherwise share a bank.
 
 Accumulator slots. There are S + 1 = 9 slots of 32 output channels x 23 bits.
 Strip pixels are numbered in order over the whole layer, and pixel p uses slot
@@ -269,14 +283,21 @@ After the last group the pixel is finished and waits in its slot.
 
 Project requantize lane. The lane takes finished pixels in order. To start a
 pixel it needs a whole pixel's room in the output queue (Cout / 8 beats) and
-its residual words. It then copies the slot into its own buffer, which frees
-the slot at once, and produces one channel a cycle: parameter read,
+its residual words. It then copies the slot into its own buffer, one pair of
+channels a cycle, and produces one channel a cycle: parameter read,
 requantize, residual add, then eight channels form a beat of the output queue.
 Pixels past W are skipped.
 
+The slot counts as free from the copy of its first pair. This is safe
+because the next pixel of that slot writes its first pair at least 17 cycles
+after the sequencer sees the slot free, and the copy stays ahead of the
+writes. Freeing the slot only at the end of the copy costs one hold a strip
+and 513 cycles a pixel.
+
 Residual. The residual reads of a pixel (Cout / 8 words of input row y) are
-made ahead of the lane, into a buffer of two pixels. Window fills have
-priority at a bank and a residual read waits for a free cycle.
+made ahead of the lane, into a buffer of two pixels. A residual read waits
+until its input row is complete. Window fills have priority at a bank and a
+residual read waits for a free cycle.
 
 Output queue. Eight beats. ``act_out_valid`` shows the head; a beat leaves on
 ``act_out_valid`` and ``act_out_ready``. The lane never starts a pixel that
@@ -321,7 +342,7 @@ Input row y is written into row slot y mod 4 once row y - 4 has been released.
 Output row r needs input rows r - 1, r and r + 1 (rows outside the image are
 zero) for its windows and row r for its residual. Input row q is released when
 the project lane has started the last pixel of output row q + 1, and at the
-end of the layer. This is later than both the last window read of row q (made
+end of the layer. The release pulse comes from the project lane. This is later than both the last window read of row q (made
 for output row q + 1) and its last residual read (made for output row q), so
 an eight-pixel row whose residual reads lag far behind its window reads is
 still safe. Output row r starts when input row min(r + 1, H - 1) is complete.
