@@ -1,40 +1,41 @@
-# Timing constraints of fmbconv, modes func and shift, in ps and fF
+# Timing constraints of fmbconv, in ps and fF
 
 # Mode
-# Sign-off names the mode in SIGNOFF_MODE. The flow leaves it unset and times func.
+# Sign-off names the mode, func or shift, in SIGNOFF_MODE. The flow leaves it
+# unset and gets func with scan_en left free, so that placement and repair
+# see the shift paths too.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 } else {
-    set mode func
+    set mode flow
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift flow}} {
     error "fmbconv.sdc: unknown mode $mode"
 }
 
-# Core clock
-if {$mode eq "func"} {
-    set core_period 909
-    set register_period 5000
-} else {
+# Clocks
+if {$mode eq "shift"} {
     set core_period 10000
     set register_period 10000
+} else {
+    set core_period 909
+    set register_period 5000
 }
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
-
-# Register port clock
 create_clock -name rclk -period $register_period [get_ports rclk]
 set_clock_uncertainty -setup 150 [get_clocks rclk]
 set_clock_uncertainty -hold 10 [get_clocks rclk]
 
 # Scan enable
-# scan_en selects the scan inputs of every flop and opens every clock gate, so each mode holds it.
+# scan_en selects the scan input of every flop and opens every clock gate, so
+# each sign-off mode holds it at its value.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
-} else {
+} elseif {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
@@ -50,66 +51,57 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram_32x46} {
 }
 
 # Drivers and loads
+# Every input, clocks and resets too, is driven by the buffer of the budgets,
+# and every output carries their load, in every mode.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Port budgets
+# Budgets count from the mean clock arrival at the port registers. The
+# functional ports keep their budgets in shift as well, since they stay
+# connected while the chains shift.
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk]
 set register_side [at_mean_arrival rclk]
 
-# Feature input (west)
-set feature_inputs [get_ports {feat_in_valid feat_in_data[*]}]
-set_input_delay {*}$core_side -max 360 $feature_inputs
-set_input_delay {*}$core_side -min 0 $feature_inputs
-set_output_delay {*}$core_side -max 455 [get_ports feat_in_ready]
-set_output_delay {*}$core_side -min 0 [get_ports feat_in_ready]
+proc port_budget {side inputs outputs input_delay output_delay} {
+    if {[llength $inputs]} {
+        set_input_delay {*}$side -max $input_delay $inputs
+        set_input_delay {*}$side -min 0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$side -max $output_delay $outputs
+        set_output_delay {*}$side -min 0 $outputs
+    }
+}
 
-# Weight load (west)
-set weight_inputs [get_ports {wload_valid wload_addr[*] wload_data[*]}]
-set_input_delay {*}$core_side -max 410 $weight_inputs
-set_input_delay {*}$core_side -min 0 $weight_inputs
-set_output_delay {*}$core_side -max 455 [get_ports wload_ready]
-set_output_delay {*}$core_side -min 0 [get_ports wload_ready]
+# Feature input and weight load (west)
+port_budget $core_side [get_ports {feat_in_valid feat_in_data[*]}] [get_ports feat_in_ready] 360 455
+port_budget $core_side [get_ports {wload_valid wload_addr[*] wload_data[*]}] [get_ports wload_ready] 410 455
 
 # Activation output (east)
-set_input_delay {*}$core_side -max 455 [get_ports act_out_ready]
-set_input_delay {*}$core_side -min 0 [get_ports act_out_ready]
-set activation_outputs [get_ports {act_out_valid act_out_data[*]}]
-set_output_delay {*}$core_side -max 455 $activation_outputs
-set_output_delay {*}$core_side -min 0 $activation_outputs
+port_budget $core_side [get_ports act_out_ready] [get_ports {act_out_valid act_out_data[*]}] 455 455
 
-# Interrupt (north)
-set_output_delay {*}$core_side -max 360 [get_ports irq_done]
-set_output_delay {*}$core_side -min 0 [get_ports irq_done]
-
-# Register port (north)
-set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay {*}$register_side -max 2500 $register_inputs
-set_input_delay {*}$register_side -min 0 $register_inputs
-set_output_delay {*}$register_side -max 2500 $register_outputs
-set_output_delay {*}$register_side -min 0 $register_outputs
+# Register port and interrupt (north)
+port_budget $register_side [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}] \
+    [get_ports {reg_ack reg_rdata[*]}] 2500 2500
+port_budget $core_side {} [get_ports irq_done] 0 360
 
 # Scan (north)
-# Chains 0 to 14 shift on clk and chain 15 on rclk. In func the ports still
-# connect to the chain ends, so they get a core-cycle budget there.
-if {$mode eq "shift"} {
-    set scan_budget 3000
-} else {
-    set scan_budget 455
+# Chains 0 to 14 shift on clk and chain 15 on rclk. Outside shift the scan
+# ports stay connected to the chain ends, so they get the core budget of the
+# other interfaces.
+set scan_budget [expr {$mode eq "shift" ? 3000 : 455}]
+set core_chains {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_chains $chain
 }
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-                                 scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
-                                  scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_side -max $scan_budget $core_scan_inputs
-set_input_delay {*}$core_side -min 0 $core_scan_inputs
-set_output_delay {*}$core_side -max $scan_budget $core_scan_outputs
-set_output_delay {*}$core_side -min 0 $core_scan_outputs
-set_input_delay {*}$register_side -max $scan_budget [get_ports {scan_in[15]}]
-set_input_delay {*}$register_side -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$register_side -max $scan_budget [get_ports {scan_out[15]}]
-set_output_delay {*}$register_side -min 0 [get_ports {scan_out[15]}]
+port_budget $core_side [get_ports [lmap chain $core_chains {string cat scan_in\[ $chain \]}]] \
+    [get_ports [lmap chain $core_chains {string cat scan_out\[ $chain \]}]] $scan_budget $scan_budget
+port_budget $register_side [get_ports {scan_in[15]}] [get_ports {scan_out[15]}] $scan_budget $scan_budget
+if {$mode eq "flow"} {
+    set_input_delay -clock clk 0 [get_ports scan_en]
+}
 
 # Resets
 set_input_delay -clock clk 0 [get_ports rst_n]
