@@ -111,10 +111,10 @@ $(REPORTS)/5_place.png: $(RESULTS)/5_place.def flow/picture.tcl
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
 PLACED_DEF ?= $(RESULTS)/5_place.def
 check_floorplan: $(RESULTS)/2_floorplan.def $(PLACED_DEF)
-	CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def openroad -no_splash -exit flow/check_floorplan.tcl \
+	@CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def openroad -no_splash -exit flow/check_floorplan.tcl \
 	  > $(LOGS)/check_floorplan.log 2>&1; status=$$?; grep '^check_floorplan\|^FAULT\|^Error' $(LOGS)/check_floorplan.log; \
 	  exit $$status
-	CHECK_STAGE=placed CHECK_DEF=$(PLACED_DEF) openroad -no_splash -exit flow/check_floorplan.tcl \
+	@CHECK_STAGE=placed CHECK_DEF=$(PLACED_DEF) openroad -no_splash -exit flow/check_floorplan.tcl \
 	  > $(LOGS)/check_placed.log 2>&1; status=$$?; grep '^check_floorplan\|^FAULT\|^Error' $(LOGS)/check_placed.log; \
 	  exit $$status
 test_floorplan_check: $(PLACED_DEF)

@@ -229,9 +229,8 @@ foreach net [$block getNets] {
 }
 
 # Scan chains
-# Each chain runs from scan_in[i] along SI and QN to scan_out[i]. Chain 15
-# holds the rclk flops and no other; the others hold the clk flops, in chains
-# of equal length within one flop.
+# Chain 15 holds the rclk flops and no other; the others hold the clk flops,
+# in chains of equal length within one flop.
 proc clock_source {iterm} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set net [$iterm getNet]
@@ -260,7 +259,45 @@ proc clock_source {iterm} {
     return ""
 }
 
+# Driver of a pin's net behind buffers and inverters: a scan flop, or
+# port:NAME for an input port
+proc scan_source {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return port:[$bterm getName]
+            }
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return $driver
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return ""
+        }
+        set iterm [lindex [lmap candidate [$driver getITerms] {
+            expr {[$candidate isInputSignal] ? $candidate : [continue]}
+        }] 0]
+    }
+    return ""
+}
+
 if {$stage eq "placed"} {
+    # Each chain is traced back from scan_out[i] along QN and SI, through any
+    # buffers and inverter pairs that repair put in between, to scan_in[i].
     set scan_flops 0
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -271,48 +308,31 @@ if {$stage eq "placed"} {
     set lengths {}
     for {set i 0} {$i < 16} {incr i} {
         set expected [expr {$i == 15 ? "rclk" : "clk"}]
-        set bterm [$block findBTerm "scan_in\[$i\]"]
-        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-        set length 0
-        set ended 0
-        while {$net ne "NULL" && !$ended} {
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    set flop [$iterm getInst]
-                    # Buffers may stand between a QN and the next SI.
-                    set next [[$flop findITerm QN] getNet]
-                    incr length
-                    set clock [clock_source [$flop findITerm CLK]]
-                    if {$clock ne $expected} {
-                        fault "chains: [$flop getName] in chain $i is clocked by '$clock', not $expected"
+        set scan_out [$block findBTerm "scan_out\[$i\]"]
+        set source ""
+        if {$scan_out ne "NULL" && [$scan_out getNet] ne "NULL"} {
+            foreach iterm [[$scan_out getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set source [scan_source [lindex [lmap candidate [[$iterm getInst] getITerms] {
+                        expr {[$candidate isInputSignal] ? $candidate : [continue]}
+                    }] 0]]
+                    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                        set source [$iterm getInst]
                     }
                 }
-            }
-            if {$next eq "NULL"} {
-                foreach iterm [$net getITerms] {
-                    set master [[$iterm getInst] getMaster]
-                    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [$master getName]]} {
-                        set next [[lindex [lmap candidate [[$iterm getInst] getITerms] {
-                            expr {[$candidate isOutputSignal] ? $candidate : [continue]}
-                        }] 0] getNet]
-                    }
-                }
-            }
-            foreach out [$net getBTerms] {
-                if {[$out getName] eq "scan_out\[$i\]"} {
-                    set ended 1
-                }
-            }
-            if {$next eq $net || $length > 100000} {
-                break
-            }
-            if {!$ended} {
-                set net $next
             }
         }
-        if {!$ended} {
-            fault "chains: chain $i does not reach scan_out\[$i\] after $length flops"
+        set length 0
+        while {$source ne "" && ![string match port:* $source] && $length <= $scan_flops} {
+            incr length
+            set clock [clock_source [$source findITerm CLK]]
+            if {$clock ne $expected} {
+                fault "chains: [$source getName] in chain $i is clocked by '$clock', not $expected"
+            }
+            set source [scan_source [$source findITerm SI]]
+        }
+        if {$source ne "port:scan_in\[$i\]"} {
+            fault "chains: scan_out\[$i\] does not lead back to scan_in\[$i\] ($length flops, then '$source')"
         }
         incr stitched $length
         if {$i < 15} {
