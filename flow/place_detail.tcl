@@ -47,7 +47,7 @@ foreach {category selection} [list \
     set stream [open $timing a]
     puts $stream "\n== $category"
     close $stream
-    report_checks -path_delay max -group_path_count 3 -digits 1 -fields {slew cap fanout} {*}$selection >> $timing
+    report_checks -path_delay max -group_path_count 3 -sort_by_slack -digits 1 -fields {slew cap fanout} {*}$selection >> $timing
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_limits.txt
 report_design_area
