@@ -44,6 +44,7 @@ export LOGS_DIR    := $(LOGS)
 FLOW_COMMON := flow/load.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILE)
 
 include tools/tools.mk
+include tools/sim.mk
 
 # Stages
 .PHONY: all synth floorplan place_global scan place equivalence picture check_floorplan test_floorplan_check clean
