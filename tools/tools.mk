@@ -3,6 +3,9 @@
 
 SYNTH_SCRIPT := tools/synth.tcl
 STAGE_TIMER  := /usr/bin/time -f 'stage %C: %e s elapsed, %M KiB peak'
+# Layout stages run on the last THREADS cores, so that they share no core with
+# other jobs on the machine.
+PIN_CPUS     ?= $(shell n=$$(nproc); t=$(THREADS); [ $$n -gt $$t ] || t=$$n; echo $$((n - t))-$$((n - 1)))
 
 # Synthesis
 define run_synth
@@ -18,10 +21,33 @@ endef
 # Layout stage $(1), from flow/$(1).tcl
 define run_layout
 	@mkdir -p $(LOGS) $(RESULTS) $(REPORTS)
-	$(STAGE_TIMER) -o $(LOGS)/$(1).time \
+	$(STAGE_TIMER) -o $(LOGS)/$(1).time taskset -c $(PIN_CPUS) \
 	  laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
 	  || { tail -30 $(LOGS)/$(1).log; exit 1; }
 	@cat $(LOGS)/$(1).time
+endef
+
+# Timing view of corner $(1), in a session of its own, from the constraints
+# without their driving cells
+define run_view_corner
+	grep -v '^ *set_driving_cell' $(SDC_FILE) > $(VIEWS)/model_$(1).sdc
+	VIEW_CORNER=$(1) SDC_FILE=$(VIEWS)/model_$(1).sdc SIGNOFF_MODE=func $(STAGE_TIMER) -o $(LOGS)/views_$(1).time \
+	  taskset -c $(PIN_CPUS) laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/views_$(1).log \
+	  flow/views_corner.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/views_$(1).log; exit 1; }
+	@cat $(LOGS)/views_$(1).time
+endef
+
+# GDS of DEF $(1) into $(2)
+# KLayout finds the LEFs of the technology file relative to the DEF, so the
+# merge runs in the DEF's folder; from elsewhere the vias are lost with only
+# a warning.
+define run_gds_merge
+	cd $(dir $(1)) && $(STAGE_TIMER) -o $(abspath $(LOGS))/gds.time klayout -zz \
+	  -rd tech_file=$(KLAYOUT_TECH) -rd def_file=$(notdir $(1)) -rd out_file=$(abspath $(2)) \
+	  -rd lef_files='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' -rd cell_gds='$(CELL_GDS)' \
+	  -r $(abspath flow/finish_gds.py) > $(abspath $(LOGS))/gds.log 2>&1 \
+	  || { tail -30 $(abspath $(LOGS))/gds.log; exit 1; }
+	@cat $(LOGS)/gds.time
 endef
 
 # Equivalence of netlist $(1) with the RTL
