@@ -100,7 +100,7 @@ port_budget $core_side [get_ports [lmap chain $core_chains {string cat scan_in\[
     [get_ports [lmap chain $core_chains {string cat scan_out\[ $chain \]}]] $scan_budget $scan_budget
 port_budget $register_side [get_ports {scan_in[15]}] [get_ports {scan_out[15]}] $scan_budget $scan_budget
 if {$mode eq "flow"} {
-    set_input_delay -clock clk 0 [get_ports scan_en]
+    set_input_delay {*}$core_side 0 [get_ports scan_en]
 }
 
 # Resets
