@@ -1,4 +1,4 @@
-# Build of the fmbconv block: synthesis, floorplan and placement
+# Build of the fmbconv block: synthesis to GDS, the hand-off views and sign-off
 
 DESIGN      := fmbconv
 RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
@@ -8,7 +8,7 @@ RESULTS     := $(BUILD_DIR)/results
 REPORTS     := $(BUILD_DIR)/reports
 LOGS        := $(BUILD_DIR)/logs
 HASHES      := $(BUILD_DIR)/hashes
-THREADS     := 4
+THREADS     := 8
 
 # Platform
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -23,11 +23,17 @@ slow_libs     = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
 LIB_FILES    := $(call slow_libs,LVT) $(call slow_libs,SLVT)
+corner_libs   = $(subst _SS_,_$(2)_,$(call slow_libs,$(1)))
+FAST_LIB_FILES    := $(call corner_libs,LVT,FF) $(call corner_libs,SLVT,FF)
+TYPICAL_LIB_FILES := $(call corner_libs,LVT,TT) $(call corner_libs,SLVT,TT)
 MACROS       := fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram_32x46
 MACRO_LEFS   := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 MACRO_LIB_FILES := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 RC_FILE      := $(PLATFORM_DIR)/setRC.tcl
 TRACKS_FILE  := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+RCX_RULES    := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Cells kept out of synthesis and repair
 # The plain flops without a scan twin and the smallest drive strengths stay out;
@@ -36,10 +42,14 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
 SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF*
 
 export DESIGN RTL_FILES SDC_FILE THREADS PLATFORM_DIR TECH_LEF SC_LEFS LIB_FILES MACRO_LEFS MACRO_LIB_FILES \
-       RC_FILE TRACKS_FILE DONT_USE_CELLS
+       RC_FILE TRACKS_FILE DONT_USE_CELLS FAST_LIB_FILES TYPICAL_LIB_FILES RCX_RULES
 export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
 export LOGS_DIR    := $(LOGS)
+FINAL       := $(BUILD_DIR)/final
+VIEWS       := $(BUILD_DIR)/views
+export FINAL_DIR := $(FINAL)
+export VIEWS_DIR := $(VIEWS)
 
 FLOW_COMMON := flow/load.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILE)
 
@@ -47,13 +57,19 @@ include tools/tools.mk
 include tools/sim.mk
 
 # Stages
-.PHONY: all synth floorplan place_global scan place equivalence picture check_floorplan test_floorplan_check clean
-all: place
+.PHONY: all synth floorplan place_global scan place cts route_global route finish views equivalence picture \
+        check_floorplan test_floorplan_check clean
+all: finish views
 synth:        $(RESULTS)/1_synth.v
 floorplan:    $(RESULTS)/2_floorplan.odb
 place_global: $(RESULTS)/3_place_global.odb
 scan:         $(RESULTS)/4_scan.odb
 place:        $(RESULTS)/5_place.odb
+cts:          $(RESULTS)/6_cts.odb
+route_global: $(RESULTS)/7_route_global.odb
+route:        $(RESULTS)/8_route.odb
+finish:       $(FINAL)/$(DESIGN).gds
+views:        $(VIEWS)/$(DESIGN).lef
 
 # Content hashes
 # Each stage hashes its inputs and its settings; the hash file is rewritten only
@@ -65,6 +81,7 @@ define hash_inputs
 endef
 
 FLOW_VARS = $(DESIGN) $(THREADS) $(LIB_FILES) $(MACRO_LIB_FILES) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(DONT_USE_CELLS)
+LATE_VARS = $(FLOW_VARS) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES) $(RCX_RULES)
 
 $(HASHES)/synth: FORCE
 	$(call hash_inputs,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT),$(FLOW_VARS) $(SYNTH_DONT_USE))
@@ -77,6 +94,17 @@ $(HASHES)/scan: FORCE | $(RESULTS)/3_place_global.odb
 $(HASHES)/place: FORCE | $(RESULTS)/4_scan.odb
 	$(call hash_inputs,$(RESULTS)/4_scan.odb $(FLOW_COMMON) flow/place_detail.tcl,$(FLOW_VARS))
 
+$(HASHES)/cts: FORCE | $(RESULTS)/5_place.odb
+	$(call hash_inputs,$(RESULTS)/5_place.odb $(FLOW_COMMON) flow/cts.tcl,$(LATE_VARS))
+$(HASHES)/route_global: FORCE | $(RESULTS)/6_cts.odb
+	$(call hash_inputs,$(RESULTS)/6_cts.odb $(FLOW_COMMON) flow/route_global.tcl,$(LATE_VARS))
+$(HASHES)/route: FORCE | $(RESULTS)/7_route_global.odb
+	$(call hash_inputs,$(RESULTS)/7_route_global.odb $(FLOW_COMMON) flow/route_detail.tcl,$(LATE_VARS))
+$(HASHES)/finish: FORCE | $(RESULTS)/8_route.odb
+	$(call hash_inputs,$(RESULTS)/8_route.odb $(FLOW_COMMON) flow/finish.tcl flow/finish_gds.py,$(LATE_VARS) $(KLAYOUT_TECH) $(CELL_GDS))
+$(HASHES)/views: FORCE | $(RESULTS)/9_final.odb
+	$(call hash_inputs,$(RESULTS)/9_final.odb $(FLOW_COMMON) flow/views.tcl flow/views_corner.tcl,$(LATE_VARS))
+
 $(RESULTS)/1_synth.v: $(HASHES)/synth
 	$(call run_synth)
 $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def &: $(HASHES)/floorplan
@@ -87,6 +115,31 @@ $(RESULTS)/4_scan.odb $(RESULTS)/4_scan.v $(RESULTS)/4_scan.def &: $(HASHES)/sca
 	$(call run_layout,scan_stitch)
 $(RESULTS)/5_place.odb $(RESULTS)/5_place.def &: $(HASHES)/place
 	$(call run_layout,place_detail)
+$(RESULTS)/6_cts.odb: $(HASHES)/cts
+	$(call run_layout,cts)
+$(RESULTS)/7_route_global.odb: $(HASHES)/route_global
+	$(call run_layout,route_global)
+$(RESULTS)/8_route.odb: $(HASHES)/route
+	$(call run_layout,route_detail)
+
+# Final layout
+# Fill, the last checks, the DEF and the netlist come from the router's
+# database; the GDS is merged from the DEF and the cells' layouts.
+$(RESULTS)/9_final.odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v &: $(HASHES)/finish
+	@mkdir -p $(FINAL)
+	$(call run_layout,finish)
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/finish_gds.py
+	$(call run_gds_merge,$(FINAL)/$(DESIGN).def,$@)
+
+# Hand-off views
+# The LEF, netlist, SPEF and SDC come from one session; each corner's Liberty
+# model from a session of its own.
+$(VIEWS)/$(DESIGN).lef: $(HASHES)/views
+	@mkdir -p $(VIEWS)
+	$(call run_layout,views)
+	$(call run_view_corner,slow)
+	$(call run_view_corner,typical)
+	$(call run_view_corner,fast)
 
 # Continuous integration
 # The flow through scan stitching after the first global placement, with its
@@ -105,11 +158,15 @@ equivalence: $(RESULTS)/4_scan.v
 # Views and checks
 # The picture and the floorplan check run in OpenROAD, from the DEF.
 OPENROAD_VIEW = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR))/xdg openroad -no_splash -exit
-picture: $(REPORTS)/5_place.png
+picture: $(REPORTS)/5_place.png $(REPORTS)/final.png
 $(REPORTS)/5_place.png: $(RESULTS)/5_place.def flow/picture.tcl
 	@mkdir -p -m 700 $(BUILD_DIR)/xdg
 	PICTURE_DEF=$< PICTURE_FILE=$@ $(OPENROAD_VIEW) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
+$(REPORTS)/final.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
+	@mkdir -p -m 700 $(BUILD_DIR)/xdg
+	PICTURE_DEF=$< PICTURE_FILE=$@ $(OPENROAD_VIEW) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture_final.log; exit 1; }
 PLACED_DEF ?= $(RESULTS)/5_place.def
 check_floorplan: $(RESULTS)/2_floorplan.def $(PLACED_DEF)
 	@CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def openroad -no_splash -exit flow/check_floorplan.tcl \

@@ -8,8 +8,26 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
-    read_liberty $lib
+
+# Libraries by corner
+# Stages before the tree see the slow corner alone. Later stages set corners
+# to slow and fast, so that hold is repaired at the fast one, and the timing
+# views set it to the one corner they describe.
+if {![info exists corners]} {
+    set corners slow
+}
+set corner_libraries [dict create slow LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat $::env([dict get $corner_libraries $corner]) $::env(MACRO_LIB_FILES)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $::env([dict get $corner_libraries $corners]) $::env(MACRO_LIB_FILES)] {
+        read_liberty $lib
+    }
 }
 
 if {[info exists input_db]} {
@@ -19,30 +37,44 @@ if {[info exists input_db]} {
     link_design $::env(DESIGN)
 }
 
+source $::env(RC_FILE)
+# The platform leaves M8 and M9 without resistance, which stops power analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+# The platform's clock estimate (51 ohm/um) is a lower-layer mix; the tree is
+# routed on M4 to M7 and estimated as M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
 # Constraints
 # Every query in the constraints must find its objects, so an empty result of
-# a query without -quiet is recorded and stops the stage.
-set unmatched_queries {}
+# a query without -quiet is recorded and stops the stage. Once the tree is
+# built (clock_tree_built), the port budgets count from its mean arrival, so
+# a stage reads the constraints again after the tree or the wires change.
 proc note_unmatched {command code result operation} {
     if {$code == 0 && $result eq "" && "-quiet" ni $command} {
         lappend ::unmatched_queries $command
     }
 }
-set sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
-foreach query $sdc_queries {
-    trace add execution $query leave note_unmatched
+
+proc read_constraints {} {
+    set ::unmatched_queries {}
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        trace add execution $query leave note_unmatched
+    }
+    read_sdc $::env(SDC_FILE)
+    foreach query $queries {
+        trace remove execution $query leave note_unmatched
+    }
+    if {[llength $::unmatched_queries]} {
+        error "constraints: [llength $::unmatched_queries] queries match nothing: [join $::unmatched_queries {; }]"
+    }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
-read_sdc $::env(SDC_FILE)
-foreach query $sdc_queries {
-    trace remove execution $query leave note_unmatched
-}
-if {[llength $unmatched_queries]} {
-    error "constraints: [llength $unmatched_queries] queries match nothing: [join $unmatched_queries {; }]"
-}
-source $::env(RC_FILE)
-# The platform leaves M8 and M9 without resistance, which stops power analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+
+read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists input_db]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers

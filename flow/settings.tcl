@@ -40,3 +40,21 @@ set place_density 0.65
 # Scan
 set scan_chains 16
 set register_scan_chain 15
+
+# Clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 40
+set clock_max_slew 75
+set hold_margin 8
+
+# Routing
+# Each threshold flavour needs fill of its own flavour beside it.
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${fill}_ASAP7_75t_$flavour
+    }
+}
+set route_adjustment 0.25
+set route_setup_floor 40

@@ -1,0 +1,135 @@
+# Clock tree, SRAM clocks on its leaves, and repair on propagated clocks
+
+set corners {slow fast}
+set input_db 5_place.odb
+source flow/load.tcl
+source flow/checks.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM clock pins
+# The tree builder would give the SRAMs a branch of their own, clocked well
+# ahead of the flops. Their clock pins leave the net here and go onto the
+# nearest register leaf once the tree stands.
+set memory_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        if {[[$pin getNet] getName] ne "clk"} {
+            error "cts: [$inst getName] is not clocked from clk"
+        }
+        $pin disconnect
+        lappend memory_pins $pin
+    }
+}
+
+# Tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# Register leaves
+# A leaf net drives flop clock pins and is reached from clk through tree
+# buffers alone, never through a clock gate. Each leaf is kept with its
+# driver, the buffer that an SRAM's own buffer copies.
+set leaves {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set flops 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match SDFH* $master]} {
+            incr flops
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    if {$flops > 0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend leaves $driver
+    }
+}
+if {![llength $leaves]} {
+    error "cts: clk has no ungated register leaf driven by a buffer"
+}
+
+# SRAM leaves
+# Each SRAM gets a buffer of its own, like the nearest leaf's driver and on
+# the same parent net, so that its clock arrives with the registers' and not
+# a leaf buffer later. The buffer stands in the band straight above the SRAM's
+# clock pin, since the pin channels have no rows.
+set row_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [[$block getCoreArea] yMin]} {
+        set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+    }
+}
+set band_bottom [expr {$row_top + round(($macro_halo + $row_height) * $dbu)}]
+set hung [open $reports/6_cts_memories.txt w]
+puts $hung [format "%-48s %-32s %-24s %8s" memory "parent net" "leaf copied" distance]
+foreach pin $memory_pins {
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {max(([$box yMin] + [$box yMax]) / 2, $band_bottom)}]
+    set best ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set parent [[$best findITerm A] getNet]
+    $pin connect $parent
+    set master [[$best getMaster] getName]
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    insert_buffer -buffer_cell $master -load_pins [list [[$pin getInst] getName]/clk] \
+        -location $location -buffer_name clkmem -net_name clknet_memory
+    puts $hung [format "%-48s %-32s %-24s %8.1f" [[$pin getInst] getName] [$parent getName] [$best getName] \
+        [expr {$best_distance / double($dbu)}]]
+}
+close $hung
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_max_slew -no_timing
+
+# Constraints on the built tree
+set clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+estimate_parasitics -placement
+
+# Repair
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# Reports
+estimate_parasitics -placement
+report_clock_latency > $reports/6_cts_clock.txt
+report_clock_skew >> $reports/6_cts_clock.txt
+set timing $reports/6_cts_timing.txt
+report_wns -digits 1 > $timing
+report_tns -digits 1 >> $timing
+report_worst_slack -min -digits 1 >> $timing
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 >> $timing
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_cts_limits.txt
+report_design_area
+
+write_db $results/6_cts.odb

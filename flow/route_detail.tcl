@@ -1,0 +1,56 @@
+# Fill, detailed route, and the timing on extracted wires
+
+set corners {slow fast}
+set clock_tree_built 1
+set input_db 7_route_global.odb
+source flow/load.tcl
+source flow/checks.tcl
+set block [ord::get_db_block]
+
+# Gate
+# Detailed routing is the longest stage, so it starts only from a global
+# route without overflow, which the global route stage ensures, and with setup
+# at most route_setup_floor short.
+estimate_parasitics -global_routing
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_slack < -$route_setup_floor} {
+    error [format "route: setup slack %.1f ps at global route, under -%s" $setup_slack $route_setup_floor]
+}
+
+# Fill
+# Fill goes in ahead of the router, which then keeps its wires clear of the
+# decap cells' metal.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Route
+regexp {^(M\d)-(M\d)$} $signal_layers -> bottom_layer top_layer
+detailed_route -output_drc $reports/8_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -verbose 1
+
+# Antennas
+# The ASAP7 technology LEF has no antenna rules, so the check finds nothing
+# and no diodes are placed; it stays in the flow for a kit that has them.
+check_antennas -report_file $reports/8_antennas.txt
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_constraints
+set timing $reports/8_route_timing.txt
+report_worst_slack -max -digits 1 > $timing
+report_tns -digits 1 >> $timing
+report_worst_slack -min -digits 1 >> $timing
+foreach corner $corners {
+    set stream [open $timing a]
+    puts $stream "\n== $corner"
+    close $stream
+    report_checks -path_delay max -group_path_count 3 -sort_by_slack -digits 1 -corner $corner >> $timing
+    report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1 -corner $corner >> $timing
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_route_limits.txt
+report_clock_skew > $reports/8_route_clock.txt
+report_clock_latency >> $reports/8_route_clock.txt
+report_design_area
+
+write_db $results/8_route.odb
