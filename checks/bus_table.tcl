@@ -45,6 +45,9 @@ if {[info exists ::env(CHECK_GUIDES)] && $::env(CHECK_GUIDES) ne ""} {
     read_guides $::env(CHECK_GUIDES)
 }
 set ::SIGNOFF_MODE func
+# Port budgets count from the registers' mean clock arrival, which the SDC
+# takes from the built tree only when told that it exists.
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(RC_FILE)
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -1,0 +1,42 @@
+# The project's own checks of the targets that sign-off does not measure
+
+CHECKS      := $(BUILD_DIR)/checks
+CHECK_VIEW  := XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR))/xdg openroad -no_splash -exit
+FINAL_DEF   := $(FINAL)/$(DESIGN).def
+FINAL_SPEF  := $(VIEWS)/$(DESIGN).spef
+FINAL_NET   := $(FINAL)/$(DESIGN).v
+CHAIN_REPORT := $(REPORTS)/4_scan_chains.txt
+
+.PHONY: own_checks check_slvt test_slvt_check check_clock_tree test_clock_tree_check bus_table test_bus_table \
+        scan_flush test_scan_flush
+
+own_checks: check_slvt check_clock_tree bus_table scan_flush xcheck
+
+# SLVT share of the routed cells
+check_slvt: $(FINAL_DEF)
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$< $(CHECK_VIEW) checks/slvt_share.tcl > $(CHECKS)/slvt.log 2>&1; status=$$?; tail -3 $(CHECKS)/slvt.log; exit $$status
+test_slvt_check: $(PLACED_DEF)
+	tests/checks/slvt_over_limit.sh $< $(CHECKS)/slvt_test
+
+# Clock insertion delay and skew, on the routed design with its parasitics
+check_clock_tree: $(FINAL_DEF) $(FINAL_SPEF)
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) $(CHECK_VIEW) checks/clock_tree.tcl > $(CHECKS)/clock_tree.log 2>&1; \
+	  status=$$?; tail -12 $(CHECKS)/clock_tree.log; exit $$status
+test_clock_tree_check: $(FINAL_DEF)
+	tests/checks/clock_tree_faults.sh $< $(CHECKS)/clock_tree_test
+
+# Bus table, from the routed design
+bus_table: $(FINAL_DEF) $(FINAL_SPEF)
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_TABLE=$(REPORTS)/bus_table.rst \
+	  $(CHECK_VIEW) checks/bus_table.tcl > $(CHECKS)/bus_table.log 2>&1; status=$$?; tail -14 $(CHECKS)/bus_table.log; exit $$status
+test_bus_table: $(FINAL_DEF)
+	tests/checks/bus_table_faults.sh $< "" $(CHECKS)/bus_table_test
+
+# Scan flush through every chain of the routed netlist
+scan_flush: $(FINAL_NET) $(CHAIN_REPORT)
+	tests/scan/run_flush.sh $(FINAL_NET) $(CHAIN_REPORT) $(CHECKS)/scan_flush
+test_scan_flush: $(RESULTS)/4_scan.v $(CHAIN_REPORT)
+	tests/scan/broken_chain.py $(RESULTS)/4_scan.v $(CHAIN_REPORT) $(CHECKS)/broken_chain
