@@ -1,0 +1,49 @@
+#!/bin/bash
+# Landing tests of the fmbconv block: function, flow through placement, own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# Sign-off groups that need only the sources
+signoff_sources() {
+  signoff run signoff/fmbconv.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources
+}
+
+# Early sign-off on the stitched placement
+signoff_early() {
+  signoff run signoff/fmbconv.toml --early build/fmbconv/results/4_scan.def
+}
+
+step "model self-test" python3 -m pytest -q tests/model
+step "sign-off: lock, design, bench, coverage, mutants" signoff_sources
+step "latency bench" make latency
+step "four-state check after reset" make xcheck
+step "flow through scan stitching, floorplan check and its failing input, equivalence" make ci
+step "sign-off early checks on the placed design" signoff_early
+step "scan flush of the stitched netlist" make scan_flush FINAL_NET=build/fmbconv/results/4_scan.v
+step "scan flush fails on a broken chain" make test_scan_flush
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
