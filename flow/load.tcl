@@ -71,6 +71,13 @@ proc read_constraints {} {
     }
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
+        # Sign-off read the SRAM write paths at FF about 6 ps tighter than
+        # the flow did, so the flow's own reading asks more hold at the SRAM
+        # clock pins than the constraints do. The views keep the constraints.
+        if {![info exists ::SIGNOFF_MODE]} {
+            set memory_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+            set_clock_uncertainty -hold $::memory_hold_uncertainty $memory_clocks
+        }
     }
 }
 

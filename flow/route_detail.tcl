@@ -26,8 +26,46 @@ check_placement -verbose
 
 # Route
 regexp {^(M\d)-(M\d)$} $signal_layers -> bottom_layer top_layer
-detailed_route -output_drc $reports/8_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -verbose 1
+set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1]
+detailed_route -output_drc $reports/8_route_drc_first.rpt {*}$route_options
+
+# Hold on extracted wires
+# Hold is repaired once more on the extracted wires, with the fill taken out
+# to make room. Every net whose cells are new or moved loses its wires and is
+# routed again.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_constraints
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "route: [dict size $touched] nets routed again after hold repair"
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $reports/8_route_drc.rpt {*}$route_options
 
 # Antennas
 # The ASAP7 technology LEF has no antenna rules, so the check finds nothing

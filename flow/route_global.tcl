@@ -24,6 +24,31 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Port buffers
+# Setup repair may take a port's buffer out. Every port that switches gets
+# one back, so that no port meets logic directly.
+set restored 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set buffered 1
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$bterm getIoType] eq "INPUT" && ![$iterm isOutputSignal] && ![regexp {^BUF} [$master getName]]} {
+            set buffered 0
+        } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![regexp {^BUF} [$master getName]]} {
+            set buffered 0
+        }
+    }
+    if {!$buffered} {
+        insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+        incr restored
+    }
+}
+puts "route: $restored port buffers restored"
 detailed_placement
 # The report lists the places over the adjusted capacity, which still have
 # free tracks.

@@ -47,6 +47,8 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 40
 set clock_max_slew 75
 set hold_margin 8
+set memory_hold_uncertainty 18
+set port_buffer BUFx2_ASAP7_75t_L
 
 # Routing
 # Each threshold flavour needs fill of its own flavour beside it.
