@@ -158,7 +158,7 @@ equivalence: $(RESULTS)/4_scan.v
 # Views and checks
 # The picture and the floorplan check run in OpenROAD, from the DEF.
 OPENROAD_VIEW = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR))/xdg openroad -no_splash -exit
-picture: $(REPORTS)/5_place.png $(REPORTS)/final.png
+picture: $(REPORTS)/5_place.png $(REPORTS)/final.png doc/images/routed.png
 $(REPORTS)/5_place.png: $(RESULTS)/5_place.def flow/picture.tcl
 	@mkdir -p -m 700 $(BUILD_DIR)/xdg
 	PICTURE_DEF=$< PICTURE_FILE=$@ $(OPENROAD_VIEW) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
@@ -167,6 +167,9 @@ $(REPORTS)/final.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 	@mkdir -p -m 700 $(BUILD_DIR)/xdg
 	PICTURE_DEF=$< PICTURE_FILE=$@ $(OPENROAD_VIEW) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture_final.log; exit 1; }
+# The committed picture of the routed block, made small
+doc/images/routed.png: $(REPORTS)/final.png
+	convert $< -resize 900x -colors 64 -strip $@
 PLACED_DEF ?= $(RESULTS)/5_place.def
 check_floorplan: $(RESULTS)/2_floorplan.def $(PLACED_DEF)
 	@CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def openroad -no_splash -exit flow/check_floorplan.tcl \
@@ -177,6 +180,17 @@ check_floorplan: $(RESULTS)/2_floorplan.def $(PLACED_DEF)
 	  exit $$status
 test_floorplan_check: $(PLACED_DEF)
 	tests/floorplan_check/moved_port.sh $<
+
+# Sign-off
+# The build from the RTL to the GDS and the views, then the sign-off command
+# and the project's own checks. Both always run, and the target fails if
+# either does.
+.PHONY: signoff
+signoff:
+	$(MAKE) finish views
+	@mkdir -p $(LOGS)
+	signoff run signoff/$(DESIGN).toml > $(LOGS)/signoff.log 2>&1; verdict=$$?; tail -60 $(LOGS)/signoff.log; \
+	  $(MAKE) own_checks; checks=$$?; exit $$((verdict || checks))
 
 clean:
 	rm -rf $(BUILD_DIR)
