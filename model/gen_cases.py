@@ -27,6 +27,7 @@ CASES = {
     "odd": (11, 2, 24, 37, 24, 1, (HSWISH, RELU, NONE_ALT), 304),
     "tiny": (1, 1, 16, 1, 8, 0, (HSWISH,), 305),
     "edges": (6, 2, 8, 12, 8, 1, (RELU,), 306),
+    "halves": (10, 2, 8, 8, 16, 0, (NONE, RELU, HSWISH), 307),
     "feed_a": (17, 5, 16, 24, 8, 0, (RELU, HSWISH), 401),
     "feed_b": (9, 4, 16, 8, 16, 1, (HSWISH, NONE), 402),
     "reset_a": (12, 4, 16, 16, 16, 1, (RELU, HSWISH), 501),
@@ -34,7 +35,7 @@ CASES = {
     "reset_c": (10, 3, 8, 20, 16, 0, (RELU, NONE), 503),
     "port_reset": (16, 3, 16, 32, 16, 1, (RELU, HSWISH), 601),
     "short_reset": (8, 2, 8, 8, 8, 1, (RELU, HSWISH), 602),
-    "regs_a": (10, 3, 16, 12, 16, 1, (HSWISH, RELU), 701),
+    "regs_a": (48, 4, 16, 12, 16, 1, (HSWISH, RELU), 701),
     "regs_b": (7, 2, 32, 8, 8, 0, (RELU,), 702),
     "busy_a": (9, 2, 16, 16, 16, 0, (RELU, HSWISH), 801),
     "busy_b": (9, 2, 16, 16, 16, 0, (HSWISH, RELU), 802),
@@ -52,10 +53,10 @@ def random_bits(rng, bits):
     return value & ((1 << bits) - 1)
 
 
-def requant_for(sums, rng, spread_target):
+def requant_for(sums, rng, spread_target, small=False):
     """Bias, multiplier and shift that bring a channel's sums near spread_target."""
     spread = max(float(np.std(sums)), 1.0)
-    mult = int(rng.integers(1 << 14, 1 << 16))
+    mult = int(rng.integers(1, 4)) if small else int(rng.integers(1 << 14, 1 << 16))
     shift = int(round(math.log2(mult * spread / spread_target)))
     shift = max(1, min(63, shift))
     limit = max(1, int(spread / 2))
@@ -110,15 +111,18 @@ def edge_project_params(params):
 def make_layer(name):
     width, height, cin, cexp, cout, residual, activations, seed = CASES[name]
     rng = np.random.default_rng(seed)
-    features = rng.integers(-128, 128, (height, width, cin))
-    taps = rng.integers(-128, 128, (model.TAPS, cexp, cin))
-    project = rng.integers(-128, 128, (cexp, cout))
+    # Small values keep the shifts small, so that many results fall exactly
+    # half way and the rounding direction shows.
+    magnitude = 4 if name == "halves" else 128
+    features = rng.integers(-magnitude, magnitude, (height, width, cin))
+    taps = rng.integers(-magnitude, magnitude, (model.TAPS, cexp, cin))
+    project = rng.integers(-magnitude, magnitude, (cexp, cout))
     layer = model.Layer(width, height, cin, cexp, cout, residual, taps, project,
                         [], [], features, name=name)
 
     acc = model.expand_sums(layer)
     for e in range(cexp):
-        bias, mult, shift = requant_for(acc[:, :, e], rng, EXPAND_SPREAD)
+        bias, mult, shift = requant_for(acc[:, :, e], rng, EXPAND_SPREAD, name == "halves")
         code = activations[e % len(activations)]
         act_max, act_mul = activation_for(code, rng)
         layer.expand_params.append(model.ExpandParams(bias, mult, shift, code, act_max, act_mul))
@@ -127,7 +131,8 @@ def make_layer(name):
 
     sums = model.project_sums(layer, model.expanded_values(layer, acc))
     for o in range(cout):
-        layer.project_params.append(model.ProjectParams(*requant_for(sums[:, :, o], rng, PROJECT_SPREAD)))
+        layer.project_params.append(
+            model.ProjectParams(*requant_for(sums[:, :, o], rng, PROJECT_SPREAD, name == "halves")))
     if name == "edges":
         edge_project_params(layer.project_params)
 

@@ -1,0 +1,1141 @@
+// Self-checking top-level testbench of fmbconv, driven and checked at its ports only
+`timescale 1ns / 1ps
+
+module fmbconv_tb;
+
+  // Register map
+  localparam logic [7:0] CAPABILITY = 8'h00;
+  localparam logic [7:0] CONTROL = 8'h04;
+  localparam logic [7:0] STATUS = 8'h08;
+  localparam logic [7:0] WIDTH = 8'h0C;
+  localparam logic [7:0] HEIGHT = 8'h10;
+  localparam logic [7:0] CHANNELS = 8'h14;
+  localparam logic [7:0] MODE = 8'h18;
+  localparam logic [7:0] SCHEDULE = 8'h1C;
+  localparam logic [7:0] PIXELS_OUT = 8'h20;
+
+  localparam logic [31:0] START = 32'h1;
+  localparam logic [31:0] IRQ_ENABLE = 32'h2;
+  localparam logic [31:0] BUSY = 32'h1;
+  localparam logic [31:0] DONE = 32'h2;
+  localparam logic [31:0] CONFIG_ERROR = 32'h4;
+
+  localparam int MAX_WORDS = 4096;
+  localparam int MAX_BEATS = 8192;
+  localparam int MAX_PIXELS = 4096;
+  localparam real RCLK_PERIOD_NS = 5.0;
+
+  // Cycles the reset synchronizers are given before a port is judged
+  localparam int RESET_SETTLE_CYCLES = 6;
+  localparam int RESET_SETTLE_RCLK = 3;
+  localparam int IDLE_SETTLE_CYCLES = 16;
+
+  typedef struct packed {
+    int width;
+    int height;
+    int cin;
+    int cexp;
+    int cout;
+    int residual;
+    int load_words;
+    int feature_beats;
+    int output_beats;
+  } shape_t;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    STARTING,
+    RUNNING,
+    ENDING
+  } layer_state_t;
+
+  // Clocks
+  real clk_period_ns = 0.909;
+  logic clk = 1'b0;
+  logic rclk = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // rclk starts off the clk grid, and 5 ns is no multiple of the clk period.
+  initial begin
+    #1.37;
+    forever #(RCLK_PERIOD_NS / 2.0) rclk = ~rclk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Ports
+  logic rst_n = 1'b0;
+  logic rrst_n = 1'b0;
+  logic feat_in_valid = 1'b0;
+  wire feat_in_ready;
+  logic [63:0] feat_in_data = '0;
+  logic wload_valid = 1'b0;
+  wire wload_ready;
+  logic [11:0] wload_addr = '0;
+  logic [127:0] wload_data = '0;
+  wire act_out_valid;
+  logic act_out_ready = 1'b0;
+  wire [63:0] act_out_data;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire irq_done;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  fmbconv dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .feat_in_valid(feat_in_valid),
+    .feat_in_ready(feat_in_ready),
+    .feat_in_data(feat_in_data),
+    .wload_valid(wload_valid),
+    .wload_ready(wload_ready),
+    .wload_addr(wload_addr),
+    .wload_data(wload_data),
+    .act_out_valid(act_out_valid),
+    .act_out_ready(act_out_ready),
+    .act_out_data(act_out_data),
+    .rclk(rclk),
+    .rrst_n(rrst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .irq_done(irq_done),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Errors and the end of a run
+  int errors = 0;
+  string test_name = "workload";
+  longint watchdog_cycles = 100000;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL at %0t, cycle %0d: %s", $time, cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  task automatic end_run();
+    repeat (20) @(posedge clk);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    if (cycle == watchdog_cycles) begin
+      $display("BENCH FAIL: watchdog, test %s still running after %0d cycles", test_name, cycle);
+      $finish;
+    end
+  end
+
+  // Random numbers (xorshift), seeded by +seed
+  int unsigned random_state = 32'h2545_f491;
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    int unsigned bound = limit;
+    return int'(random_next() % bound);
+  endfunction
+
+  // Case files
+  logic [31:0] shape_words [0:8];
+  logic [139:0] load_words [0:MAX_WORDS - 1];
+  int load_count = 0;
+  logic [63:0] feature_beats [0:MAX_BEATS - 1];
+  int feature_count = 0;
+  logic [63:0] expected_beats [0:MAX_BEATS - 1];
+
+  function automatic string case_file(string name, string file);
+    return $sformatf("tests/cases/%s/%s", name, file);
+  endfunction
+
+  task automatic read_shape(string name, output shape_t shape);
+    for (int i = 0; i < 9; i++) shape_words[i] = '0;
+    $readmemh(case_file(name, "layer.hex"), shape_words);
+    shape.width = int'(shape_words[0]);
+    shape.height = int'(shape_words[1]);
+    shape.cin = int'(shape_words[2]);
+    shape.cexp = int'(shape_words[3]);
+    shape.cout = int'(shape_words[4]);
+    shape.residual = int'(shape_words[5]);
+    shape.load_words = int'(shape_words[6]);
+    shape.feature_beats = int'(shape_words[7]);
+    shape.output_beats = int'(shape_words[8]);
+    if (shape.width == 0 || shape.output_beats == 0 || shape.load_words > MAX_WORDS
+        || shape.feature_beats > MAX_BEATS || shape.output_beats > MAX_BEATS
+        || shape.width * shape.height > MAX_PIXELS) begin
+      fail($sformatf("case %s: layer.hex is missing or out of range", name));
+      $finish;
+    end
+  endtask
+
+  task automatic read_weights(string name);
+    shape_t shape;
+    read_shape(name, shape);
+    $readmemh(case_file(name, "wload.hex"), load_words, 0, shape.load_words - 1);
+    load_count = shape.load_words;
+  endtask
+
+  task automatic read_features(string name);
+    shape_t shape;
+    read_shape(name, shape);
+    $readmemh(case_file(name, "feat.hex"), feature_beats, 0, shape.feature_beats - 1);
+    feature_count = shape.feature_beats;
+  endtask
+
+  // Junk in every weight and parameter word, so that a layer that reads a word
+  // it did not load gives a wrong result.
+  task automatic fill_weight_junk();
+    for (int address = 0; address < 'hAA0; address++) begin
+      load_words[address] = {address[11:0], random_next(), random_next(), random_next(), random_next()};
+    end
+    load_count = 'hAA0;
+  endtask
+
+  // Reset state seen from the bench
+  int core_reset_cycles = 0;
+  int core_run_cycles = 0;
+  int port_reset_rclk = 0;
+  int core_reset_rclk = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_cycles <= core_reset_cycles + 1;
+      core_run_cycles <= 0;
+    end else begin
+      core_reset_cycles <= 0;
+      core_run_cycles <= core_run_cycles + 1;
+    end
+  end
+
+  always @(posedge rclk) begin
+    port_reset_rclk <= rrst_n ? 0 : port_reset_rclk + 1;
+    core_reset_rclk <= rst_n ? 0 : core_reset_rclk + 1;
+  end
+
+  // Layer bookkeeping, shared by the tasks and the port monitors
+  layer_state_t layer_state = IDLE;
+  shape_t checked_shape = '0;
+  string checked_name = "";
+  int features_allowed = 0;
+  int outputs_left = 0;
+  int outputs_taken = 0;
+  longint start_request_cycle = 0;
+  longint last_beat_cycle = 0;
+  longint pixel_first_cycle [0:MAX_PIXELS - 1];
+  bit start_in_doubt = 1'b0;
+  bit stream_checks = 1'b0;
+
+  // Output port: every beat against the model, in order
+  logic out_waiting = 1'b0;
+  logic [63:0] out_waiting_data = '0;
+
+  always @(posedge clk) begin
+    if (stream_checks && rst_n && core_reset_cycles == 0) begin
+      if (out_waiting && !act_out_valid) begin
+        fail("act_out_valid fell before its beat was taken");
+      end else if (out_waiting && act_out_data != out_waiting_data) begin
+        fail($sformatf("act_out_data changed from %h to %h while waiting", out_waiting_data, act_out_data));
+      end
+      if (act_out_valid && outputs_left == 0 && !start_in_doubt) begin
+        fail($sformatf("act_out_valid high with no beat due (%0d of layer %s taken)", outputs_taken, checked_name));
+      end
+      if (act_out_valid && act_out_ready && outputs_left > 0) begin
+        check_beat(outputs_taken, act_out_data);
+        if (outputs_taken % (checked_shape.cout / 8) == 0) begin
+          pixel_first_cycle[outputs_taken / (checked_shape.cout / 8)] = cycle;
+        end
+        outputs_taken++;
+        outputs_left--;
+        last_beat_cycle = cycle;
+        if (outputs_left == 0 && layer_state == RUNNING) layer_state = ENDING;
+      end
+    end
+    out_waiting <= act_out_valid && !act_out_ready && rst_n;
+    out_waiting_data <= act_out_data;
+  end
+
+  function automatic void check_beat(int index, logic [63:0] data);
+    int octets = checked_shape.cout / 8;
+    int pixel = index / octets;
+    logic [63:0] expected = expected_beats[index];
+    if (data !== expected) begin
+      for (int b = 0; b < 8; b++) begin
+        if (data[8 * b +: 8] !== expected[8 * b +: 8]) begin
+          fail($sformatf("layer %s beat %0d: pixel %0d (row %0d, x %0d) channel %0d expected %0d, got %0d",
+                         checked_name, index, pixel, pixel / checked_shape.width, pixel % checked_shape.width,
+                         8 * (index % octets) + b, $signed(expected[8 * b +: 8]), $signed(data[8 * b +: 8])));
+        end
+      end
+    end
+  endfunction
+
+  // Feature and weight ports, and the interrupt
+  always @(posedge clk) begin
+    if (stream_checks && rst_n && core_reset_cycles == 0) begin
+      if (feat_in_valid && feat_in_ready) begin
+        if (features_allowed == 0) fail("feature beat taken with no layer started or all its beats in");
+        else features_allowed--;
+      end else if (feat_in_ready && features_allowed == 0 && !start_in_doubt) begin
+        fail("feat_in_ready high with no layer started or all its beats in");
+      end
+      if (layer_state == RUNNING && wload_ready) begin
+        fail("wload_ready high while a layer runs");
+      end
+      if (layer_state == IDLE && !start_in_doubt && core_run_cycles > IDLE_SETTLE_CYCLES && !wload_ready) begin
+        fail("wload_ready low with the core out of reset and no layer running");
+      end
+      if (layer_state == RUNNING && irq_done) begin
+        fail("irq_done high while a layer runs after DONE was cleared");
+      end
+    end
+  end
+
+  // Ports are quiet while the core is in reset.
+  always @(posedge clk) begin
+    if (!rst_n && core_reset_cycles >= RESET_SETTLE_CYCLES) begin
+      if (feat_in_ready) fail("feat_in_ready high during core reset");
+      if (wload_ready) fail("wload_ready high during core reset");
+      if (act_out_valid) fail("act_out_valid high during core reset");
+      if (irq_done) fail("irq_done high during core reset");
+    end
+  end
+
+  // Register port: no acknowledge during a reset or without a request
+  logic last_reg_ack = 1'b0;
+
+  always @(posedge rclk) begin
+    if (!rrst_n && port_reset_rclk >= RESET_SETTLE_RCLK && reg_ack) begin
+      fail("reg_ack high during register-port reset");
+    end
+    if (!rst_n && core_reset_rclk >= RESET_SETTLE_RCLK && reg_ack && !last_reg_ack) begin
+      fail("reg_ack raised during core reset");
+    end
+    if (rrst_n && reg_ack && !last_reg_ack && !reg_req) begin
+      fail("reg_ack raised with no request");
+    end
+    last_reg_ack <= reg_ack;
+  end
+
+  // Register port tasks
+  bit reg_port_busy = 1'b0;
+  bit reg_acked = 1'b0;
+  longint reg_request_cycle = 0;
+  realtime reg_ack_time = 0;
+
+  // A four-phase access. The bench drops the request when the register
+  // port is reset, as the host's own port would.
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, input int timeout_rclk = 200, input bit at_once = 1'b0);
+    int waited = 0;
+    read_data = '0;
+    while (reg_port_busy) @(posedge rclk);
+    reg_port_busy = 1'b1;
+    reg_acked = 1'b0;
+    if (!at_once) begin
+      @(posedge rclk);
+      #0.1;
+    end
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_request_cycle = cycle;
+    forever begin
+      @(posedge rclk);
+      if (!rrst_n) break;
+      if (reg_ack) begin
+        reg_acked = 1'b1;
+        reg_ack_time = $realtime;
+        read_data = reg_rdata;
+        break;
+      end
+      waited++;
+      if (waited == timeout_rclk) begin
+        fail($sformatf("no reg_ack for %s of address %h after %0d rclk cycles",
+                       write ? "write" : "read", address, timeout_rclk));
+        break;
+      end
+    end
+    #0.1;
+    reg_req = 1'b0;
+    if (reg_acked) begin
+      if (write && read_data != 0) fail($sformatf("write of address %h returned read data %h", address, read_data));
+      waited = 0;
+      do begin
+        @(posedge rclk);
+        waited++;
+      end while (reg_ack && rrst_n && waited < timeout_rclk);
+      if (reg_ack && rrst_n) fail($sformatf("reg_ack stayed high after the request of address %h fell", address));
+    end
+    reg_port_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic reg_expect(logic [7:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // Shape and schedule
+  int columns = 4;
+
+  function automatic logic [31:0] channels_word(shape_t shape);
+    return {8'h00, shape.cout[7:0], shape.cexp[7:0], shape.cin[7:0]};
+  endfunction
+
+  function automatic int groups_of(shape_t shape);
+    return (shape.cexp + columns - 1) / columns;
+  endfunction
+
+  function automatic int pixel_time_of(shape_t shape);
+    int groups = groups_of(shape);
+    int pixel_time = shape.cin / 2;
+    if (shape.cout / 2 > pixel_time) pixel_time = shape.cout / 2;
+    if (columns > pixel_time) pixel_time = columns;
+    if ((shape.cout + groups - 1) / groups > pixel_time) pixel_time = (shape.cout + groups - 1) / groups;
+    return pixel_time;
+  endfunction
+
+  function automatic logic [31:0] schedule_word(shape_t shape);
+    int groups = groups_of(shape);
+    int pixel_time = pixel_time_of(shape);
+    return {16'h0000, groups[7:0], pixel_time[7:0]};
+  endfunction
+
+  function automatic int strip_cycles_of(shape_t shape);
+    return 8 * groups_of(shape) * pixel_time_of(shape);
+  endfunction
+
+  task automatic configure(shape_t shape);
+    reg_write(WIDTH, shape.width);
+    reg_write(HEIGHT, shape.height);
+    reg_write(CHANNELS, channels_word(shape));
+    reg_write(MODE, shape.residual);
+  endtask
+
+  task automatic read_capability(bit print_figure);
+    logic [31:0] capability;
+    reg_access(1'b0, CAPABILITY, '0, capability, 200, 1'b1);
+    columns = int'(capability[7:0]);
+    if (columns != 4 && columns != 5) fail($sformatf("CAPABILITY EXPAND_COLUMNS is %0d", columns));
+    if (capability[31:8] !== 24'h01_08) fail($sformatf("CAPABILITY reads %h", capability));
+    if (columns < 1) columns = 4;
+    if (print_figure) $display("FIGURE expand_columns %0d", columns);
+  endtask
+
+  // Stream drivers. They are clocked processes, like the logic they face,
+  // so that a transfer is seen at exactly the edge where it happens. A task
+  // starts one and waits until it has sent its last word.
+  int feature_gap_mode = 0;
+  int load_gap_mode = 0;
+  int gap_scale = 64;
+  bit stream_abort = 1'b0;
+  bit feeding = 1'b0;
+  bit loading = 1'b0;
+  int feature_next = 0;
+  int feature_gap = 0;
+  int load_next = 0;
+  int load_gap = 0;
+
+  function automatic int pick_gap(int mode);
+    int draw;
+    if (mode == 0) return 0;
+    draw = random_below(100);
+    if (mode == 1) return draw < 30 ? 1 + random_below(3) : 0;
+    if (draw < 2) return gap_scale + random_below(2 * gap_scale);
+    if (draw < 45) return 1 + random_below(6);
+    return 0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (feat_in_valid && feat_in_ready) begin
+      feature_next++;
+      feature_gap = pick_gap(feature_gap_mode);
+    end
+    if (stream_abort || !feeding || feature_next >= feature_count) begin
+      feat_in_valid <= 1'b0;
+      feeding = 1'b0;
+    end else if (feat_in_valid && !feat_in_ready) begin
+      feat_in_valid <= 1'b1;
+    end else if (feature_gap > 0) begin
+      feat_in_valid <= 1'b0;
+      feature_gap--;
+    end else begin
+      feat_in_valid <= 1'b1;
+      feat_in_data <= feature_beats[feature_next];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (wload_valid && wload_ready) begin
+      load_next++;
+      load_gap = pick_gap(load_gap_mode);
+    end
+    if (stream_abort || !loading || load_next >= load_count) begin
+      wload_valid <= 1'b0;
+      loading = 1'b0;
+    end else if (wload_valid && !wload_ready) begin
+      wload_valid <= 1'b1;
+    end else if (load_gap > 0) begin
+      wload_valid <= 1'b0;
+      load_gap--;
+    end else begin
+      wload_valid <= 1'b1;
+      wload_addr <= load_words[load_next][139:128];
+      wload_data <= load_words[load_next][127:0];
+    end
+  end
+
+  task automatic start_feeding();
+    feature_next = 0;
+    feature_gap = pick_gap(feature_gap_mode);
+    feeding = 1'b1;
+  endtask
+
+  task automatic start_loading();
+    load_next = 0;
+    load_gap = pick_gap(load_gap_mode);
+    loading = 1'b1;
+  endtask
+
+  task automatic load_weights(string name);
+    read_weights(name);
+    start_loading();
+    wait (!loading);
+  endtask
+
+  // Output ready patterns: 0 always, 1 random, 2 long random stalls,
+  // 3 stalls of one strip whose phase moves on by a seventh of a strip each time
+  int ready_mode = 0;
+  int stall_scale = 256;
+  int stall_left = 0;
+  int stall_kind = 0;
+
+  always @(posedge clk) begin
+    case (ready_mode)
+      0: act_out_ready <= 1'b1;
+      1: act_out_ready <= random_below(4) != 0;
+      2: begin
+        if (stall_left > 0) begin
+          stall_left <= stall_left - 1;
+          if (stall_kind == 2) act_out_ready <= random_below(2) != 0;
+        end else begin
+          stall_kind = random_below(3);
+          if (stall_kind == 0) stall_left <= 1 + random_below(2 * stall_scale);
+          else stall_left <= 1 + random_below(stall_scale);
+          act_out_ready <= stall_kind != 0;
+        end
+      end
+      default: begin
+        if (stall_left > 0) begin
+          stall_left <= stall_left - 1;
+        end else begin
+          stall_kind = stall_kind == 0 ? 1 : 0;
+          stall_left <= stall_kind == 0 ? stall_scale : stall_scale / 7 + 1;
+          act_out_ready <= stall_kind != 0;
+        end
+      end
+    endcase
+  end
+
+  // Layer control
+  bit irq_on = 1'b0;
+  longint layer_timeout = 200000;
+
+  task automatic start_layer(string name, shape_t shape);
+    read_expected(name, shape);
+    features_allowed = features_allowed + shape.feature_beats;
+    outputs_left = shape.output_beats;
+    outputs_taken = 0;
+    layer_state = STARTING;
+    reg_write(CONTROL, START | (irq_on ? IRQ_ENABLE : 0));
+    start_request_cycle = reg_request_cycle;
+    if (layer_state == STARTING) layer_state = outputs_left > 0 ? RUNNING : ENDING;
+  endtask
+
+  task automatic read_expected(string name, shape_t shape);
+    $readmemh(case_file(name, "out.hex"), expected_beats, 0, shape.output_beats - 1);
+    checked_shape = shape;
+    checked_name = name;
+  endtask
+
+  task automatic wait_outputs();
+    longint limit = cycle + layer_timeout;
+    while (outputs_left > 0 && cycle < limit) @(posedge clk);
+    if (outputs_left > 0) begin
+      fail($sformatf("layer %s: %0d of %0d output beats after %0d cycles", checked_name, outputs_taken,
+                     checked_shape.output_beats, layer_timeout));
+      end_run();
+    end
+  endtask
+
+  // After the last beat: DONE, BUSY, the interrupt, PIXELS_OUT and SCHEDULE, then DONE is cleared.
+  task automatic finish_layer();
+    logic [31:0] status;
+    repeat (10) @(posedge clk);
+    reg_read(STATUS, status);
+    if (status !== DONE) fail($sformatf("layer %s: STATUS reads %h after the last beat, expected DONE", checked_name, status));
+    reg_expect(PIXELS_OUT, checked_shape.width * checked_shape.height, "PIXELS_OUT after the layer");
+    reg_expect(SCHEDULE, schedule_word(checked_shape), "SCHEDULE of the layer");
+    if (irq_on && !irq_done) fail($sformatf("layer %s: irq_done low with DONE and IRQ_ENABLE set", checked_name));
+    if (!irq_on && irq_done) fail($sformatf("layer %s: irq_done high with IRQ_ENABLE clear", checked_name));
+    reg_write(STATUS, DONE);
+    repeat (8) @(posedge clk);
+    if (irq_done) fail("irq_done still high after DONE was cleared");
+    reg_expect(STATUS, 0, "STATUS after DONE is cleared");
+    layer_state = IDLE;
+    $display("layer %s: %0d beats checked, last beat %0d cycles after START", checked_name, outputs_taken,
+             last_beat_cycle - start_request_cycle);
+  endtask
+
+  task automatic run_layer(string name, bit load = 1'b1);
+    shape_t shape;
+    read_shape(name, shape);
+    if (load) load_weights(name);
+    configure(shape);
+    read_features(name);
+    start_feeding();
+    stall_scale = strip_cycles_of(shape);
+    start_layer(name, shape);
+    wait_outputs();
+    finish_layer();
+    wait (!feeding);
+  endtask
+
+  // Resets
+  // The register port leaves reset first and has seen the core's reset for
+  // ten rclk cycles before the core leaves it, so the first access, made at
+  // once, is one made during a core reset and must be performed.
+  task automatic reset_both();
+    stream_checks = 1'b0;
+    rst_n = 1'b0;
+    rrst_n = 1'b0;
+    #50.3;
+    rrst_n = 1'b1;
+    #50.4;
+    rst_n = 1'b1;
+    stream_checks = 1'b1;
+  endtask
+
+  // The bench side of a core reset: every stream stops, as the host's would.
+  task automatic core_reset_begin();
+    stream_abort = 1'b1;
+    stream_checks = 1'b0;
+    rst_n = 1'b0;
+    layer_state = IDLE;
+    features_allowed = 0;
+    outputs_left = 0;
+    repeat (2) @(posedge clk);
+    stream_abort = 1'b0;
+  endtask
+
+  task automatic core_reset_end();
+    rst_n = 1'b1;
+    stream_checks = 1'b1;
+  endtask
+
+  task automatic expect_cleared_registers(string what);
+    reg_expect(CONTROL, 0, what);
+    reg_expect(STATUS, 0, what);
+    reg_expect(WIDTH, 0, what);
+    reg_expect(HEIGHT, 0, what);
+    reg_expect(CHANNELS, 0, what);
+    reg_expect(MODE, 0, what);
+    reg_expect(SCHEDULE, 0, what);
+    reg_expect(PIXELS_OUT, 0, what);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Tests
+
+  // 32-128-32 tile of 16 x 4 pixels at full rate.
+  // pixel_cycles is the mean spacing of first beats from output pixel 8 to
+  // output pixel 56, the first pixels of the second strip of rows 0 and 3.
+  // Every pixel of a strip finishes at once, so this spans six whole strips
+  // and reads the steady rate, row changes included.
+  task automatic test_workload();
+    shape_t shape;
+    longint pixel_cycles;
+    longint tile_cycles;
+    watchdog_cycles = 80000;
+    reset_both();
+    read_capability(1'b1);
+    irq_on = 1'b1;
+    read_shape("workload", shape);
+    run_layer("workload");
+    pixel_cycles = (pixel_first_cycle[56] - pixel_first_cycle[8] + 24) / 48;
+    tile_cycles = last_beat_cycle - start_request_cycle;
+    if (pixel_cycles != groups_of(shape) * pixel_time_of(shape)) begin
+      fail($sformatf("steady state %0d cycles a pixel, the schedule gives G x T = %0d", pixel_cycles,
+                     groups_of(shape) * pixel_time_of(shape)));
+    end
+    $display("FIGURE pixel_cycles %0d", pixel_cycles);
+    $display("FIGURE tile_cycles %0d", tile_cycles);
+  endtask
+
+  // Output stalls, long and random, in every phase of a strip
+  task automatic test_stalls();
+    watchdog_cycles = 150000;
+    reset_both();
+    read_capability(1'b0);
+    irq_on = 1'b1;
+    ready_mode = 2;
+    run_layer("stall_a");
+    ready_mode = 3;
+    run_layer("stall_b");
+    ready_mode = 2;
+    run_layer("narrow");
+  endtask
+
+  // Short and odd shapes back to back, each next layer's first feature beat
+  // offered while the layer before still runs
+  task automatic test_shapes();
+    string names [7] = '{"project_lane", "wide", "deep", "odd", "tiny", "edges", "halves"};
+    shape_t shape;
+    watchdog_cycles = 100000;
+    reset_both();
+    read_capability(1'b0);
+    fill_weight_junk();
+    start_loading();
+    wait (!loading);
+    irq_on = 1'b0;
+    for (int i = 0; i < 7; i++) begin
+      read_shape(names[i], shape);
+      load_weights(names[i]);
+      configure(shape);
+      if (i == 0) begin
+        read_features(names[i]);
+        start_feeding();
+      end
+      ready_mode = i % 2;
+      stall_scale = strip_cycles_of(shape);
+      start_layer(names[i], shape);
+      if (i < 6) begin
+        wait (!feeding);
+        read_features(names[i + 1]);
+        start_feeding();
+      end
+      wait_outputs();
+      finish_layer();
+    end
+  endtask
+
+  // Slow feature input and weight load with random gaps
+  task automatic test_feed();
+    watchdog_cycles = 100000;
+    reset_both();
+    read_capability(1'b0);
+    irq_on = 1'b1;
+    feature_gap_mode = 2;
+    load_gap_mode = 1;
+    ready_mode = 1;
+    gap_scale = 400;
+    run_layer("feed_a");
+    gap_scale = 200;
+    run_layer("feed_b");
+  endtask
+
+  // Core reset alone, in a running layer, three times
+  // The streams of the next layer are offered from inside the reset, so that
+  // every stream port sees a transfer offered in the first cycle after it.
+  task automatic core_reset_pulse(realtime hold_ns, string next_name);
+    realtime began = $realtime;
+    core_reset_begin();
+    read_weights(next_name);
+    read_features(next_name);
+    #(hold_ns - ($realtime - began) - 5.0);
+    start_loading();
+    start_feeding();
+    #(hold_ns - ($realtime - began));
+    core_reset_end();
+  endtask
+
+  task automatic test_core_reset();
+    shape_t shape;
+    logic [31:0] data;
+    realtime release_time;
+    watchdog_cycles = 60000;
+    reset_both();
+    read_capability(1'b0);
+    irq_on = 1'b1;
+    ready_mode = 1;
+
+    // First: a CAPABILITY read is pending when the reset begins, so it must
+    // be answered after the reset with data zero.
+    read_shape("reset_a", shape);
+    load_weights("reset_a");
+    configure(shape);
+    read_features("reset_a");
+    start_feeding();
+    start_layer("reset_a", shape);
+    wait (outputs_taken >= shape.output_beats / 2);
+    read_shape("reset_b", shape);
+    fork
+      reg_access(1'b0, CAPABILITY, '0, data, 400);
+      begin
+        @(posedge rclk);
+        #0.2;
+        core_reset_pulse(40 * RCLK_PERIOD_NS + 0.43, "reset_b");
+        release_time = $realtime;
+      end
+    join
+    if (!reg_acked || reg_ack_time < release_time) fail("access pending at core reset not answered after it");
+    if (data !== 0) fail($sformatf("access pending at core reset returned %h, expected zero", data));
+    expect_cleared_registers("after core reset");
+    configure(shape);
+    wait (!loading);
+    start_layer("reset_b", shape);
+    wait (outputs_taken >= shape.output_beats / 3);
+
+    // Second: a CAPABILITY read made during the reset is performed after it.
+    read_shape("reset_c", shape);
+    fork
+      begin
+        repeat (5) @(posedge rclk);
+        reg_access(1'b0, CAPABILITY, '0, data, 400);
+      end
+      begin
+        core_reset_pulse(30 * RCLK_PERIOD_NS + 0.31, "reset_c");
+        release_time = $realtime;
+      end
+    join
+    if (!reg_acked || reg_ack_time < release_time) fail("access made during core reset not answered after it");
+    if (data[31:8] !== 24'h01_08) fail($sformatf("access made during core reset read CAPABILITY as %h", data));
+    configure(shape);
+    wait (!loading);
+    start_layer("reset_c", shape);
+    wait_outputs();
+    finish_layer();
+
+    // Third: an idle reset, and a write in the first rclk cycle after it
+    core_reset_pulse(8 * RCLK_PERIOD_NS + 0.77, "reset_c");
+    reg_access(1'b1, WIDTH, shape.width, data, 200, 1'b1);
+    reg_expect(WIDTH, shape.width, "write in the first cycle after core reset");
+    configure(shape);
+    wait (!loading);
+    stall_scale = strip_cycles_of(shape);
+    start_layer("reset_c", shape);
+    wait_outputs();
+    finish_layer();
+  endtask
+
+  // A core reset of five cycles while a START write is pending or has just
+  // been acknowledged. Wherever it falls, no layer may run after it.
+  task automatic test_short_reset();
+    shape_t shape;
+    logic [31:0] data;
+    watchdog_cycles = 60000;
+    reset_both();
+    read_capability(1'b0);
+    irq_on = 1'b0;
+    read_shape("short_reset", shape);
+    load_weights("short_reset");
+    for (int step = 0; step < 24; step++) begin
+      configure(shape);
+      start_in_doubt = 1'b1;
+      fork
+        reg_access(1'b1, CONTROL, START, data, 400);
+        begin
+          @(posedge rclk);
+          #(0.3 + 2.9 * step);
+          rst_n = 1'b0;
+          repeat (5) @(posedge clk);
+          #0.1;
+          rst_n = 1'b1;
+        end
+      join
+      repeat (20) @(posedge rclk);
+      start_in_doubt = 1'b0;
+      reg_expect(STATUS, 0, $sformatf("STATUS after a short reset %0.1f ns into a START", 0.3 + 2.9 * step));
+      reg_expect(SCHEDULE, 0, "SCHEDULE after a short reset");
+      reg_expect(WIDTH, 0, "WIDTH after a short reset");
+    end
+    irq_on = 1'b1;
+    run_layer("short_reset");
+  endtask
+
+  // Register-port reset alone during a layer: the layer goes on
+  task automatic test_port_reset();
+    shape_t shape;
+    logic [31:0] data;
+    logic [31:0] height_after;
+    watchdog_cycles = 60000;
+    reset_both();
+    read_capability(1'b0);
+    irq_on = 1'b1;
+    ready_mode = 1;
+    read_shape("port_reset", shape);
+    load_weights("port_reset");
+    configure(shape);
+    read_features("port_reset");
+    start_feeding();
+    stall_scale = strip_cycles_of(shape);
+    start_layer("port_reset", shape);
+    wait (outputs_taken >= shape.output_beats / 4);
+
+    // A HEIGHT write is pending when the port is reset.
+    fork
+      reg_access(1'b1, HEIGHT, 32'h1234, data, 400);
+      begin
+        @(posedge rclk);
+        #(RCLK_PERIOD_NS + 1.1);
+        rrst_n = 1'b0;
+        #(8 * RCLK_PERIOD_NS);
+        rrst_n = 1'b1;
+      end
+    join
+    if (reg_acked) fail("access pending at register-port reset was acknowledged");
+    reg_access(1'b0, HEIGHT, '0, height_after, 200, 1'b1);
+    if (height_after !== shape.height && height_after !== 32'h1234) begin
+      fail($sformatf("HEIGHT reads %h after a dropped write of 1234 over %h", height_after, shape.height));
+    end
+    reg_expect(STATUS, BUSY, "STATUS after register-port reset");
+
+    // A pulse shorter than an rclk period, with no access pending
+    wait (outputs_taken >= shape.output_beats / 2);
+    #0.9;
+    rrst_n = 1'b0;
+    #(0.4 * RCLK_PERIOD_NS);
+    rrst_n = 1'b1;
+    reg_expect(STATUS, BUSY, "STATUS after a short register-port reset");
+    reg_expect(SCHEDULE, schedule_word(shape), "SCHEDULE after a register-port reset");
+    wait_outputs();
+    finish_layer();
+    reg_expect(HEIGHT, height_after, "HEIGHT at the end");
+  endtask
+
+  // Register map, illegal shapes, START while BUSY, the interrupt
+  task automatic illegal_start(int width, int height, int cin, int cexp, int cout, int residual);
+    shape_t shape = '0;
+    logic [31:0] status;
+    shape.width = width;
+    shape.height = height;
+    shape.cin = cin;
+    shape.cexp = cexp;
+    shape.cout = cout;
+    shape.residual = residual;
+    configure(shape);
+    reg_write(CONTROL, START);
+    reg_read(STATUS, status);
+    if (status !== CONFIG_ERROR) begin
+      fail($sformatf("shape %0d x %0d, %0d-%0d-%0d, residual %0d: STATUS reads %h, expected CONFIG_ERROR",
+                     width, height, cin, cexp, cout, residual, status));
+    end
+    reg_write(STATUS, DONE);
+    reg_expect(STATUS, CONFIG_ERROR, "CONFIG_ERROR after writing only the DONE bit");
+    reg_write(STATUS, CONFIG_ERROR);
+    reg_expect(STATUS, 0, "STATUS after clearing CONFIG_ERROR");
+  endtask
+
+  task automatic test_registers();
+    logic [7:0] unlisted [12] = '{8'h24, 8'h28, 8'h40, 8'h80, 8'hFC, 8'h01, 8'h02, 8'h03, 8'h05, 8'h0D, 8'h0E, 8'h13};
+    shape_t shape;
+    shape_t next_shape;
+    shape_t illegal_shape;
+    logic [31:0] data;
+    int taken_before;
+    watchdog_cycles = 60000;
+    reset_both();
+    read_capability(1'b0);
+
+    // Reset values, unlisted addresses, field widths, read-only registers
+    expect_cleared_registers("after reset");
+    for (int i = 0; i < 12; i++) begin
+      reg_write(unlisted[i], 32'hFFFF_FFFF);
+      reg_expect(unlisted[i], 0, "unlisted address");
+    end
+    expect_cleared_registers("after writes to unlisted addresses");
+    reg_write(WIDTH, 32'hFFFF_FFFF);
+    reg_expect(WIDTH, 32'h0000_00FF, "WIDTH field");
+    reg_write(HEIGHT, 32'hFFFF_FFFF);
+    reg_expect(HEIGHT, 32'h0000_FFFF, "HEIGHT field");
+    reg_write(CHANNELS, 32'hFFFF_FFFF);
+    reg_expect(CHANNELS, 32'h00FF_FFFF, "CHANNELS fields");
+    reg_write(MODE, 32'hFFFF_FFFF);
+    reg_expect(MODE, 32'h0000_0001, "MODE field");
+    reg_write(CONTROL, 32'hFFFF_FFFE);
+    reg_expect(CONTROL, IRQ_ENABLE, "CONTROL fields");
+    reg_write(CONTROL, 0);
+    reg_expect(CONTROL, 0, "CONTROL cleared");
+    reg_write(CAPABILITY, 32'h0);
+    reg_read(CAPABILITY, data);
+    if (data[7:0] != columns[7:0] || data[31:8] !== 24'h01_08) fail("CAPABILITY changed by a write");
+    reg_write(SCHEDULE, 32'hFFFF_FFFF);
+    reg_expect(SCHEDULE, 0, "SCHEDULE is read-only");
+    reg_write(PIXELS_OUT, 32'hFFFF_FFFF);
+    reg_expect(PIXELS_OUT, 0, "PIXELS_OUT is read-only");
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    reg_expect(STATUS, 0, "STATUS with nothing set");
+
+    // Illegal shapes
+    illegal_start(0, 4, 8, 8, 8, 0);
+    illegal_start(129, 4, 8, 8, 8, 0);
+    illegal_start(255, 4, 8, 8, 8, 0);
+    illegal_start(8, 0, 8, 8, 8, 0);
+    illegal_start(8, 4, 0, 8, 8, 0);
+    illegal_start(8, 4, 12, 8, 8, 0);
+    illegal_start(8, 4, 40, 8, 8, 0);
+    illegal_start(8, 4, 33, 8, 8, 0);
+    illegal_start(8, 4, 8, 0, 8, 0);
+    illegal_start(8, 4, 8, 129, 8, 0);
+    illegal_start(8, 4, 8, 255, 8, 0);
+    illegal_start(8, 4, 8, 8, 0, 0);
+    illegal_start(8, 4, 8, 8, 20, 0);
+    illegal_start(8, 4, 8, 8, 64, 0);
+    illegal_start(8, 4, 16, 8, 8, 1);
+    illegal_start(8, 4, 24, 8, 32, 1);
+    reg_expect(SCHEDULE, 0, "SCHEDULE after refused starts");
+
+    // A layer with the interrupt off; the shape registers change under it.
+    irq_on = 1'b0;
+    ready_mode = 1;
+    read_shape("regs_a", shape);
+    read_shape("regs_b", next_shape);
+    load_weights("regs_a");
+    configure(shape);
+    read_features("regs_a");
+    start_feeding();
+    start_layer("regs_a", shape);
+    reg_expect(STATUS, BUSY, "STATUS while running");
+    reg_expect(SCHEDULE, schedule_word(shape), "SCHEDULE while running");
+    illegal_shape = next_shape;
+    illegal_shape.width = 0;
+    configure(illegal_shape);
+    reg_write(CONTROL, START);
+    reg_expect(STATUS, BUSY, "START while BUSY with an illegal shape");
+    configure(next_shape);
+    reg_write(CONTROL, START);
+    reg_expect(STATUS, BUSY, "START while BUSY");
+    reg_expect(SCHEDULE, schedule_word(shape), "SCHEDULE after START while BUSY");
+    for (int poll = 0; poll < 4 && outputs_left > 0; poll++) begin
+      repeat (300) @(posedge clk);
+      taken_before = outputs_taken / (shape.cout / 8);
+      reg_read(PIXELS_OUT, data);
+      if (int'(data) < taken_before || int'(data) > outputs_taken / (shape.cout / 8)) begin
+        fail($sformatf("PIXELS_OUT reads %0d, pixels sent were %0d at the request and %0d at the answer",
+                       data, taken_before, outputs_taken / (shape.cout / 8)));
+      end
+    end
+    wait_outputs();
+    repeat (10) @(posedge clk);
+    reg_expect(STATUS, DONE, "STATUS after the layer");
+    reg_expect(PIXELS_OUT, shape.width * shape.height, "PIXELS_OUT after the layer");
+    repeat (30) @(posedge clk);
+    if (irq_done) fail("irq_done high with IRQ_ENABLE clear");
+
+    // The interrupt follows DONE and IRQ_ENABLE.
+    reg_write(CONTROL, IRQ_ENABLE);
+    repeat (8) @(posedge clk);
+    if (!irq_done) fail("irq_done low after IRQ_ENABLE was set with DONE set");
+    reg_write(CONTROL, 0);
+    repeat (8) @(posedge clk);
+    if (irq_done) fail("irq_done high after IRQ_ENABLE was cleared");
+    reg_write(CONTROL, IRQ_ENABLE);
+    reg_write(STATUS, CONFIG_ERROR);
+    reg_expect(STATUS, DONE, "DONE after writing the CONFIG_ERROR bit");
+    reg_write(STATUS, 0);
+    reg_expect(STATUS, DONE, "DONE after writing zero");
+    if (!irq_done) fail("irq_done low with DONE and IRQ_ENABLE set");
+    reg_write(STATUS, DONE);
+    repeat (8) @(posedge clk);
+    if (irq_done) fail("irq_done high after DONE was cleared");
+    reg_expect(STATUS, 0, "STATUS after clearing DONE");
+    layer_state = IDLE;
+
+    // The next START takes the shape written while the last layer ran.
+    reg_expect(WIDTH, next_shape.width, "WIDTH written while BUSY");
+    reg_expect(CHANNELS, channels_word(next_shape), "CHANNELS written while BUSY");
+    irq_on = 1'b1;
+    load_weights("regs_b");
+    read_features("regs_b");
+    start_feeding();
+    start_layer("regs_b", next_shape);
+    wait_outputs();
+    finish_layer();
+  endtask
+
+  // A weight load offered while a layer runs waits for the end of the layer,
+  // and the next layer uses the new weights.
+  task automatic test_wload_busy();
+    shape_t shape;
+    watchdog_cycles = 60000;
+    reset_both();
+    read_capability(1'b0);
+    irq_on = 1'b1;
+    ready_mode = 1;
+    read_shape("busy_a", shape);
+    load_weights("busy_a");
+    configure(shape);
+    read_features("busy_a");
+    start_feeding();
+    start_layer("busy_a", shape);
+    read_weights("busy_b");
+    load_gap_mode = 1;
+    start_loading();
+    wait_outputs();
+    finish_layer();
+    wait (!loading && !feeding);
+    run_layer("busy_b", 1'b0);
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  initial begin
+    int seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ seed;
+    for (int i = 0; i < MAX_PIXELS; i++) pixel_first_cycle[i] = 0;
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "shapes": test_shapes();
+      "feed": test_feed();
+      "core_reset": test_core_reset();
+      "short_reset": test_short_reset();
+      "port_reset": test_port_reset();
+      "registers": test_registers();
+      "wload_busy": test_wload_busy();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+  end
+
+endmodule
