@@ -138,6 +138,51 @@ banks 2 and 3, whose clock pins face that channel; the tree's trunk rises
 there into the band. ``rclk`` enters on the north edge beside the register
 port. Until clock tree synthesis, the placed timing uses ideal clocks.
 
+Clock tree
+----------
+
+One tree serves ``clk``: about 20,000 flops behind the 225 clock gates, some
+1,900 flops on the clock directly, and the twenty SRAMs. Its targets are an
+insertion delay of at most 350 ps to every flop and SRAM and a skew of at
+most 80 ps, both at SS. ``rclk`` gets a small tree of its own for its 81
+flops.
+
+The tree is built from SLVT buffers (``BUFx16f`` at the root, ``BUFx12f``
+below), with a skew bound of 40 ps for the tree builder and a slew aim of 75
+ps at the clock pins at SS. Sign-off limits the clock-pin slew to 60 ps at
+the typical corner. Clock wires are estimated as M5
+(19 ohm/um), where the platform's default clock estimate assumes 51 ohm/um;
+with the default the tree builder sees far slower wires than the router gives
+it. In a first build with LVT buffers the registers lay between 280 and 340
+ps, too close to the limit, and SLVT buffers took about 40 ps off every
+branch (runs/002).
+
+The tree builder would give the SRAMs a branch of their own, clocked well
+ahead of the flops, so their clock pins are taken off ``clk`` before the tree
+is built. Afterwards every SRAM gets a buffer of its own, of the same cell as
+the nearest ungated leaf buffer and on that leaf buffer's parent net. The
+buffer stands in the band straight above the SRAM's clock pin, since the pin
+channels have no rows. The SRAM's clock then arrives with the registers' and
+not one buffer later. ``reports/6_cts_memories.txt`` lists each SRAM with its
+parent net. Hanging the SRAMs directly on leaf nets instead put up to four
+of them on one leaf and made the farthest 424 ps late.
+
+Once the tree stands, the constraints are read again with
+``clock_tree_built`` set, so that the port budgets count from the tree's mean
+arrival (see Constraints), and setup and hold are repaired with the slow and
+the fast corner loaded together. Hold is repaired to a margin of 8 ps at
+every corner. The SRAMs ask 50 ps of hold on their inputs, and sign-off read
+their write paths at FF 6 to 7 ps tighter than the flow did (runs/003), so the
+flow's own reading of the constraints puts 18 ps of hold uncertainty on the
+SRAM clock pins instead of 10. The views and sign-off keep the constraints as
+written.
+
+Most hold buffers (about 14,000 in runs/002) sit on the scan paths. A chain
+joins QN of one flop to SI of the next with no logic between, and at FF the
+clock-to-output time barely covers the hold time, the 10 ps of uncertainty
+and the derate on the two flops' separate clock paths, so any skew between
+neighbours in a chain needs a pad.
+
 Scan
 ----
 
@@ -162,6 +207,16 @@ mode, which it names in ``SIGNOFF_MODE``: ``func`` holds ``scan_en`` at 0 and
 no mode; it then gets the func clocks with ``scan_en`` free, so that placement
 and repair also see the paths from each flop to the next one in its chain.
 Every input is driven by a BUFx4 and every output carries 5 fF in every mode.
+
+The budgets count from the mean clock arrival at the port registers. Before
+the tree that is the ideal clock edge. Every stage after the tree sets
+``clock_tree_built`` before it reads the constraints, so that each budget
+gets the register nearest the mean arrival as its reference pin, and reads
+them again once its wires change (after the tree, at global route, after
+extraction). In the flow reading, ``scan_en`` counts from the mean arrival
+too. With a plain clock reference its paths to the scan enables would start
+at the ideal edge and end at a clock pin some 300 ps later, which read as a
+hold miss of about 200 ps at every flop.
 The functional ports keep their budgets in shift, and the scan ports get the
 3.0 ns of shift there and the 455 ps of the other core ports otherwise.
 
@@ -184,7 +239,78 @@ scan           ``flow/scan_stitch.tcl``     ``4_scan.odb``, ``.def``, ``.v``: ch
                                             ``scan_en`` tree
 place          ``flow/place_detail.tcl``    ``5_place.odb``, ``.def``: port buffers, repair,
                                             legal placement, timing by category
+cts            ``flow/cts.tcl``             ``6_cts.odb``: clock trees, SRAM clock buffers,
+                                            setup and hold repair at SS and FF
+route_global   ``flow/route_global.tcl``    ``7_route_global.odb``: global route, repair on
+                                            its wires, congestion report
+route          ``flow/route_detail.tcl``    ``8_route.odb``: fill, detailed route, antenna
+                                            check, timing on extracted wires
+finish         ``flow/finish.tcl``,         ``final/fmbconv.def``, ``.v``, ``.gds``
+               ``flow/finish_gds.py``
+views          ``flow/views.tcl``,          ``views/``: LEF, netlist, SPEF, SDC and a Liberty
+               ``flow/views_corner.tcl``    model for each corner
 ============== ============================ ===================================================
+
+The layout stages run with eight threads, pinned to the machine's last eight
+cores, and each stage's elapsed time and peak memory go to
+``build/fmbconv/logs/STAGE.time``.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M1 carries only the
+cell pins and rails, and M8 and M9 only the supply. The global router keeps a
+quarter of every layer for the detailed router. A global route that overflows
+past the free tracks stops the stage. Its report lists the places over the
+reduced capacity, which still have free tracks.
+
+After global routing the constraints are read again on the routed estimates,
+and setup and hold are repaired once more. Setup repair may take out the
+buffer of a port, so every port that switches and meets logic directly gets a
+buffer back at that point. Detailed routing starts only from
+a global route without overflow whose setup slack at SS is at most 40 ps
+short. Fill cells (decaps, then plain fill down to one site) go in before the
+detailed router, in the flavour of the cells beside them, so the router keeps
+its wires clear of their metal. After the first detailed route the wires are
+extracted and hold is repaired once more, with the fill taken out to make
+room. Every net whose cells are new or moved loses its wires, and the router
+runs again from the wires that are left. The finish stage checks that no site
+is left empty.
+
+ASAP7's technology LEF has no antenna rules. The route stage still runs the
+antenna check, which finds nothing, and no diodes are placed.
+
+Final layout and hand-off views
+-------------------------------
+
+The finish stage checks placement, macros and supplies and writes the final
+DEF and netlist. The GDS is merged with KLayout from the DEF, with the
+platform's layer map. Every standard cell stays an instance of the kit's
+layout. The SRAMs have no layout in the platform and stay empty cells. The
+merge runs in the DEF's folder and gets the full list of LEF files, because a
+DEF streamed without the technology LEF loses its vias with only a warning.
+
+``make views`` writes the hand-off views into ``build/fmbconv/views``:
+
+============================ ==================================================
+File                         Contents
+============================ ==================================================
+``fmbconv.lef``              abstract, pins in the order of the module's ports,
+                             each bus from bit 0 up, supply pins last
+``fmbconv.v``                final netlist
+``fmbconv.spef``             extracted parasitics (ASAP7 has one set of rules)
+``fmbconv.sdc``              functional mode on the built tree
+``fmbconv_slow.lib``,        timing model at SS, TT and FF
+``fmbconv_typical.lib``,
+``fmbconv_fast.lib``
+============================ ==================================================
+
+Each Liberty model is written in a session of its own with only that corner
+loaded. With several corners loaded, every model gets the slow clock-to-output
+times, which would hide hold misses at the NPU top. The models are written
+from a copy of the constraints without the ``set_driving_cell`` lines, since
+the model would otherwise count the BUFx4 driver of the clock port into every
+arc.
 
 The floorplan stops on an unconstrained endpoint, on a query in the
 constraints that matches nothing, on a misplaced macro and on an unconnected
