@@ -25,9 +25,13 @@ module fmbconv_tb;
   localparam int MAX_PIXELS = 4096;
   localparam real RCLK_PERIOD_NS = 5.0;
 
-  // Cycles the reset synchronizers are given before a port is judged
-  localparam int RESET_SETTLE_CYCLES = 6;
+  // A reset takes effect at the third rising edge of its own clock after the pin falls.
+  localparam int RESET_SETTLE_CYCLES = 3;
   localparam int RESET_SETTLE_RCLK = 3;
+
+  // The rclk side sees a core reset within about 17 ns; an answer already on
+  // its way may still arrive before that.
+  localparam int FLAG_SEEN_RCLK = 5;
   localparam int IDLE_SETTLE_CYCLES = 16;
 
   typedef struct packed {
@@ -331,12 +335,22 @@ module fmbconv_tb;
 
   // Register port: no acknowledge during a reset or without a request
   logic last_reg_ack = 1'b0;
+  bit stale_request_acked = 1'b0;
+
+  // A request that is high when the register port leaves reset is ignored until it falls.
+  bit stale_request = 1'b0;
+
+  always @(posedge rclk) begin
+    if (!rrst_n && reg_req) stale_request <= 1'b1;
+    else if (!reg_req) stale_request <= 1'b0;
+    if (stale_request && reg_ack) stale_request_acked <= 1'b1;
+  end
 
   always @(posedge rclk) begin
     if (!rrst_n && port_reset_rclk >= RESET_SETTLE_RCLK && reg_ack) begin
       fail("reg_ack high during register-port reset");
     end
-    if (!rst_n && core_reset_rclk >= RESET_SETTLE_RCLK && reg_ack && !last_reg_ack) begin
+    if (!rst_n && core_reset_rclk >= FLAG_SEEN_RCLK && reg_ack && !last_reg_ack) begin
       fail("reg_ack raised during core reset");
     end
     if (rrst_n && reg_ack && !last_reg_ack && !reg_req) begin
@@ -911,31 +925,43 @@ module fmbconv_tb;
     start_layer("port_reset", shape);
     wait (outputs_taken >= shape.output_beats / 4);
 
-    // A HEIGHT write is pending when the port is reset.
-    fork
-      reg_access(1'b1, HEIGHT, 32'h1234, data, 400);
-      begin
-        @(posedge rclk);
-        #(RCLK_PERIOD_NS + 1.1);
-        rrst_n = 1'b0;
-        #(8 * RCLK_PERIOD_NS);
-        rrst_n = 1'b1;
-      end
-    join
-    if (reg_acked) fail("access pending at register-port reset was acknowledged");
-    reg_access(1'b0, HEIGHT, '0, height_after, 200, 1'b1);
+    // A HEIGHT write is pending when the port is reset, and the host keeps
+    // its request up until well after the reset. It must never be answered.
+    wait (!reg_port_busy);
+    reg_port_busy = 1'b1;
+    @(posedge rclk);
+    #0.1;
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = HEIGHT;
+    reg_wdata = 32'h1234;
+    @(posedge rclk);
+    #1.1;
+    rrst_n = 1'b0;
+    #(8 * RCLK_PERIOD_NS);
+    rrst_n = 1'b1;
+    repeat (12) @(posedge rclk);
+    #0.1;
+    reg_req = 1'b0;
+    reg_port_busy = 1'b0;
+    if (stale_request_acked) fail("access pending at register-port reset was acknowledged");
+    reg_read(HEIGHT, height_after);
     if (height_after !== shape.height && height_after !== 32'h1234) begin
       fail($sformatf("HEIGHT reads %h after a dropped write of 1234 over %h", height_after, shape.height));
     end
     reg_expect(STATUS, BUSY, "STATUS after register-port reset");
 
-    // A pulse shorter than an rclk period, with no access pending
+    // The shortest reset, low across one rclk edge, and a read in the first
+    // cycle after it ends (the third rising edge after the pin rises)
     wait (outputs_taken >= shape.output_beats / 2);
-    #0.9;
+    @(posedge rclk);
+    #(RCLK_PERIOD_NS - 0.5);
     rrst_n = 1'b0;
-    #(0.4 * RCLK_PERIOD_NS);
+    #1.0;
     rrst_n = 1'b1;
-    reg_expect(STATUS, BUSY, "STATUS after a short register-port reset");
+    repeat (3) @(posedge rclk);
+    reg_access(1'b0, STATUS, '0, data, 200, 1'b1);
+    if (data !== BUSY) fail($sformatf("STATUS reads %h in the first cycle after a register-port reset", data));
     reg_expect(SCHEDULE, schedule_word(shape), "SCHEDULE after a register-port reset");
     wait_outputs();
     finish_layer();
@@ -1024,6 +1050,16 @@ module fmbconv_tb;
     illegal_start(8, 4, 24, 8, 32, 1);
     reg_expect(SCHEDULE, 0, "SCHEDULE after refused starts");
 
+    // CONFIG_ERROR is left set here: a start clears neither it nor DONE.
+    illegal_shape = '0;
+    illegal_shape.width = 8;
+    illegal_shape.height = 2;
+    illegal_shape.cin = 16;
+    illegal_shape.cexp = 8;
+    illegal_shape.cout = 12;
+    configure(illegal_shape);
+    reg_write(CONTROL, START);
+
     // A layer with the interrupt off; the shape registers change under it.
     irq_on = 1'b0;
     ready_mode = 1;
@@ -1034,6 +1070,8 @@ module fmbconv_tb;
     read_features("regs_a");
     start_feeding();
     start_layer("regs_a", shape);
+    reg_expect(STATUS, BUSY | CONFIG_ERROR, "a start keeps CONFIG_ERROR");
+    reg_write(STATUS, CONFIG_ERROR);
     reg_expect(STATUS, BUSY, "STATUS while running");
     reg_expect(SCHEDULE, schedule_word(shape), "SCHEDULE while running");
     illegal_shape = next_shape;
@@ -1089,6 +1127,18 @@ module fmbconv_tb;
     start_feeding();
     start_layer("regs_b", next_shape);
     wait_outputs();
+    repeat (10) @(posedge clk);
+    reg_expect(STATUS, DONE, "STATUS after the layer");
+    if (!irq_done) fail("irq_done low with DONE and IRQ_ENABLE set");
+
+    // The same layer again with DONE still set; the START write also clears IRQ_ENABLE.
+    irq_on = 1'b0;
+    read_features("regs_b");
+    start_feeding();
+    start_layer("regs_b", next_shape);
+    reg_expect(STATUS, BUSY | DONE, "a start keeps DONE");
+    if (irq_done) fail("irq_done high after a START written with IRQ_ENABLE clear");
+    wait_outputs();
     finish_layer();
   endtask
 
@@ -1118,8 +1168,9 @@ module fmbconv_tb;
 
   //--------------------------------------------------------------------------
 
+  int seed = 1;
+
   initial begin
-    int seed = 1;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ seed;
     for (int i = 0; i < MAX_PIXELS; i++) pixel_first_cycle[i] = 0;
