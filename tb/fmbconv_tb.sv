@@ -29,9 +29,7 @@ module fmbconv_tb;
   localparam int RESET_SETTLE_CYCLES = 3;
   localparam int RESET_SETTLE_RCLK = 3;
 
-  // The rclk side sees a core reset within about 17 ns; an answer already on
-  // its way may still arrive before that.
-  localparam int FLAG_SEEN_RCLK = 5;
+  // Cycles after a core reset before wload_ready must show the idle state
   localparam int IDLE_SETTLE_CYCLES = 16;
 
   typedef struct packed {
@@ -55,12 +53,18 @@ module fmbconv_tb;
 
   // Clocks
   real clk_period_ns = 0.909;
+
+  // The rclk side sees a core reset about 2 clk and 3 rclk cycles after the
+  // pin falls; an answer already on its way may still arrive before that.
+  int flag_seen_rclk = 5;
+
   logic clk = 1'b0;
   logic rclk = 1'b0;
   longint cycle = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
+    flag_seen_rclk = 4 + int'($ceil(2.0 * clk_period_ns / RCLK_PERIOD_NS));
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
@@ -350,7 +354,7 @@ module fmbconv_tb;
     if (!rrst_n && port_reset_rclk >= RESET_SETTLE_RCLK && reg_ack) begin
       fail("reg_ack high during register-port reset");
     end
-    if (!rst_n && core_reset_rclk >= FLAG_SEEN_RCLK && reg_ack && !last_reg_ack) begin
+    if (!rst_n && core_reset_rclk >= flag_seen_rclk && reg_ack && !last_reg_ack) begin
       fail("reg_ack raised during core reset");
     end
     if (rrst_n && reg_ack && !last_reg_ack && !reg_req) begin
@@ -805,6 +809,7 @@ module fmbconv_tb;
   task automatic test_core_reset();
     shape_t shape;
     logic [31:0] data;
+    realtime reset_time;
     realtime release_time;
     watchdog_cycles = 60000;
     reset_both();
@@ -812,8 +817,9 @@ module fmbconv_tb;
     irq_on = 1'b1;
     ready_mode = 1;
 
-    // First: a CAPABILITY read is pending when the reset begins, so it must
-    // be answered after the reset with data zero.
+    // First: a CAPABILITY read is pending when the reset begins. It must be
+    // answered after the reset with data zero, unless it completed before
+    // the rclk side could see the reset (only possible with a slow clk).
     read_shape("reset_a", shape);
     load_weights("reset_a");
     configure(shape);
@@ -827,12 +833,17 @@ module fmbconv_tb;
       begin
         @(posedge rclk);
         #0.2;
+        reset_time = $realtime;
         core_reset_pulse(40 * RCLK_PERIOD_NS + 0.43, "reset_b");
         release_time = $realtime;
       end
     join
-    if (!reg_acked || reg_ack_time < release_time) fail("access pending at core reset not answered after it");
-    if (data !== 0) fail($sformatf("access pending at core reset returned %h, expected zero", data));
+    if (reg_acked && reg_ack_time < reset_time + flag_seen_rclk * RCLK_PERIOD_NS) begin
+      if (data[31:8] !== 24'h01_08) fail($sformatf("access completed at core reset returned %h", data));
+    end else begin
+      if (!reg_acked || reg_ack_time < release_time) fail("access pending at core reset not answered after it");
+      if (data !== 0) fail($sformatf("access pending at core reset returned %h, expected zero", data));
+    end
     expect_cleared_registers("after core reset");
     configure(shape);
     wait (!loading);
@@ -843,7 +854,7 @@ module fmbconv_tb;
     read_shape("reset_c", shape);
     fork
       begin
-        repeat (5) @(posedge rclk);
+        repeat (flag_seen_rclk) @(posedge rclk);
         reg_access(1'b0, CAPABILITY, '0, data, 400);
       end
       begin
