@@ -41,6 +41,28 @@ from = ["rst_n", "rrst_n"]
 modes = ["func"]
 reason = "reset pins, asynchronous at the block edge, synchronized in their own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge", "u_regs.core_flag", "u_regs.port_flag_answer", "u_regs.u_port.core_flag_answer", "u_regs.u_port.port_flag", "u_regs.u_port.request"]
+reason = "request and acknowledge levels of the four-phase register handshake, and each domain's reset flag and its answer, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_hold"]
+to = ["u_regs.u_port.reg_rdata"]
+reason = "read data held in the core while the acknowledge level is high, sampled on rclk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.command_write", "u_regs.u_port.command_data", "u_regs.u_port.command_address"]
+to = ["u_regs.access_write", "u_regs.access_data", "u_regs.access_address"]
+reason = "register command held on rclk while the request level is high, copied in the core only after the synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field lies above bit 23; the port keeps the full 32-bit width of the NPU register bus"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
