@@ -40,3 +40,8 @@ scan_flush: $(FINAL_NET) $(CHAIN_REPORT)
 	tests/scan/run_flush.sh $(FINAL_NET) $(CHAIN_REPORT) $(CHECKS)/scan_flush
 test_scan_flush: $(RESULTS)/4_scan.v $(CHAIN_REPORT)
 	tests/scan/broken_chain.py $(RESULTS)/4_scan.v $(CHAIN_REPORT) $(CHECKS)/broken_chain
+
+# Latency bench with probes bound to the named signals
+.PHONY: latency
+latency:
+	LATENCY_BUILD=$(BUILD_DIR)/latency THREADS=4 tests/latency/run.sh
