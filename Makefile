@@ -197,3 +197,12 @@ clean:
 
 FORCE:
 .PHONY: FORCE
+
+# Own checks
+include tools/checks.mk
+include checks/checks.mk
+
+# Landing tests, as CI runs them
+.PHONY: test
+test:
+	tests/run_all.sh
