@@ -475,6 +475,9 @@ module fmbconv_tb;
     columns = int'(capability[7:0]);
     if (columns != 4 && columns != 5) fail($sformatf("CAPABILITY EXPAND_COLUMNS is %0d", columns));
     if (capability[31:8] !== 24'h01_08) fail($sformatf("CAPABILITY reads %h", capability));
+
+    // The schedule arithmetic divides by the column count, so a run that
+    // has already failed on it goes on with the built value.
     if (columns < 1) columns = 4;
     if (print_figure) $display("FIGURE expand_columns %0d", columns);
   endtask
@@ -561,7 +564,7 @@ module fmbconv_tb;
   endtask
 
   // Output ready patterns: 0 always, 1 random, 2 long random stalls,
-  // 3 stalls of one strip whose phase moves on by a seventh of a strip each time
+  // 3 a stall of one strip time after every short burst of ready
   int ready_mode = 0;
   int stall_scale = 256;
   int stall_left = 0;
@@ -658,10 +661,9 @@ module fmbconv_tb;
     wait (!feeding);
   endtask
 
-  // Resets
-  // The register port leaves reset first and has seen the core's reset for
-  // ten rclk cycles before the core leaves it, so the first access, made at
-  // once, is one made during a core reset and must be performed.
+  // Both resets. The register port leaves reset ten rclk cycles before the
+  // core, so it has seen the core's reset by then, and the first access, made
+  // as the core leaves reset, must wait and be performed.
   task automatic reset_both();
     stream_checks = 1'b0;
     rst_n = 1'b0;
@@ -791,9 +793,9 @@ module fmbconv_tb;
     run_layer("feed_b");
   endtask
 
-  // Core reset alone, in a running layer, three times
-  // The streams of the next layer are offered from inside the reset, so that
-  // every stream port sees a transfer offered in the first cycle after it.
+  // A core reset. The streams of the next layer are offered from inside the
+  // reset, so that every stream port has a transfer offered in the first
+  // cycle after it.
   task automatic core_reset_pulse(realtime hold_ns, string next_name);
     realtime began = $realtime;
     core_reset_begin();
@@ -806,6 +808,7 @@ module fmbconv_tb;
     core_reset_end();
   endtask
 
+  // Core reset alone, twice in a running layer and once idle
   task automatic test_core_reset();
     shape_t shape;
     logic [31:0] data;
