@@ -312,6 +312,17 @@ from a copy of the constraints without the ``set_driving_cell`` lines, since
 the model would otherwise count the BUFx4 driver of the clock port into every
 arc.
 
+Sign-off
+--------
+
+``make signoff`` builds the block from the RTL to the GDS and the views, then
+runs the sign-off command on ``signoff/fmbconv.toml`` and the project's own
+checks (``make own_checks``). Both always run, and the target fails if either
+fails. The command's log is ``build/fmbconv/logs/signoff.log`` and its report
+``build/signoff/fmbconv/report.json``. A whole run took about 47 minutes
+(runs/004) and much of the machine's memory, so nothing else heavy should run
+beside it.
+
 The floorplan stops on an unconstrained endpoint, on a query in the
 constraints that matches nothing, on a misplaced macro and on an unconnected
 supply pin or grid. The scan stage repeats these checks after stitching.

@@ -14,7 +14,10 @@ Run   Stage reached          WNS      TNS   Hold     Overflow DRC   Area, um2
 002   clock tree             0        0     +5.4     .        .     34,476
 003   detailed route         +33.9    0     +3.7     0        4     34,882
 003   sign-off timing only   +46.8    0     -2.7     .        .     .
+004   detailed route         +33.4    0     +8.0     0        4     35,052
+004   whole sign-off         +54.0    0     +5.0     .        101   .
 ===== ====================== ======== ===== ======== ======== ===== ============
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
-worst positive slack.
+worst positive slack. Run 004's DRC count at sign-off is the router's 4
+markers and 97 of the layout deck's.
