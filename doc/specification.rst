@@ -430,3 +430,30 @@ Because each tap station selects two bytes beside its bank, the tap buses are
 9 x 16 bits wide and not 9 x 128: the station does the byte selection the
 array would otherwise need, and the channels above the banks carry an eighth
 of the wires.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 48ff09c. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, and is recorded in runs/.
+
+Synthesis of the frozen RTL at the slow corner gives 62,616 cells, of which
+22,162 are registers, and 10,842.8 um2 of standard cells. The twenty macros
+take 20,092.0 um2. At 52% utilization the core must hold
+
+::
+
+    (10,842.8 + 20,092.0) / 0.52 = 59,490 um2
+
+With the die at 2.2:1 and the core 2.16 um inside it on every side, the die
+height h solves (2.2 h - 4.32)(h - 4.32) = 59,490, so h is about 167.6 um.
+Rounding the core to whole rows (0.27 um) and sites (0.054 um) gives
+
+============ ========================= ==========
+Outline      Size                      Area
+============ ========================= ==========
+core         364.554 x 163.350 um      59,550 um2
+die          368.874 x 167.670 um      61,849 um2
+============ ========================= ==========
+
+and a starting utilization of 51.95%.
