@@ -16,6 +16,7 @@ Run   Stage reached          WNS      TNS   Hold     Overflow DRC   Area, um2
 003   sign-off timing only   +46.8    0     -2.7     .        .     .
 004   detailed route         +33.4    0     +8.0     0        4     35,052
 004   whole sign-off         +54.0    0     +5.0     .        101   .
+005   detailed route, trial  +25.2    0     +7.8     0        0     34,954
 ===== ====================== ======== ===== ======== ======== ===== ============
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
