@@ -558,6 +558,7 @@ module fmbconv_tb;
   endtask
 
   task automatic load_weights(string name);
+    wait (!loading);
     read_weights(name);
     start_loading();
     wait (!loading);
@@ -759,8 +760,13 @@ module fmbconv_tb;
     irq_on = 1'b0;
     for (int i = 0; i < 7; i++) begin
       read_shape(names[i], shape);
-      load_weights(names[i]);
-      configure(shape);
+      if (names[i] == "tiny") begin
+        configure(shape);
+        start_after_last_word(names[i]);
+      end else begin
+        load_weights(names[i]);
+        configure(shape);
+      end
       if (i == 0) begin
         read_features(names[i]);
         start_feeding();
@@ -776,6 +782,23 @@ module fmbconv_tb;
       wait_outputs();
       finish_layer();
     end
+  endtask
+
+  // The START write is made as the layer's weight stream ends, while a
+  // replay of its last 16 words follows. Replayed words leave the memories
+  // as they were, so the layer starts with writes still on their way to the
+  // memories, and the words not yet taken may wait for the end of the layer.
+  task automatic start_after_last_word(string name);
+    int words;
+    wait (!loading);
+    read_weights(name);
+    words = load_count;
+    for (int i = words - 16; i < words; i++) begin
+      load_words[load_count] = load_words[i];
+      load_count++;
+    end
+    start_loading();
+    wait (load_next >= words);
   endtask
 
   // Slow feature input and weight load with random gaps
