@@ -2,6 +2,9 @@
 # Synthesis: gatesyn. Layout: laypnr. Equivalence: eqcheck.
 
 SYNTH_SCRIPT := tools/synth.tcl
+# The layout tool's own options and steps, which the flow's scripts call
+# where they are defined
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 STAGE_TIMER  := /usr/bin/time -f 'stage %C: %e s elapsed, %M KiB peak'
 # Layout stages run on the last THREADS cores, so that they share no core with
 # other jobs on the machine.
