@@ -55,6 +55,7 @@ FLOW_COMMON := flow/load.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILE)
 
 include tools/tools.mk
 include tools/sim.mk
+FLOW_COMMON += $(LAYOUT_HOOKS)
 
 # Stages
 .PHONY: all synth floorplan place_global scan place cts route_global route finish views equivalence picture \

@@ -24,8 +24,12 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+# The layout tool's hooks, where given, bound the tree's skew and slew.
+set tree_options {}
+if {[llength [info procs clock_tree_options]]} {
+    set tree_options [clock_tree_options]
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 
 # Register leaves
 # A leaf net drives flop clock pins and is reached from clk through tree
@@ -102,7 +106,9 @@ close $hung
 global_connect
 detailed_placement
 estimate_parasitics -placement
-repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_max_slew -no_timing
+if {[llength [info procs balance_clock_tree]]} {
+    balance_clock_tree
+}
 
 # Constraints on the built tree
 set clock_tree_built 1

@@ -1,6 +1,9 @@
 # Views, the previous stage's database and the constraints
 
 source flow/settings.tcl
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
