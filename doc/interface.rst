@@ -108,7 +108,16 @@ Resets at the register port:
 
 A reset takes effect at the third rising edge of its own clock after the pin
 falls, and the pin must be low across at least one rising edge to be seen.
-From then until the reset ends the ports behave as stated for reset.
+From then until the reset ends the ports behave as stated for reset. A reset
+ends at the third rising edge of its own clock after the pin rises; from then
+on a request may be raised. Reset does not clear the memories, but a weight
+word still on its way to a memory when a core reset takes effect may be lost,
+so the weights are loaded again after a core reset.
+
+Bounds that the testbench holds the block to: ``irq_done`` follows a write
+of CONTROL or STATUS within 8 clk cycles, DONE sets within 10 clk cycles of
+the last output beat, and ``wload_ready`` rises within 16 clk cycles of the
+end of a core reset.
 
 Registers
 ---------
