@@ -15,7 +15,7 @@ probe_files="tests/latency/fmb_latency_pkg.sv tests/latency/fmb_weight_probe.sv 
 # The runs are short, so the model is compiled without optimization: about a
 # minute instead of ten.
 # shellcheck disable=SC2086
-if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module fmbconv_tb \
+if ! verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps --top-module fmbconv_tb \
      -Mdir "$build/obj" -j "$threads" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
      $rtl_files sim/models/*.v $probe_files tb/fmbconv_tb.sv > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
