@@ -101,7 +101,8 @@ if {[info exists memory(line_buffer)] && [info exists memory(tap)] && [info exis
     set row {}
     foreach {bottom top} $memory(line_buffer) {
         lappend row $bottom
-        if {[[$top getBBox] yMin] != [[$bottom getBBox] yMax] || [[$top getBBox] xMin] != [[$bottom getBBox] xMin]} {
+        set gap [expr {[[$top getBBox] yMin] - [[$bottom getBBox] yMax]}]
+        if {$gap < 0 || $gap > [expr {int(0.2 * $dbu)}] || [[$top getBBox] xMin] != [[$bottom getBBox] xMin]} {
             fault "macros: [$top getName] does not stand on [$bottom getName]"
         }
     }

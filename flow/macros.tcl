@@ -86,16 +86,16 @@ for {set i 0} {$i < $column_count} {incr i} {
     foreach inst [lindex $columns $i] {
         set column_x [expr {$row_west + [lindex $offsets $i]}]
         place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation $orient
-        set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+        set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $stack_gap}]
     }
 }
 set row_top [expr {[[[lindex $columns 0 end] getBBox] yMax] / double($dbu)}]
 
 # Parameter memories
 # Both stand at the east end of the band with their pins facing west. The
-# small one is narrower than a VDD and VSS pair of M9 straps: it is set so that
-# the VSS strap lies wholly on its supply pins and the VDD strap covers their
-# west end by about half a micron, which the stacks were seen to need.
+# small one is narrower than a VDD and VSS pair of M9 straps, so it is set
+# across both, each strap covering about 1.1 um of its supply pins. With the
+# VDD strap over only half a micron its drop read 2.05%.
 set expand_param [lindex $memory(expand_param) 0]
 set project_param [lindex $memory(project_param) 0]
 set expand_width [expr {[[$expand_param getMaster] getWidth] / double($dbu)}]
@@ -106,7 +106,7 @@ place_macro -macro_name [$expand_param getName] -orientation R0 \
     -location [list [expr {$core_urx - $expand_width}] $expand_y]
 
 set vdd_strap [expr {$core_llx + $m9_pitch / 2}]
-set project_shift [expr {$m9_width / 2 - 0.5}]
+set project_shift [expr {round(($m9_pitch / 2 - [[$project_param getMaster] getWidth] / double($dbu)) / 2 / $site_width) * $site_width}]
 while {$vdd_strap + $m9_pitch + $project_shift + $project_width <= $core_urx} {
     set vdd_strap [expr {$vdd_strap + $m9_pitch}]
 }

@@ -26,10 +26,16 @@ add_pdn_connect -grid core -layers [list M2 $strap_layer_high] -max_columns 2 -c
 # SRAMs
 # Their supply pins run across them on M4, and M9 reaches them by stacks. M8
 # carries no straps here either: over the pins, as over the rails, a
-# horizontal strap would block the stacks beneath it.
-define_pdn_grid -name memories -voltage_domains CORE -macro \
-    -cells {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram_32x46} \
+# horizontal strap would block the stacks beneath it. A stack is at most four
+# cuts wide, because a wider one leaves M7 metal over the deck's 0.64 um
+# limit (M7.W.2). The small parameter memory gets a grid of its own, defined
+# first, since in the shared grid its VDD pins were cut off.
+define_pdn_grid -name small_memory -voltage_domains CORE -macro -cells {fakeram_32x46} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid memories -layers [list M4 $strap_layer_high] -cut_pitch {0.114 0.114}
+add_pdn_connect -grid small_memory -layers [list M4 $strap_layer_high] -max_columns 4 -cut_pitch {0.114 0.114}
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+    -cells {fakeram_256x128 fakeram_256x64 fakeram7_128x64} \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid memories -layers [list M4 $strap_layer_high] -max_columns 4 -cut_pitch {0.114 0.114}
 
 pdngen

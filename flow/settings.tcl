@@ -10,6 +10,10 @@ set site_width 0.054
 
 # Macros
 set macro_halo 2.0
+# The upper line-buffer bank stands two M4 pitches above the lower one. Its
+# lowest pin lies 0.048 um above its edge, and the lower bank's wide M4
+# obstruction wants 0.072 um of space.
+set stack_gap 0.096
 set pin_channel 10.0
 set back_gap 4.0
 set band_gap 6.0
