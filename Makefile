@@ -190,7 +190,7 @@ test_floorplan_check: $(PLACED_DEF)
 signoff:
 	$(MAKE) finish views
 	@mkdir -p $(LOGS)
-	signoff run signoff/$(DESIGN).toml > $(LOGS)/signoff.log 2>&1; verdict=$$?; tail -60 $(LOGS)/signoff.log; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; verdict=$$?; tail -60 $(LOGS)/signoff.log; \
 	  $(MAKE) own_checks; checks=$$?; exit $$((verdict || checks))
 
 clean:
