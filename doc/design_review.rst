@@ -24,7 +24,8 @@ the architecture are reviewed the same way and added at the end (A rows).
      - Systolic project array: row c loads c cycles after row 0 and a
        registered sum chain runs down the rows. Every value loads 7 edges
        after its read.
-     - latency bench, hand-off latency of every row and value
+     - latency bench (``make latency``), hand-off latency 7 on every row and
+       value
    * - R2
      - With ``act_out_ready`` low late in a strip, a hold that stops only the
        expand array lets the project array go on, and a new pixel takes the
@@ -33,7 +34,7 @@ the architecture are reviewed the same way and added at the end (A rows).
      - A hold slot starts no new work in any unit. The lane starts a pixel only
        with room for it in the output queue, and the sequencer holds while a
        slot it needs is occupied.
-     - bench run with long and random output stalls in every phase of a strip
+     - bench run ``stalls``
    * - R3
      - After a core reset alone the rclk side still held a request, so the core
        ran START again; after an rclk reset alone the core ran an access that
@@ -41,71 +42,70 @@ the architecture are reviewed the same way and added at the end (A rows).
      - high
      - Four-phase level handshake, and each domain's reset state crosses to
        the other as a flag held until answered.
-     - bench runs with each reset alone in mid-traffic and an access in the
-       first cycle after each reset
+     - bench runs ``core_reset``, ``port_reset`` and ``short_reset``
    * - R4
      - C = 3 needs 688 cycles a pixel and a 44,032-cycle tile; C = 5 gives 416
        cycles, not 409.6.
      - medium
      - RTL for C = 4 and 5, C = 3 excluded, cells counted at both.
-     - trial synthesis record in runs/
+     - run 001 (runs/)
    * - R5
      - A 32-4-32 layer finishes 256 project sums in a 128-cycle strip while
        the lane drains 128; a 16-cycle group cannot drain 32 expand sums.
      - high
      - Pixel time T = max(Cin / 2, Cout / 2, C, ceil(Cout / G)), set per layer.
-     - bench runs on 32-4-32, 8-8-8 and 8-128-32; RTL assertions that no slot
-       or partial sum is overwritten before it is read
+     - bench run ``shapes``; RTL assertions that no slot or partial sum is
+       overwritten before it is read, on in the latency bench
    * - R6
      - Gated control flops never see their synchronous reset and reach
        ``act_out_valid`` as X.
      - medium
      - Every clock gate is open in reset; datapath storage has no reset.
-     - four-state simulation after reset
+     - four-state check (``make xcheck``); gate-level runs of sign-off
    * - R7
      - The plan's own storage is about 14,000 flops, so a 340 x 155 um die
        would start near 58% utilization.
      - medium
      - Outline sized from the synthesized area at 52%.
-     - floorplan check in CI
+     - floorplan check (``make check_floorplan``) in CI
    * - R8
      - With the window over the line buffer, 144 bits a cycle had to travel
        70 to 150 um to the array outside any plan.
      - medium
      - The window stands beside the array; the line buffer to window bus is
        the long one, with its station in the pass control.
-     - bus table row, line buffer to window
+     - bus table (doc/bus_table.rst), line buffer to window
    * - R9
      - A tile 4 pixels wide and 16 rows high takes 65,536 cycles.
      - low
      - The tile is 16 pixels wide and 4 rows high.
-     - workload run, ``tile_cycles``
+     - bench run ``workload``, ``tile_cycles``
    * - R10
      - The tap buses are 180 to 195 um long, not 110.
      - low
      - Station above each channel.
-     - bus table row, tap weights
+     - bus table (doc/bus_table.rst), tap weights
    * - S1
      - The DMA sends the next layer's weights while a layer runs. A write meets
        a read of a single-port tap bank, or later strips read the new weights.
      - high
      - ``wload_ready`` is low from start to done, and a layer starts only after
        every accepted word is written.
-     - bench run with a weight load offered during a layer
+     - bench run ``wload_busy``
    * - S2
      - A core reset of 5 cycles falls between two rclk edges; the rclk side
        never sees it, keeps its request, and START runs again after the reset.
      - high
      - The core's reset flag stays set until the rclk side has answered it and
        dropped its request.
-     - bench run with a 5-cycle core reset while START is pending
+     - bench run ``short_reset``, 24 offsets around a START write
    * - S3
      - In an 8-128-32 layer 12 of 16 pass slots are empty. If empty slots also
        stop the project array, it gets 32 of its 128 cycles.
      - high
      - Two kinds of slot: an expand-idle slot rests only the expand array, a
        hold slot rests every unit.
-     - bench run on 8-128-32
+     - bench run ``shapes`` (8-128-32 layer)
    * - S4
      - In an 8-pixel 8-8-8 layer the residual reads of row 0 run past the
        window's last use, so row 4 can overwrite row 0 before its residual is
@@ -113,11 +113,11 @@ the architecture are reviewed the same way and added at the end (A rows).
      - high
      - Input row q is released only when the lane has started the last pixel of
        output row q + 1.
-     - bench run on an 8-pixel 8-8-8 layer with residual
+     - bench run ``stalls`` (8-pixel 8-8-8 layer with residual, 12 rows)
    * - A1
      - Packing a pass's weights densely made C = 5 need a realigner and two
        reads a pass, and sent 1,152 bits across the block.
      - medium
      - Tap and project words hold one expanded channel each; a pass reads one
        word per column, and a station beside each bank selects 16 bits.
-     - latency bench, weight latency of every tap and column; bus table
+     - latency bench, weight latency 3 on every tap and column; bus table
