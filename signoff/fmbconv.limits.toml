@@ -101,3 +101,10 @@ max = 512
 [[goal]]
 figure = "bench_tile_cycles"
 max = 39999
+
+# Outline at RTL freeze: 52% starting utilization, 2.2:1, from the frozen
+# synthesized area (core 364.554 x 163.350 um, die 368.874 x 167.670 um)
+[[goal]]
+figure = "die_area_um2"
+min = 61700
+max = 62000
