@@ -91,18 +91,18 @@ $(HASHES)/floorplan: FORCE | $(RESULTS)/1_synth.v
 $(HASHES)/place_global: FORCE | $(RESULTS)/2_floorplan.odb
 	$(call hash_inputs,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/place_global.tcl,$(FLOW_VARS))
 $(HASHES)/scan: FORCE | $(RESULTS)/3_place_global.odb
-	$(call hash_inputs,$(RESULTS)/3_place_global.odb $(FLOW_COMMON) flow/scan_stitch.tcl,$(FLOW_VARS))
+	$(call hash_inputs,$(RESULTS)/3_place_global.odb $(FLOW_COMMON) flow/scan_stitch.tcl flow/scan_trace.tcl,$(FLOW_VARS))
 $(HASHES)/place: FORCE | $(RESULTS)/4_scan.odb
 	$(call hash_inputs,$(RESULTS)/4_scan.odb $(FLOW_COMMON) flow/place_detail.tcl,$(FLOW_VARS))
 
 $(HASHES)/cts: FORCE | $(RESULTS)/5_place.odb
-	$(call hash_inputs,$(RESULTS)/5_place.odb $(FLOW_COMMON) flow/cts.tcl,$(LATE_VARS))
+	$(call hash_inputs,$(RESULTS)/5_place.odb $(FLOW_COMMON) flow/cts.tcl flow/scan_order.tcl flow/scan_trace.tcl flow/clock_copies.tcl,$(LATE_VARS))
 $(HASHES)/route_global: FORCE | $(RESULTS)/6_cts.odb
 	$(call hash_inputs,$(RESULTS)/6_cts.odb $(FLOW_COMMON) flow/route_global.tcl,$(LATE_VARS))
 $(HASHES)/route: FORCE | $(RESULTS)/7_route_global.odb
 	$(call hash_inputs,$(RESULTS)/7_route_global.odb $(FLOW_COMMON) flow/route_detail.tcl,$(LATE_VARS))
 $(HASHES)/finish: FORCE | $(RESULTS)/8_route.odb
-	$(call hash_inputs,$(RESULTS)/8_route.odb $(FLOW_COMMON) flow/finish.tcl flow/finish_gds.py,$(LATE_VARS) $(KLAYOUT_TECH) $(CELL_GDS))
+	$(call hash_inputs,$(RESULTS)/8_route.odb $(FLOW_COMMON) flow/finish.tcl flow/hold_buffers.tcl flow/finish_gds.py,$(LATE_VARS) $(KLAYOUT_TECH) $(CELL_GDS))
 $(HASHES)/views: FORCE | $(RESULTS)/9_final.odb
 	$(call hash_inputs,$(RESULTS)/9_final.odb $(FLOW_COMMON) flow/views.tcl flow/views_corner.tcl,$(LATE_VARS))
 

@@ -105,10 +105,17 @@ foreach pin $memory_pins {
 close $hung
 global_connect
 detailed_placement
+
+# Scan chains by clock leaf
+source flow/scan_order.tcl
+
 estimate_parasitics -placement
 if {[llength [info procs balance_clock_tree]]} {
     balance_clock_tree
 }
+
+# Register copies
+source flow/clock_copies.tcl
 
 # Constraints on the built tree
 set clock_tree_built 1

@@ -34,6 +34,10 @@ if {$free_sites > 0} {
     error "fill: $free_sites sites are left empty"
 }
 
+# Hold buffers by endpoint class
+source flow/hold_buffers.tcl
+report_hold_buffers $reports/9_hold_buffers.txt
+
 # Results
 write_db $results/9_final.odb
 write_def $final/$::env(DESIGN).def

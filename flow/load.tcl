@@ -74,13 +74,19 @@ proc read_constraints {} {
     }
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
-        # Sign-off read the SRAM write paths at FF about 6 ps tighter than
-        # the flow did, so the flow's own reading asks more hold at the SRAM
-        # clock pins than the constraints do. The views keep the constraints.
-        if {![info exists ::SIGNOFF_MODE]} {
-            set memory_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
-            set_clock_uncertainty -hold $::memory_hold_uncertainty $memory_clocks
-        }
+    }
+
+    # Sign-off derates
+    # Sign-off times with 5% on-chip variation on every cell and wire, and
+    # 10% on the SRAMs, whose views are typical only. The flow reads the same
+    # derates, so that its repairs see each path as sign-off will. The views
+    # leave them to the top.
+    if {![info exists ::SIGNOFF_MODE]} {
+        set_timing_derate -early 0.95
+        set_timing_derate -late 1.05
+        set memories [get_lib_cells -quiet */fakeram*]
+        set_timing_derate -cell_delay -early 0.90 $memories
+        set_timing_derate -cell_delay -late 1.10 $memories
     }
 }
 

@@ -50,8 +50,12 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 40
 set clock_max_slew 75
-set hold_margin 8
-set memory_hold_uncertainty 18
+set hold_margin 7
+set copy_min_bits 32
+set copy_max_buffers 4
+set copy_lead 10
+set copy_skew_budget 65
+set copy_buffer_step 12
 set port_buffer BUFx2_ASAP7_75t_L
 
 # Routing

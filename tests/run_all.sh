@@ -38,7 +38,7 @@ step "latency bench" make latency
 step "four-state check after reset" make xcheck
 step "flow through scan stitching, floorplan check and its failing input, equivalence" make ci
 step "sign-off early checks on the placed design" signoff_early
-step "scan flush of the stitched netlist" make scan_flush FINAL_NET=build/fmbconv/results/4_scan.v
+step "scan flush of the stitched netlist" make scan_flush FINAL_NET=build/fmbconv/results/4_scan.v CHAIN_REPORT=build/fmbconv/reports/4_scan_chains.txt
 step "scan flush fails on a broken chain" make test_scan_flush
 
 echo
