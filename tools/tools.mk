@@ -30,14 +30,14 @@ define run_layout
 	@cat $(LOGS)/$(1).time
 endef
 
-# Timing view of corner $(1), in a session of its own, from the constraints
-# without their driving cells
+# Timing view of corner $(1) in mode $(2), in a session of its own, from the
+# constraints without their driving cells
 define run_view_corner
-	grep -v '^ *set_driving_cell' $(SDC_FILE) > $(VIEWS)/model_$(1).sdc
-	VIEW_CORNER=$(1) SDC_FILE=$(VIEWS)/model_$(1).sdc SIGNOFF_MODE=func $(STAGE_TIMER) -o $(LOGS)/views_$(1).time \
-	  taskset -c $(PIN_CPUS) laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/views_$(1).log \
-	  flow/views_corner.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/views_$(1).log; exit 1; }
-	@cat $(LOGS)/views_$(1).time
+	grep -v '^ *set_driving_cell' $(SDC_FILE) > $(VIEWS)/model_$(2)_$(1).sdc
+	VIEW_CORNER=$(1) VIEW_MODE=$(2) SDC_FILE=$(VIEWS)/model_$(2)_$(1).sdc $(STAGE_TIMER) -o $(LOGS)/views_$(2)_$(1).time \
+	  taskset -c $(PIN_CPUS) laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/views_$(2)_$(1).log \
+	  flow/views_corner.tcl > /dev/null 2>&1 || { tail -30 $(LOGS)/views_$(2)_$(1).log; exit 1; }
+	@cat $(LOGS)/views_$(2)_$(1).time
 endef
 
 # GDS of DEF $(1) into $(2)
