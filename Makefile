@@ -133,14 +133,17 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/finish_gds.py
 	$(call run_gds_merge,$(FINAL)/$(DESIGN).def,$@)
 
 # Hand-off views
-# The LEF, netlist, SPEF and SDC come from one session; each corner's Liberty
-# model from a session of its own.
+# The LEF, netlist, SPEF and SDC of each mode come from one session; each
+# Liberty model, one for each corner and mode, from a session of its own.
 $(VIEWS)/$(DESIGN).lef: $(HASHES)/views
 	@mkdir -p $(VIEWS)
 	$(call run_layout,views)
-	$(call run_view_corner,slow)
-	$(call run_view_corner,typical)
-	$(call run_view_corner,fast)
+	$(call run_view_corner,slow,func)
+	$(call run_view_corner,typical,func)
+	$(call run_view_corner,fast,func)
+	$(call run_view_corner,slow,shift)
+	$(call run_view_corner,typical,shift)
+	$(call run_view_corner,fast,shift)
 
 # Continuous integration
 # The flow through scan stitching after the first global placement, with its

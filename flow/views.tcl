@@ -60,6 +60,18 @@ foreach name $order {
         lappend sorted $name
     }
 }
+# Header and symmetry
+# The first line names this script. The block may be placed mirrored, so the
+# abstract allows both axes.
+if {![string match "#*" [lindex $head 0]]} {
+    error "views: the abstract does not begin with a comment line"
+}
+set head [lreplace $head 0 0 "# Abstract of the routed $design block, from flow/views.tcl"]
+set class [lsearch -exact $head "  CLASS BLOCK ;"]
+if {$class < 0} {
+    error "views: the abstract has no CLASS BLOCK line"
+}
+set head [linsert $head [expr {$class + 1}] "  SYMMETRY X Y ;"]
 set stream [open $views/$design.lef w]
 puts -nonewline $stream [join [concat $head [concat {*}[lmap name $sorted {dict get $pins $name}]] $tail] \n]
 close $stream
@@ -70,7 +82,11 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/$design.spef
 
 # Constraints
-# The functional mode, read again on the extracted wires so that each budget
-# counts from the register nearest this layout's mean clock arrival.
+# Each mode, read again on the extracted wires so that each budget counts
+# from the register nearest this layout's mean clock arrival. The functional
+# mode keeps the plain name.
 read_constraints
 write_sdc $views/$design.sdc
+set SIGNOFF_MODE shift
+read_constraints
+write_sdc $views/${design}_shift.sdc
