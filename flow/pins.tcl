@@ -36,9 +36,20 @@ set_io_pin_constraint -group -order -pin_names $output_pins
 # North: register port, interrupt and scan
 set register_pins [concat rclk rrst_n reg_req reg_we reg_ack [bus_bits reg_addr 8] [bus_bits reg_wdata 32] \
     [bus_bits reg_rdata 32]]
-set scan_pins [concat scan_en [bus_bits scan_in 16] [bus_bits scan_out 16]]
-set_io_pin_constraint -region top:* -pin_names [concat $register_pins irq_done $scan_pins]
+set_io_pin_constraint -region top:* -pin_names [concat $register_pins irq_done scan_en \
+    "scan_in\[$register_scan_chain\]" "scan_out\[$register_scan_chain\]"]
 set_io_pin_constraint -group -order -pin_names $register_pins
+
+# North: scan ports of the core chains
+# The core chains take the clk flops in slabs of equal count, west to east,
+# so the ports of chain i stand over the i-th of as many equal parts of the
+# north edge.
+set core_chains [expr {$scan_chains - 1}]
+set part [expr {$die_width / $core_chains}]
+for {set i 0} {$i < $core_chains} {incr i} {
+    set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$i * $part + 1.0}] [expr {($i + 1) * $part - 1.0}]] \
+        -pin_names [list "scan_in\[$i\]" "scan_out\[$i\]"]
+}
 
 # South: clock and reset in the middle channel
 set centre_x [expr {$die_width / 2}]
