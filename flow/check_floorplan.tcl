@@ -219,15 +219,23 @@ foreach net [$block getNets] {
                 }
             }
         }
-    } elseif {[$net getWire] ne "NULL"} {
-        foreach shape [[$net getWire] getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-                fault "layers: [$net getName] is routed on [[$shape getTechLayer] getName]"
-                break
-            }
-        }
     }
 }
+
+# The database gives no walk over a signal wire's shapes here, so routed
+# wires are read from the DEF's NETS section.
+set stream [open $::env(CHECK_DEF)]
+set text [read $stream]
+close $stream
+set start [string first "\nNETS " $text]
+set end [string first "\nEND NETS" $text]
+if {$start >= 0 && $end > $start} {
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (M[89]|Pad)\M} [string range $text $start $end]] {
+        fault "layers: a signal wire is routed on $layer"
+        break
+    }
+}
+unset text
 
 # Scan chains
 # Chain 15 holds the rclk flops and no other; the others hold the clk flops,
