@@ -170,18 +170,45 @@ of them on one leaf and made the farthest 424 ps late.
 Once the tree stands, the constraints are read again with
 ``clock_tree_built`` set, so that the port budgets count from the tree's mean
 arrival (see Constraints), and setup and hold are repaired with the slow and
-the fast corner loaded together. Hold is repaired to a margin of 8 ps at
-every corner. The SRAMs ask 50 ps of hold on their inputs, and sign-off read
-their write paths at FF 6 to 7 ps tighter than the flow did (runs/003), so the
-flow's own reading of the constraints puts 18 ps of hold uncertainty on the
-SRAM clock pins instead of 10. The views and sign-off keep the constraints as
-written.
+the fast corner loaded together.
 
-Most hold buffers (about 14,000 in runs/002) sit on the scan paths. A chain
-joins QN of one flop to SI of the next with no logic between, and at FF the
-clock-to-output time barely covers the hold time, the 10 ps of uncertainty
-and the derate on the two flops' separate clock paths, so any skew between
-neighbours in a chain needs a pad.
+The flow reads the constraints with sign-off's derates: 5% on-chip variation
+on every cell and wire, early and late, and 10% on the SRAMs, whose timing
+views are typical only. Its repairs then see each path as sign-off will, and
+no extra hold uncertainty is needed at the SRAM clock pins. The hand-off
+views leave the derates to the top.
+
+Hold is repaired to a margin of 7 ps at every corner. We derive it from two
+figures. On the first layout timed with the derates (runs/008), the flow read
++5.1 ps of hold after routing and sign-off read +4.0 ps at FF on the same
+path class (an SRAM write input), so the flow reads hold about 1.1 ps
+optimistic. We want at least 6 ps at sign-off, because flat timing at the
+NPU top reads hold inside a block a few picoseconds worse than the block
+alone (a different slew at the clock port, and the top's own derate on the
+common clock path). The margin is the sum, rounded up.
+
+Register copies. Several wide registers are copied whole from one clock
+gate's group into another's with no logic between: the window's five fill
+groups into its current copy (1,920 bits), the tap weights' stations into
+their shadows and the shadows into the active weights, the project array's
+station into its row weights, and the residual and line buffer stages. The
+tree builder gives each gate its own branch, and a capture branch that
+arrives a few picoseconds after its launch branch leaves such a copy short of
+hold on every bit (in the first run with the derates, 1,906 hold buffers on
+the window copy alone). ``flow/clock_copies.tcl`` finds every pair of gated
+groups with at least 32 bits copied directly, and settles the launch gates
+from the end of each chain of copies backwards: a launch gate gets clock
+buffers behind it, one at a time, until its earliest flop clocks 10 ps after
+the latest flop of every group it copies into (late arrivals at SS on
+placement estimates). No group may clock more than 65 ps after the earliest
+flop, which keeps the skew under the 80 ps limit, and no gate gets more than
+four buffers. ``reports/6_cts_copies.txt`` lists the copies and the buffers.
+Setup gains on the paths into the delayed groups, which mostly come from SRAM
+read data, and loses the same on their copies, which have no logic.
+
+Hold buffers are counted by the class of the pins they delay in
+``reports/9_hold_buffers.txt``: a scan flop's SI, a flop's D, an SRAM pin or
+anything else.
 
 Scan
 ----
@@ -191,12 +218,29 @@ threshold flavour, under the same instance name, with ``SE`` on ``scan_en``.
 After the first global placement the flops are stitched by location into 16
 chains. The clk flops are cut into 15 vertical slabs of equal count, west to
 east, one chain each; a chain runs down the west half of its slab and up the
-east half, so both ends are near the north edge. Chain 15 holds the rclk
-flops. A chain never ends on the first stage of a synchronizer.
+east half, so both ends are near the north edge, where the ports of chain i
+stand over the i-th fifteenth of the edge. Chain 15 holds the rclk flops. A
+chain never ends on the first stage of a synchronizer. This netlist is the
+one that CI proves equal to the RTL.
+
+Once the tree stands, the chains are stitched again by clock leaf
+(``flow/scan_order.tcl``). A chain joins QN of one flop to SI of the next
+with no logic between, and at FF the clock-to-output time barely covers the
+hold time, the 10 ps of uncertainty and the derate on the two flops' separate
+clock paths, so any skew between neighbours needs a hold buffer. Ordered by
+location alone, neighbours hung on different leaves, and 16,012 of the 21,608
+hold buffers of run 007 sat on SI pins. Now the clk leaves are taken west to
+east by the centre of their flops and cut into 15 chains of equal count (a
+leaf at a cut is split between two chains). Within a chain the leaves run
+down the west half and up the east half, and the flops of a leaf follow one
+another by nearest neighbour. The chains change leaf 547 times in 22,162
+flops. Buffers that repair had put on the old scan paths and that drive
+nothing afterwards are removed.
 
 ``SDFH`` has only an inverting output, so a bit shifted through a chain of N
-flops arrives at ``scan_out`` inverted N times. ``reports/4_scan_chains.txt``
-gives each chain's clock and length. ``scan_en`` is buffered as a tree.
+flops arrives at ``scan_out`` inverted N times. ``reports/6_cts_scan_chains.txt``
+gives each chain's clock, length and number of leaves, and the scan flush of
+the routed netlist reads it. ``scan_en`` is buffered as a tree.
 
 Constraints
 -----------
