@@ -115,6 +115,24 @@ random pattern, and once a chain is full, 256 bits are compared at
 inverts it when N is odd, since each flop has only an inverting output. Any
 wrong or unknown bit fails the chain.
 
+Testbench rules
+---------------
+
+The testbench (``tb/fmbconv_tb.sv``) checks more than the output beats. The
+rules below were added after the RTL freeze (design review, V rows). Each
+prints a ``BENCH FAIL`` line on a miss, so the run fails in sign-off as well.
+
+Feature input ready. In every cycle of every run the testbench holds
+``feat_in_ready`` to the table in the interface specification (section
+Streams). It counts the feature beats taken and the output beats offered in
+the layer, which give the row of the next beat and tell whether the first
+beat of the last pixel of output row y - 3 has been offered. It checks nothing
+in core reset, while the ``short_reset`` run cannot know whether its START was
+performed, or where the table says free. A miss prints "feat_in_ready low
+before beat N of layer L, whose row slot is free" or "feat_in_ready high with
+no layer started or all its beats in". With ``+row_slots=N`` the testbench
+expects N row slots instead of four.
+
 How each check was seen to fail
 -------------------------------
 

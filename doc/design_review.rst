@@ -6,6 +6,8 @@ working concrete cases through it. A second review of the plan added four
 cases (S1 to S4). Each row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. Later changes to
 the architecture are reviewed the same way and added at the end (A rows).
+Gaps in verification found after the RTL freeze follow them (V rows). Since
+the RTL is frozen, their fix is a stated rule or a test.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +123,10 @@ the architecture are reviewed the same way and added at the end (A rows).
      - Tap and project words hold one expanded channel each; a pass reads one
        word per column, and a station beside each bank selects 16 bits.
      - latency bench, weight latency 3 on every tap and column; bus table
+   * - V1
+     - ``feat_in_ready`` was checked only where it must be low, so a port that
+       kept a free row waiting would pass.
+     - medium
+     - The interface gives the cycles in which it must be high, low, or is
+       free.
+     - every bench run; latency bench run ``wrong_row_slots``

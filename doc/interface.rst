@@ -52,9 +52,33 @@ every ready and ``act_out_valid`` are low.
 
 Feature input. A beat holds channels 8q to 8q + 7 of one pixel, channel
 8q + b in bits 8b + 7 to 8b, as signed INT8. A layer takes exactly H x W x
-Cin / 8 beats in order of row, pixel, octet. ``feat_in_ready`` is high only
-while a layer runs, the row the next beat belongs to has a free row slot, and
-not all the layer's beats have arrived. Beats offered before a start wait.
+Cin / 8 beats in order of row, pixel, octet. Beats offered before a start
+wait.
+
+``feat_in_ready`` comes from a register. It is high while a layer runs, not
+all of its beats have arrived and the row of the next beat has a row slot, and
+low otherwise. There are four row slots. A row takes one with its first beat
+and keeps it until input row q is released, when the project lane starts the
+last pixel of output row q + 1 (specification, section Line buffer rows). The
+release cannot be seen at the ports, but it comes at least a dozen cycles
+before the first beat of that pixel is offered on ``act_out_valid``. In each
+cycle, with y the row of the next beat, the testbench holds
+``feat_in_ready`` to this table:
+
+==================================================================== =============
+Cycle                                                                feat_in_ready
+==================================================================== =============
+no layer runs, or all of the layer's beats have arrived              low
+from the rise of ``reg_req`` for the START write to the rise of      free
+``reg_ack``
+the next beat continues row y, or y < 4                              high
+the next beat begins row y >= 4, and the first beat of the last      high
+pixel of output row y - 3 has been offered
+the next beat begins row y >= 4, and that beat has not been offered  free
+==================================================================== =============
+
+Where the table says free, the value depends on progress inside the engine
+that the ports do not show.
 
 Weight load. ``wload_addr`` is a word address:
 

@@ -312,8 +312,6 @@ module fmbconv_tb;
       if (feat_in_valid && feat_in_ready) begin
         if (features_allowed == 0) fail("feature beat taken with no layer started or all its beats in");
         else features_allowed--;
-      end else if (feat_in_ready && features_allowed == 0 && !start_in_doubt) begin
-        fail("feat_in_ready high with no layer started or all its beats in");
       end
       if (layer_state == RUNNING && wload_ready) begin
         fail("wload_ready high while a layer runs");
@@ -325,6 +323,50 @@ module fmbconv_tb;
         fail("irq_done high while a layer runs after DONE was cleared");
       end
     end
+  end
+
+  // feat_in_ready in every cycle. It is free only while the START write is
+  // pending, and at the first beat of a row y >= 4 until the first beat of the
+  // last pixel of output row y - 3 has been offered, because the release of
+  // row y - 4 that it waits for is not seen at the ports. +row_slots=N makes
+  // the bench expect N row slots instead of 4, so that the rule can be seen to fail.
+  int row_slots = 4;
+  int ready_features_taken = 0;
+  int ready_outputs_taken = 0;
+  bit start_acked = 1'b0;
+
+  initial void'($value$plusargs("row_slots=%d", row_slots));
+
+  // 1 where the rule wants ready high, 0 where low, -1 where it is free
+  function automatic int feature_ready_due();
+    int row_beats;
+    int next_row;
+    int release_beat;
+    if (layer_state == IDLE) return 0;
+    if (layer_state == STARTING && !start_acked) return -1;
+    if (ready_features_taken >= checked_shape.feature_beats) return 0;
+    row_beats = checked_shape.width * checked_shape.cin / 8;
+    next_row = ready_features_taken / row_beats;
+    if (next_row < row_slots || ready_features_taken % row_beats != 0) return 1;
+    release_beat = ((next_row - row_slots + 2) * checked_shape.width - 1) * (checked_shape.cout / 8);
+    if (ready_outputs_taken > release_beat || (ready_outputs_taken == release_beat && act_out_valid)) return 1;
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    int due;
+    if (stream_checks && rst_n && core_reset_cycles == 0 && !start_in_doubt) begin
+      due = feature_ready_due();
+      if (due == 1 && !feat_in_ready) begin
+        fail($sformatf("feat_in_ready low before beat %0d of layer %s, whose row slot is free", ready_features_taken,
+                       checked_name));
+      end else if (due == 0 && feat_in_ready) begin
+        fail("feat_in_ready high with no layer started or all its beats in");
+      end
+    end
+    if (feat_in_valid && feat_in_ready) ready_features_taken++;
+    if (act_out_valid && act_out_ready) ready_outputs_taken++;
+    if (layer_state == STARTING && reg_req && reg_we && reg_addr == CONTROL && reg_ack) start_acked = 1'b1;
   end
 
   // Ports are quiet while the core is in reset.
@@ -607,6 +649,9 @@ module fmbconv_tb;
     features_allowed = features_allowed + shape.feature_beats;
     outputs_left = shape.output_beats;
     outputs_taken = 0;
+    ready_features_taken = 0;
+    ready_outputs_taken = 0;
+    start_acked = 1'b0;
     layer_state = STARTING;
     reg_write(CONTROL, START | (irq_on ? IRQ_ENABLE : 0));
     start_request_cycle = reg_request_cycle;
