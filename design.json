@@ -69,7 +69,8 @@
    "+test=short_reset",
    "+test=port_reset",
    "+test=registers",
-   "+test=wload_busy"
+   "+test=wload_busy",
+   "+test=done_clear"
   ]
  },
  "spec": "doc/specification.rst",

@@ -133,6 +133,20 @@ before beat N of layer L, whose row slot is free" or "feat_in_ready high with
 no layer started or all its beats in". With ``+row_slots=N`` the testbench
 expects N row slots instead of four.
 
+DONE against the end of a layer. The run ``done_clear`` leaves DONE set,
+starts the ``tiny`` layer with IRQ_ENABLE, holds its last output beat and
+writes STATUS to clear DONE. The beat is released 3.5 to 9.25 ns after the
+rclk edge at which the write is requested, in 24 steps of 0.25 ns, which moves
+the end of the layer across the edge at which the write is performed. That
+edge shows at the ports as the fall of ``irq_done`` one edge later, and the
+last beat gives the edge at which DONE sets. Each step is classed by the table
+in the interface specification (section Registers), and STATUS and
+``irq_done`` must then read as stated, with the clear performed between the
+rise of ``reg_req`` and that of ``reg_ack``. The run fails unless it meets all
+three cases. In the passing run 9 steps clear after the end, 2 meet it and 13
+clear before it. With ``+clear_wins`` the testbench expects the clear to win
+the meeting.
+
 How each check was seen to fail
 -------------------------------
 

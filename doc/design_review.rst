@@ -130,3 +130,10 @@ the RTL is frozen, their fix is a stated rule or a test.
      - The interface gives the cycles in which it must be high, low, or is
        free.
      - every bench run; latency bench run ``wrong_row_slots``
+   * - V2
+     - A STATUS write that clears DONE as the layer ends could hide the end
+       of the layer from the NPU.
+     - medium
+     - The end of the layer wins. The interface gives the edges of BUSY, DONE
+       and ``irq_done``, and a host that clears DONE reads STATUS after it.
+     - bench run ``done_clear``, 24 offsets across the end of a layer

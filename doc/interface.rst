@@ -139,9 +139,8 @@ word still on its way to a memory when a core reset takes effect may be lost,
 so the weights are loaded again after a core reset.
 
 Bounds that the testbench holds the block to: ``irq_done`` follows a write
-of CONTROL or STATUS within 8 clk cycles, DONE sets within 10 clk cycles of
-the last output beat, and ``wload_ready`` rises within 16 clk cycles of the
-end of a core reset.
+of CONTROL or STATUS within 8 clk cycles, and ``wload_ready`` rises within 16
+clk cycles of the end of a core reset.
 
 Registers
 ---------
@@ -165,6 +164,9 @@ Address Name         Access Fields
 0x20    PIXELS_OUT   RO     23:0 output pixels fully sent in the running or last layer
 ======= ============ ====== ==========================================================
 
+A register access is performed at one rising edge of clk, after ``reg_req``
+rises and before ``reg_ack`` rises.
+
 Start. Writing CONTROL with bit 0 set starts a layer if none runs. Every
 write of CONTROL also sets IRQ_ENABLE from bit 1, so a start with the
 interrupt enabled writes 0x3. A start clears neither DONE nor CONFIG_ERROR. The shape
@@ -174,11 +176,27 @@ sets BUSY, clears PIXELS_OUT and sets SCHEDULE. A START while BUSY is ignored.
 Writing the shape registers while BUSY is allowed and affects only the next
 layer.
 
-Done. When the last output beat of the layer has been taken, BUSY clears and
-DONE sets. ``irq_done`` is DONE and IRQ_ENABLE, from a register, so it follows
-a write of either by a few cycles. Writing STATUS with bit 1 set clears DONE
-and drops ``irq_done``. If a layer finishes in the same cycle as a write that
-clears DONE, DONE ends set.
+Done. BUSY clears and DONE sets at the rising edge of clk after the one at
+which the last output beat of the layer is taken. ``irq_done`` is DONE and
+IRQ_ENABLE, from a register, so it follows DONE one edge later and follows a
+write of IRQ_ENABLE by a few cycles. Writing STATUS with bit 1 set clears DONE
+and drops ``irq_done``.
+
+A write that clears DONE can meet the end of a layer. The end of the layer
+wins, so the host never loses it to a clear made at the same time:
+
+=========================================== ==================== ==========================================
+Edge at which the clear is performed        DONE afterwards      ``irq_done``, with DONE set before it
+=========================================== ==================== ==========================================
+before the edge at which DONE sets          set                  low from the edge after the clear until
+                                                                 the edge after DONE sets
+the edge at which DONE sets                 set                  stays high
+after the edge at which DONE sets           clear                low from the edge after the clear
+=========================================== ==================== ==========================================
+
+A host that clears DONE while a layer may be ending cannot tell which edge
+the write met, so it reads STATUS afterwards: BUSY clear says that the layer
+has ended, even where DONE reads clear.
 
 Requests that meet
 ------------------
@@ -189,7 +207,7 @@ Case                                            Outcome
 weight word offered while a layer runs          waits, ready is low until done
 START written while BUSY                        ignored
 shape register written while BUSY                takes effect at the next start
-DONE cleared in the cycle the layer finishes    DONE is set
+DONE cleared at the edge the layer ends         DONE stays set, ``irq_done`` stays high
 feature beat offered before START               waits
 output not taken (act_out_ready low)            the engine holds at pass boundaries, nothing is lost
 core reset during a layer                       the layer ends, all core registers clear

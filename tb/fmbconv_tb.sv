@@ -262,6 +262,9 @@ module fmbconv_tb;
   bit start_in_doubt = 1'b0;
   bit stream_checks = 1'b0;
 
+  // Set while DONE is left set on purpose, so that irq_done stays high in a layer
+  bit done_left_set = 1'b0;
+
   // Output port: every beat against the model, in order
   logic out_waiting = 1'b0;
   logic [63:0] out_waiting_data = '0;
@@ -319,7 +322,7 @@ module fmbconv_tb;
       if (layer_state == IDLE && !start_in_doubt && core_run_cycles > IDLE_SETTLE_CYCLES && !wload_ready) begin
         fail("wload_ready low with the core out of reset and no layer running");
       end
-      if (layer_state == RUNNING && irq_done) begin
+      if (layer_state == RUNNING && irq_done && !done_left_set) begin
         fail("irq_done high while a layer runs after DONE was cleared");
       end
     end
@@ -607,11 +610,14 @@ module fmbconv_tb;
   endtask
 
   // Output ready patterns: 0 always, 1 random, 2 long random stalls,
-  // 3 a stall of one strip time after every short burst of ready
+  // 3 a stall of one strip time after every short burst of ready, 4 every
+  // beat at once but the layer's last, which waits for release_last_beat
   int ready_mode = 0;
   int stall_scale = 256;
   int stall_left = 0;
   int stall_kind = 0;
+  int held_layer_taken = 0;
+  bit release_last_beat = 1'b0;
 
   always @(posedge clk) begin
     case (ready_mode)
@@ -627,6 +633,10 @@ module fmbconv_tb;
           else stall_left <= 1 + random_below(stall_scale);
           act_out_ready <= stall_kind != 0;
         end
+      end
+      4: begin
+        if (act_out_valid && act_out_ready) held_layer_taken++;
+        act_out_ready <= release_last_beat || held_layer_taken < checked_shape.output_beats - 1;
       end
       default: begin
         if (stall_left > 0) begin
@@ -988,6 +998,165 @@ module fmbconv_tb;
     run_layer("short_reset");
   endtask
 
+  // A STATUS write that clears DONE, as the layer ends. DONE is left set by
+  // the layer before, so irq_done shows the edge at which the write takes
+  // effect, one edge after DONE clears. The last output beat is held and
+  // released at a growing offset after the rclk edge at which the write is
+  // requested, which moves the end of the layer across that edge.
+  localparam int COLLISION_STEPS = 24;
+  localparam real COLLISION_FIRST_NS = 3.5;
+  localparam real COLLISION_STEP_NS = 0.25;
+
+  typedef enum {
+    CLEARED_BEFORE,
+    CLEARED_TOGETHER,
+    CLEARED_AFTER,
+    CLEAR_WON
+  } collision_t;
+
+  bit done_watch = 1'b0;
+  logic irq_before = 1'b0;
+  longint irq_fall_cycle = -1;
+  longint irq_rise_cycle = -1;
+  int irq_changes = 0;
+  longint ack_cycle = -1;
+
+  always @(posedge clk) begin
+    if (done_watch) begin
+      if (irq_before && !irq_done) begin
+        irq_changes++;
+        if (irq_fall_cycle < 0) irq_fall_cycle = cycle;
+      end
+      if (!irq_before && irq_done) begin
+        irq_changes++;
+        if (irq_rise_cycle < 0) irq_rise_cycle = cycle;
+      end
+      if (reg_ack && ack_cycle < 0) ack_cycle = cycle;
+    end
+    irq_before = irq_done;
+  end
+
+  // A layer that ends with DONE and irq_done set, and leaves them so
+  task automatic layer_leaving_done(string name, shape_t shape);
+    ready_mode = 0;
+    read_features(name);
+    start_feeding();
+    start_layer(name, shape);
+    wait_outputs();
+    repeat (10) @(posedge clk);
+    reg_expect(STATUS, DONE, $sformatf("layer %s ended", name));
+    if (!irq_done) fail("irq_done low with DONE and IRQ_ENABLE set");
+    layer_state = IDLE;
+  endtask
+
+  task automatic test_done_clear();
+    shape_t shape;
+    logic [31:0] status;
+    realtime offset;
+    longint ended;
+    collision_t outcome;
+    collision_t stated;
+    string seen_irq;
+    bit clear_wins = $test$plusargs("clear_wins");
+    bit done_set = 1'b0;
+    int seen [4] = '{0, 0, 0, 0};
+    watchdog_cycles = 100000;
+    reset_both();
+    read_capability(1'b0);
+    irq_on = 1'b1;
+    read_shape("tiny", shape);
+    load_weights("tiny");
+    configure(shape);
+    for (int step = 0; step < COLLISION_STEPS; step++) begin
+      offset = COLLISION_FIRST_NS + COLLISION_STEP_NS * step;
+      if (!done_set) layer_leaving_done("tiny", shape);
+      done_left_set = 1'b1;
+
+      // The layer, with its last beat held at the head of the queue
+      read_features("tiny");
+      start_feeding();
+      held_layer_taken = 0;
+      release_last_beat = 1'b0;
+      ready_mode = 4;
+      start_layer("tiny", shape);
+      wait (act_out_valid && outputs_left == 1);
+      repeat (4) @(posedge clk);
+      if (!irq_done) fail("irq_done low in a layer started with DONE and IRQ_ENABLE set");
+
+      irq_fall_cycle = -1;
+      irq_rise_cycle = -1;
+      irq_changes = 0;
+      ack_cycle = -1;
+      done_watch = 1'b1;
+      fork
+        reg_write(STATUS, DONE);
+        begin
+          @(posedge rclk);
+          #(offset);
+          release_last_beat = 1'b1;
+        end
+      join
+      wait (outputs_left == 0);
+      repeat (12) @(posedge clk);
+      done_watch = 1'b0;
+      release_last_beat = 1'b0;
+      ended = last_beat_cycle;
+
+      // DONE sets one edge after the last beat is taken, and irq_done
+      // follows DONE one edge later, so a clear at or before the edge at which
+      // DONE sets leaves a dip that ends 3 edges after the beat.
+      if (irq_fall_cycle < 0) outcome = CLEARED_TOGETHER;
+      else if (irq_fall_cycle <= ended + 2) outcome = CLEARED_BEFORE;
+      else if (irq_fall_cycle == ended + 3) outcome = CLEAR_WON;
+      else outcome = CLEARED_AFTER;
+      seen[outcome]++;
+      stated = outcome;
+      if (outcome == CLEAR_WON && !clear_wins) stated = CLEARED_TOGETHER;
+      if (outcome == CLEARED_TOGETHER && clear_wins) stated = CLEAR_WON;
+      if (stated != outcome) begin
+        seen_irq = outcome == CLEAR_WON ? "fell as DONE set" : "stayed high";
+        fail($sformatf("clear %0.2f ns into the write, last beat at cycle %0d: irq_done %s, expected %s", offset, ended,
+                       seen_irq, stated.name()));
+      end
+      if (outcome == CLEARED_BEFORE && (irq_rise_cycle != ended + 3 || irq_changes != 2)) begin
+        fail($sformatf("clear before the end, last beat at cycle %0d: irq_done fell at %0d and rose at %0d, %0d changes",
+                       ended, irq_fall_cycle, irq_rise_cycle, irq_changes));
+      end
+      if ((outcome == CLEARED_AFTER || outcome == CLEAR_WON) && irq_changes != 1) begin
+        fail($sformatf("clear after the end: irq_done changed %0d times", irq_changes));
+      end
+      if (outcome == CLEARED_TOGETHER && irq_changes != 0) begin
+        fail($sformatf("clear as the layer ended: irq_done changed %0d times", irq_changes));
+      end
+      if (irq_fall_cycle >= 0 && (irq_fall_cycle - 2 <= reg_request_cycle || irq_fall_cycle - 2 >= ack_cycle)) begin
+        fail($sformatf("DONE cleared at cycle %0d, outside the write (request %0d, acknowledge %0d)", irq_fall_cycle - 2,
+                       reg_request_cycle, ack_cycle));
+      end
+
+      done_set = outcome == CLEARED_BEFORE || outcome == CLEARED_TOGETHER;
+      reg_read(STATUS, status);
+      if (status !== (done_set ? DONE : 0)) begin
+        fail($sformatf("STATUS reads %h after a clear %0.2f ns into the write, outcome %s", status, offset, outcome.name()));
+      end
+      if (irq_done !== done_set) fail($sformatf("irq_done is %b with DONE %b", irq_done, done_set));
+      $display("collision step %0d: release %0.2f ns, last beat at cycle %0d, irq_done fell at %0d, %s", step, offset,
+               ended, irq_fall_cycle, outcome.name());
+      done_left_set = done_set;
+      layer_state = IDLE;
+    end
+
+    if (seen[CLEARED_BEFORE] == 0 || seen[CLEARED_TOGETHER] + seen[CLEAR_WON] == 0 || seen[CLEARED_AFTER] == 0) begin
+      fail($sformatf("the sweep met %0d clears before the end, %0d with it and %0d after it", seen[CLEARED_BEFORE],
+                     seen[CLEARED_TOGETHER] + seen[CLEAR_WON], seen[CLEARED_AFTER]));
+    end
+    ready_mode = 0;
+    reg_write(STATUS, DONE);
+    done_left_set = 1'b0;
+    repeat (8) @(posedge clk);
+    if (irq_done) fail("irq_done high after DONE was cleared");
+    reg_expect(STATUS, 0, "STATUS after the sweep");
+  endtask
+
   // Register-port reset alone during a layer: the layer goes on
   task automatic test_port_reset();
     shape_t shape;
@@ -1266,6 +1435,7 @@ module fmbconv_tb;
       "port_reset": test_port_reset();
       "registers": test_registers();
       "wload_busy": test_wload_busy();
+      "done_clear": test_done_clear();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
