@@ -70,7 +70,8 @@
    "+test=port_reset",
    "+test=registers",
    "+test=wload_busy",
-   "+test=done_clear"
+   "+test=done_clear",
+   "+test=bounds"
   ]
  },
  "spec": "doc/specification.rst",

@@ -147,6 +147,16 @@ three cases. In the passing run 9 steps clear after the end, 2 meet it and 13
 clear before it. With ``+clear_wins`` the testbench expects the clear to win
 the meeting.
 
+Shape limits. The run ``bounds`` loads one 32-128-32 weight image and walks a
+list of 52 shapes from ``model/gen_cases.py``: a legal 2 x 2 8-4-8 base, each
+of W, H, Cin, Cexp and Cout set in turn to values at and beyond its limits,
+and three residual cases. The list gives the model's verdict
+(``shape_is_legal``) and its T and G at C = 4 and C = 5 for each shape. A
+refused shape must set CONFIG_ERROR alone and leave SCHEDULE, PIXELS_OUT and
+the shape registers as the interface states, while the beats of the next legal
+shape are offered and must not be taken. A legal shape must run with the
+model's schedule and outputs. Of the 52 shapes, 37 are refused and 15 run.
+
 How each check was seen to fail
 -------------------------------
 

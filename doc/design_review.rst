@@ -137,3 +137,13 @@ the RTL is frozen, their fix is a stated rule or a test.
      - The end of the layer wins. The interface gives the edges of BUSY, DONE
        and ``irq_done``, and a host that clears DONE reads STATUS after it.
      - bench run ``done_clear``, 24 offsets across the end of a layer
+   * - V3
+     - A Cout of 2 or 3 would give ``last_pair`` = 0, and a row would
+       multiply pair 0 alone. The mutant of that test survives sign-off.
+     - low
+     - Every field out of range is refused at START with CONFIG_ERROR, and
+       the interface states what a refused shape leaves. The mutant is
+       equivalent, because the layer copy of Cout only ever holds 0, 8, 16,
+       24 or 32.
+     - bench run ``bounds``, 37 refused shapes and 15 legal ones against the
+       model

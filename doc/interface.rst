@@ -169,12 +169,32 @@ rises and before ``reg_ack`` rises.
 
 Start. Writing CONTROL with bit 0 set starts a layer if none runs. Every
 write of CONTROL also sets IRQ_ENABLE from bit 1, so a start with the
-interrupt enabled writes 0x3. A start clears neither DONE nor CONFIG_ERROR. The shape
-registers are checked first: an illegal shape sets CONFIG_ERROR and starts
-nothing. Otherwise the layer takes a copy of WIDTH, HEIGHT, CHANNELS and MODE,
-sets BUSY, clears PIXELS_OUT and sets SCHEDULE. A START while BUSY is ignored.
-Writing the shape registers while BUSY is allowed and affects only the next
-layer.
+interrupt enabled writes 0x3. A start clears neither DONE nor CONFIG_ERROR.
+The shape registers are checked first, against the legal values of the
+specification (section Layer shape). The shape registers hold any value that
+fits their fields, but a shape with any field out of range is refused as a
+whole. This covers zero in any field, a W above 128, a Cin or Cout that is not
+8, 16, 24 or 32 (for example 2, 3, 9, 33 or 255), a Cexp above 128, and
+RESIDUAL with Cout unequal to Cin. A START with a legal shape and one with a
+refused shape do the following:
+
+================== ==================================== ====================================
+Item               Legal shape                          Refused shape
+================== ==================================== ====================================
+STATUS             BUSY set                             CONFIG_ERROR set, BUSY stays clear
+shape registers    copied for the layer                 keep and read back what was written
+SCHEDULE           T and G of the new layer             unchanged
+PIXELS_OUT         cleared                              unchanged
+``feat_in_ready``  as in section Streams                low, no beat is taken
+``act_out_valid``  the layer's beats                    low
+``wload_ready``    low until done                       high
+DONE, irq_done     unchanged until the layer ends       unchanged
+================== ==================================== ====================================
+
+A refused shape therefore leaves the engine idle, and the host can correct
+the registers and write START again. A START while BUSY is ignored, whatever
+the shape. Writing the shape registers while BUSY is allowed and affects only
+the next layer.
 
 Done. BUSY clears and DONE sets at the rising edge of clk after the one at
 which the last output beat of the layer is taken. ``irq_done`` is DONE and
@@ -208,6 +228,7 @@ weight word offered while a layer runs          waits, ready is low until done
 START written while BUSY                        ignored
 shape register written while BUSY                takes effect at the next start
 DONE cleared at the edge the layer ends         DONE stays set, ``irq_done`` stays high
+START with a shape out of range                 refused with CONFIG_ERROR, nothing else changes
 feature beat offered before START               waits
 output not taken (act_out_ready low)            the engine holds at pass boundaries, nothing is lost
 core reset during a layer                       the layer ends, all core registers clear

@@ -41,6 +41,19 @@ CASES = {
     "busy_b": (9, 2, 16, 16, 16, 0, (HSWISH, RELU), 802),
 }
 
+# Boundary shapes: a legal base, then one field at a time at and past its limits.
+# The model decides which are legal; the legal ones run from one weight image.
+BOUNDS_BASE = (2, 2, 8, 4, 8, 0)
+BOUNDS_VALUES = {
+    "width": (0, 1, 128, 129, 255),
+    "height": (0, 1, 3),
+    "cin": (0, 4, 7, 9, 15, 16, 24, 31, 32, 33, 40, 64, 255),
+    "cexp": (0, 1, 127, 128, 129, 255),
+    "cout": (0, 1, 2, 3, 4, 7, 9, 15, 16, 17, 24, 31, 32, 33, 34, 40, 64, 66, 67, 130, 255),
+}
+BOUNDS_RESIDUAL = ((16, 16), (16, 8), (8, 32))
+BOUNDS_SEED = 901
+
 # Requantize targets: spread of the INT8 result before saturation
 EXPAND_SPREAD = 40
 PROJECT_SPREAD = 40
@@ -193,13 +206,86 @@ def write_case(name, root):
     return layer, saturated
 
 
+def bounds_shapes():
+    shapes = [BOUNDS_BASE]
+    for index, field in enumerate(("width", "height", "cin", "cexp", "cout")):
+        for value in BOUNDS_VALUES[field]:
+            shape = list(BOUNDS_BASE)
+            shape[index] = value
+            shapes.append(tuple(shape))
+    for cin, cout in BOUNDS_RESIDUAL:
+        shapes.append(BOUNDS_BASE[:2] + (cin, BOUNDS_BASE[3], cout, 1))
+    return shapes
+
+
+def write_bounds(root):
+    """The boundary case: a 32-128-32 weight image, and for each shape the
+    model's verdict, its schedule at C = 4 and C = 5, and for a legal shape
+    its features and expected outputs."""
+    rng = np.random.default_rng(BOUNDS_SEED)
+    cin, cexp, cout = 32, 128, 32
+    taps = rng.integers(-128, 128, (model.TAPS, cexp, cin))
+    project = rng.integers(-128, 128, (cexp, cout))
+    expand = []
+    for e in range(cexp):
+        code = (RELU, HSWISH, NONE)[e % 3]
+        act_max, act_mul = activation_for(code, rng)
+        expand.append(model.ExpandParams(int(rng.integers(-2000, 2000)), int(rng.integers(1 << 14, 1 << 16)),
+                                         int(rng.integers(24, 29)), code, act_max, act_mul))
+    projects = [model.ProjectParams(int(rng.integers(-2000, 2000)), int(rng.integers(1 << 14, 1 << 16)),
+                                    int(rng.integers(21, 27))) for _ in range(cout)]
+    image_layer = model.Layer(1, 1, cin, cexp, cout, 0, taps, project, expand, projects,
+                              np.zeros((1, 1, cin), dtype=np.int64))
+    image_layer.check()
+    words = model.weight_words(image_layer, lambda bits: random_bits(rng, bits))
+    image = model.memory_image(words)
+
+    entries, feature_beats, output_beats = [], [], []
+    outputs = []
+    for shape in bounds_shapes():
+        legal = model.shape_is_legal(*shape)
+        t4, g4 = model.schedule(*shape[2:5], 4) if legal else (0, 0)
+        t5, g5 = model.schedule(*shape[2:5], 5) if legal else (0, 0)
+        entries += list(shape) + [int(legal), t4, g4, t5, g5]
+        if legal:
+            width, height, channels_in, channels_exp, channels_out, residual = shape
+            features = rng.integers(-128, 128, (height, width, channels_in))
+            layer = model.layer_from_image(image, width, height, channels_in, channels_exp, channels_out,
+                                           residual, features)
+            expected = model.outputs(layer)
+            outputs.append(expected)
+            feature_beats += model.beats(features)
+            output_beats += model.beats(expected)
+
+    folder = root / "bounds"
+    folder.mkdir(parents=True, exist_ok=True)
+    shape = list(BOUNDS_BASE) + [len(words), len(feature_beats), len(output_beats)]
+    write_hex(folder / "layer.hex",
+              "width height cin cexp cout residual load_words feature_beats output_beats",
+              shape, 1)
+    write_hex(folder / "shapes.hex",
+              "count, then per shape: width height cin cexp cout residual legal T4 G4 T5 G5",
+              [len(entries) // 11] + entries, 1)
+    write_hex(folder / "wload.hex", "address[139:128] data[127:0]",
+              [(address << 128) | data for address, data in words], 35)
+    write_hex(folder / "feat.hex", "feature beats of the legal shapes, in order", feature_beats, 16)
+    write_hex(folder / "out.hex", "expected output beats of the legal shapes, in order", output_beats, 16)
+    everything = np.concatenate([values.ravel() for values in outputs])
+    saturated = np.mean(np.abs(everything + 0.5) >= 127.5)
+    print(f"{'bounds':14s} {len(entries) // 11} shapes, {sum(entries[6::11])} legal  "
+          f"saturated outputs {saturated:.1%}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*", default=list(CASES) + ["bounds"])
     args = parser.parse_args()
     root = Path(args.out)
     for name in args.cases:
+        if name == "bounds":
+            write_bounds(root)
+            continue
         layer, saturated = write_case(name, root)
         t4, g4 = model.schedule(layer.cin, layer.cexp, layer.cout, 4)
         print(f"{name:14s} {layer.cin}-{layer.cexp}-{layer.cout} {layer.width}x{layer.height} "

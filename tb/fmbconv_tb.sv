@@ -656,6 +656,11 @@ module fmbconv_tb;
 
   task automatic start_layer(string name, shape_t shape);
     read_expected(name, shape);
+    start_checked_layer(shape);
+  endtask
+
+  // Starts the layer whose expected beats are already in place
+  task automatic start_checked_layer(shape_t shape);
     features_allowed = features_allowed + shape.feature_beats;
     outputs_left = shape.output_beats;
     outputs_taken = 0;
@@ -1393,6 +1398,125 @@ module fmbconv_tb;
     finish_layer();
   endtask
 
+  // Shapes at and past the limits of each field. The model's verdict decides:
+  // an illegal shape must be refused at START with CONFIG_ERROR and leave
+  // everything else as it was, while the next layer's beats are offered, and
+  // a legal one must run, with the model's schedule and outputs.
+  localparam int MAX_BOUND_SHAPES = 64;
+  localparam int BOUND_FIELDS = 11;
+
+  logic [31:0] bound_words [0:BOUND_FIELDS * MAX_BOUND_SHAPES];
+  logic [63:0] bound_features [0:MAX_BEATS - 1];
+  logic [63:0] bound_outputs [0:MAX_BEATS - 1];
+
+  task automatic test_bounds();
+    shape_t base;
+    shape_t shape;
+    shape_t offered;
+    logic [31:0] model_schedule;
+    logic [31:0] schedule_before;
+    logic [31:0] pixels_before;
+    int shapes;
+    int entry;
+    int feature_base = 0;
+    int output_base = 0;
+    int offered_base = 0;
+    int legal_count = 0;
+    int refused_count = 0;
+    watchdog_cycles = 150000;
+    reset_both();
+    read_capability(1'b0);
+    irq_on = 1'b1;
+    read_shape("bounds", base);
+    load_weights("bounds");
+    for (int i = 0; i < BOUND_FIELDS * MAX_BOUND_SHAPES + 1; i++) bound_words[i] = '0;
+    $readmemh(case_file("bounds", "shapes.hex"), bound_words);
+    $readmemh(case_file("bounds", "feat.hex"), bound_features, 0, base.feature_beats - 1);
+    $readmemh(case_file("bounds", "out.hex"), bound_outputs, 0, base.output_beats - 1);
+    shapes = int'(bound_words[0]);
+    if (shapes < 1 || shapes > MAX_BOUND_SHAPES) begin
+      fail($sformatf("case bounds: %0d shapes in shapes.hex", shapes));
+      end_run();
+    end
+
+    for (int i = 0; i < shapes; i++) begin
+      entry = 1 + BOUND_FIELDS * i;
+      shape = '0;
+      shape.width = int'(bound_words[entry]);
+      shape.height = int'(bound_words[entry + 1]);
+      shape.cin = int'(bound_words[entry + 2]);
+      shape.cexp = int'(bound_words[entry + 3]);
+      shape.cout = int'(bound_words[entry + 4]);
+      shape.residual = int'(bound_words[entry + 5]);
+      model_schedule = columns == 5 ? {16'h0000, bound_words[entry + 10][7:0], bound_words[entry + 9][7:0]}
+                                    : {16'h0000, bound_words[entry + 8][7:0], bound_words[entry + 7][7:0]};
+
+      // The beats of the next legal shape are offered from here on.
+      if (!feeding) begin
+        offered_base = feature_base;
+        for (int j = i; j < shapes; j++) begin
+          if (bound_words[1 + BOUND_FIELDS * j + 6] != 0) begin
+            offered = '0;
+            offered.width = int'(bound_words[1 + BOUND_FIELDS * j]);
+            offered.height = int'(bound_words[1 + BOUND_FIELDS * j + 1]);
+            offered.cin = int'(bound_words[1 + BOUND_FIELDS * j + 2]);
+            feature_count = offered.width * offered.height * offered.cin / 8;
+            for (int k = 0; k < feature_count; k++) feature_beats[k] = bound_features[offered_base + k];
+            start_feeding();
+            break;
+          end
+        end
+      end
+
+      reg_read(SCHEDULE, schedule_before);
+      reg_read(PIXELS_OUT, pixels_before);
+      configure(shape);
+      if (bound_words[entry + 6] == 0) begin
+        reg_write(CONTROL, START | IRQ_ENABLE);
+        repeat (20) @(posedge clk);
+        reg_expect(STATUS, CONFIG_ERROR, $sformatf("START with shape %0d x %0d, %0d-%0d-%0d, residual %0d",
+                                                   shape.width, shape.height, shape.cin, shape.cexp, shape.cout,
+                                                   shape.residual));
+        reg_expect(SCHEDULE, schedule_before, "SCHEDULE after a refused start");
+        reg_expect(PIXELS_OUT, pixels_before, "PIXELS_OUT after a refused start");
+        reg_expect(WIDTH, shape.width & 'hFF, "WIDTH after a refused start");
+        reg_expect(HEIGHT, shape.height & 'hFFFF, "HEIGHT after a refused start");
+        reg_expect(CHANNELS, channels_word(shape), "CHANNELS after a refused start");
+        if (irq_done) fail("irq_done high after a refused start");
+        reg_write(STATUS, CONFIG_ERROR);
+        refused_count++;
+        continue;
+      end
+
+      shape.feature_beats = shape.width * shape.height * shape.cin / 8;
+      shape.output_beats = shape.width * shape.height * shape.cout / 8;
+      if (model_schedule != schedule_word(shape)) begin
+        fail($sformatf("shape %0d-%0d-%0d: the model's schedule is %h, the bench's %h", shape.cin, shape.cexp,
+                       shape.cout, model_schedule, schedule_word(shape)));
+      end
+      if (offered_base != feature_base) fail("case bounds: features offered out of order");
+      for (int k = 0; k < shape.output_beats; k++) expected_beats[k] = bound_outputs[output_base + k];
+      checked_shape = shape;
+      checked_name = $sformatf("bounds %0d (%0d x %0d, %0d-%0d-%0d, residual %0d)", i, shape.width, shape.height,
+                               shape.cin, shape.cexp, shape.cout, shape.residual);
+      ready_mode = legal_count % 2;
+      stall_scale = strip_cycles_of(shape);
+      start_checked_layer(shape);
+      wait_outputs();
+      finish_layer();
+      wait (!feeding);
+      feature_base += shape.feature_beats;
+      output_base += shape.output_beats;
+      legal_count++;
+    end
+
+    if (feature_base != base.feature_beats || output_base != base.output_beats) begin
+      fail($sformatf("case bounds: %0d of %0d feature and %0d of %0d output beats used", feature_base,
+                     base.feature_beats, output_base, base.output_beats));
+    end
+    $display("bounds: %0d shapes refused, %0d run", refused_count, legal_count);
+  endtask
+
   // A weight load offered while a layer runs waits for the end of the layer,
   // and the next layer uses the new weights.
   task automatic test_wload_busy();
@@ -1436,6 +1560,7 @@ module fmbconv_tb;
       "registers": test_registers();
       "wload_busy": test_wload_busy();
       "done_clear": test_done_clear();
+      "bounds": test_bounds();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();

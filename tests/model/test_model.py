@@ -8,6 +8,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 import fmbconv_model as model  # noqa: E402
+import gen_cases  # noqa: E402
 
 
 def single_pixel_layer():
@@ -160,3 +161,17 @@ def test_legal_shapes():
     assert not model.shape_is_legal(8, 1, 8, 129, 8, 0)
     assert not model.shape_is_legal(8, 1, 8, 4, 40, 0)
     assert not model.shape_is_legal(8, 1, 8, 4, 16, 1)
+
+
+def test_bounds_case_is_current(tmp_path):
+    gen_cases.write_bounds(tmp_path)
+    committed = Path(__file__).resolve().parents[1] / "cases" / "bounds"
+    for name in ("layer.hex", "shapes.hex", "wload.hex", "feat.hex", "out.hex"):
+        assert (tmp_path / "bounds" / name).read_text() == (committed / name).read_text(), name
+    words = [int(line, 16) for line in (committed / "shapes.hex").read_text().split("\n")[2:] if line]
+    for index in range(words[0]):
+        shape = words[1 + 11 * index:7 + 11 * index]
+        legal, t4, g4 = words[7 + 11 * index:10 + 11 * index]
+        assert legal == model.shape_is_legal(*shape)
+        if legal:
+            assert (t4, g4) == model.schedule(*shape[2:5], 4)
