@@ -157,11 +157,63 @@ the shape registers as the interface states, while the beats of the next legal
 shape are offered and must not be taken. A legal shape must run with the
 model's schedule and outputs. Of the 52 shapes, 37 are refused and 15 run.
 
+Project row clock gates
+-----------------------
+
+``tests/latency/fmb_row_gate_check.sv`` is bound into ``fmb_project_array``
+in the latency bench (``make latency``), since sign-off does not allow a bind
+in the testbench. In every cycle it compares the enable of each row's clock
+gate with the row's work. The gate must be open in reset, and from the cycle
+in which the row's operand loads (``operand_load``, a signal that the
+specification names) through the Cout / 2 + 1 cycles after it, which covers
+the pair selects, multiplies and adds. It must be closed in every other cycle:
+the rest of the T cycles in which the row holds its operand, hold slots and
+the time between layers. In an expand-idle slot the project rows work, and
+their gates are open. A miss prints ``ROW GATE FAIL`` with the row, and the
+run ends with ``ROW GATE PASS`` or ``ROW GATE FAIL`` and the counts. With
+``+row_busy_offset=N`` the check expects the work of a row to end N cycles
+later.
+
+Mutants that sign-off leaves alive
+----------------------------------
+
+Two control mutants in ``fmb_project_array`` survive the sign-off draw at its
+own seed:
+
+- The enable of row 0's clock gate stuck at 1. The results do not change,
+  because the registers behind the gate are read only in cycles where the
+  gate is open anyway. Sign-off did not prove this in its time, and its
+  testbench cannot see inside the block, because a bind is against its rules
+  and the mutants run on a flattened netlist. The row gate check catches the
+  mutant: on a copy of the RTL with that enable tied high, the ``shapes`` and
+  ``stalls`` runs printed BENCH PASS and failed the check in 12,439 and 7,252
+  row cycles.
+- ``select_active`` set at an operand load whatever ``last_pair`` is. This
+  mutant is equivalent. ``last_pair`` is ``cfg_cout[5:1] - 1``, and the layer
+  copy ``cfg_cout`` has two writers: a core reset, which gives 0 (``last_pair``
+  15), and a START that passes the shape check, which gives 8, 16, 24 or 32
+  (``last_pair`` 3, 7, 11 or 15). The check is registered one cycle behind the
+  shape registers, but the four-phase handshake puts several core cycles
+  between two accesses, so a START always sees the check of the current
+  registers. ``last_pair`` is therefore never 0, and the test is always true.
+  On a copy of the RTL with this mutant all eleven bench runs passed,
+  ``bounds`` among them.
+
+Neither copy is kept in the repository.
+
 How each check was seen to fail
 -------------------------------
 
-Each test below makes its broken input in its work folder, runs the check,
-and passes only when the check fails on it for the expected reason.
+Two checks were seen to fail once on a copy of the repository outside it. The
+row gate check, on the RTL with row 0's gate enable tied high, is described
+under the surviving mutants above. The ``bounds`` run, with the 2 x 2 8-4-16
+shape marked illegal in ``shapes.hex``, stopped after 20 errors, the first
+"feat_in_ready high with no layer started or all its beats in" as the layer
+that the list said to refuse began to take its beats.
+
+Each test below makes its broken input in its work folder or gives it as a
+plusarg, runs the check, and passes only when the check fails on it for the
+expected reason.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +238,15 @@ and passes only when the check fails on it for the expected reason.
    * - ``tests/scan/broken_chain.py``
      - the scan input of the middle flop of chain 3 tied low
      - 111 of 256 bits wrong on chain 3, the other 15 chains clean
+   * - ``tests/latency/run.sh``, run ``wrong_row_gate``
+     - ``+row_busy_offset=-1`` on the ``shapes`` run
+     - "ROW GATE FAIL" on every row, one cycle before the end of its work,
+       with BENCH PASS
+   * - ``tests/latency/run.sh``, run ``wrong_row_slots``
+     - ``+row_slots=5`` on the ``stalls`` run
+     - "feat_in_ready low before beat 32 of layer narrow, whose row slot is
+       free", the first beat of row 4
+   * - ``tests/latency/run.sh``, run ``wrong_done_rule``
+     - ``+clear_wins`` on the ``done_clear`` run
+     - "irq_done stayed high, expected CLEAR_WON" at the two steps that meet
+       the end of the layer, 5.75 and 6.25 ns

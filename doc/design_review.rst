@@ -147,3 +147,13 @@ the RTL is frozen, their fix is a stated rule or a test.
        24 or 32.
      - bench run ``bounds``, 37 refused shapes and 15 legal ones against the
        model
+   * - V4
+     - The clock gate of a project row held open (a mutant of its enable that
+       sign-off leaves alive) clocks the row in every hold slot and idle
+       cycle, and nothing at the ports shows it.
+     - medium
+     - The gate of each row is open exactly from its operand load to the add
+       of its last pair, and in reset. The rule is in the own checks
+       document.
+     - latency bench (``make latency``), row gate check on every row and cycle
+       of the ``shapes`` and ``stalls`` runs

@@ -1,4 +1,5 @@
-// Latency probes on the signals that the specification names for them
+// Latency probes on the signals that the specification names for them, and the
+// check of the project rows' clock gates
 
 bind fmb_tap_weights fmb_weight_probe #(
   .EXPAND_COLUMNS(EXPAND_COLUMNS)
@@ -24,6 +25,15 @@ bind fmb_project_array fmb_operand_probe #(
 ) operand_probe (
   .clk(clk),
   .rst(rst),
+  .operand_load(operand_load)
+);
+
+bind fmb_project_array fmb_row_gate_check #(
+  .EXPAND_COLUMNS(EXPAND_COLUMNS)
+) row_gate_check (
+  .clk(clk),
+  .rst(rst),
+  .cfg_cout(cfg_cout),
   .operand_load(operand_load)
 );
 

@@ -1,6 +1,7 @@
 #!/bin/bash
-# Latency bench: builds the RTL with the bound probes and runs two bench runs,
-# then checks that a wrong expectation is caught.
+# Latency bench: builds the RTL with the bound probes and the row-gate check,
+# runs the bench, then checks that a wrong expectation is caught by each probe
+# and by each of the bench's own rules that have a plusarg for it.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -10,7 +11,8 @@ mkdir -p "$build"
 
 rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || exit 1
 probe_files="tests/latency/fmb_latency_pkg.sv tests/latency/fmb_weight_probe.sv tests/latency/fmb_drain_probe.sv
-             tests/latency/fmb_operand_probe.sv tests/latency/fmb_latency_report.sv tests/latency/fmb_latency_binds.sv"
+             tests/latency/fmb_operand_probe.sv tests/latency/fmb_row_gate_check.sv tests/latency/fmb_latency_report.sv
+             tests/latency/fmb_latency_binds.sv"
 
 # The runs are short, so the model is compiled without optimization: about a
 # minute instead of ten.
@@ -23,22 +25,28 @@ if ! verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps --top-m
   exit 1
 fi
 
-# run NAME SHOULD_PASS PLUSARGS...
+# run NAME SHOULD_PASS EXPECTED_FAILURE PLUSARGS...
+# A run that should fail must fail with the expected message and no other.
 failures=0
+summaries='BENCH FAIL: [0-9]* errors\|BENCH FAIL: stopped after\|LATENCY FAIL: [0-9]* failures\|ROW GATE FAIL: [0-9]* cycles'
 run() {
-  local name=$1 should_pass=$2
-  shift 2
+  local name=$1 should_pass=$2 expected=$3
+  shift 3
   local log="$build/$name.log"
   "$build/obj/Vfmbconv_tb" "$@" +period_ns=0.909 > "$log" 2>&1
+  local passed=0
   if [ "$should_pass" -eq 1 ]; then
     sed -n '/^Weight latency/,$p' "$log" | grep -v '^- '
+    if grep -q '^BENCH PASS' "$log" && grep -q '^LATENCY PASS' "$log" && grep -q '^ROW GATE PASS' "$log" \
+       && ! grep -q 'FAIL' "$log"; then
+      passed=1
+    fi
   else
-    grep 'LATENCY FAIL: [0-9]* failures' "$log"
-  fi
-  local passed=0
-  if grep -q '^BENCH PASS' "$log" && grep -q '^LATENCY PASS' "$log" \
-     && ! grep -q 'BENCH FAIL\|LATENCY FAIL' "$log"; then
+    grep -m 3 -- "$expected" "$log"
     passed=1
+    if grep -q -- "$expected" "$log" && ! grep 'FAIL' "$log" | grep -v -e "$summaries" | grep -q -v -- "$expected"; then
+      passed=0
+    fi
   fi
   if [ "$passed" -eq "$should_pass" ]; then
     echo "latency bench, $name: as expected"
@@ -48,8 +56,11 @@ run() {
   fi
 }
 
-run shapes 1 +test=shapes
-run stalls 1 +test=stalls +seed=3
-run wrong_expectation 0 +test=wload_busy +expect_weight=4
+run shapes 1 "" +test=shapes
+run stalls 1 "" +test=stalls +seed=3
+run wrong_weight_latency 0 "LATENCY FAIL: weight latency of tap" +test=wload_busy +expect_weight=4
+run wrong_row_gate 0 "ROW GATE FAIL" +test=shapes +row_busy_offset=-1
+run wrong_row_slots 0 "feat_in_ready low before beat" +test=stalls +seed=3 +row_slots=5
+run wrong_done_rule 0 "irq_done stayed high, expected CLEAR_WON" +test=done_clear +clear_wins
 
 [ "$failures" -eq 0 ]
