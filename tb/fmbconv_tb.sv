@@ -516,9 +516,13 @@ module fmbconv_tb;
 
   task automatic read_capability(bit print_figure);
     logic [31:0] capability;
+    int built_columns;
     reg_access(1'b0, CAPABILITY, '0, capability, 200, 1'b1);
     columns = int'(capability[7:0]);
     if (columns != 4 && columns != 5) fail($sformatf("CAPABILITY EXPAND_COLUMNS is %0d", columns));
+    if ($value$plusargs("columns=%d", built_columns) && columns != built_columns) begin
+      fail($sformatf("CAPABILITY EXPAND_COLUMNS is %0d, the build has %0d", columns, built_columns));
+    end
     if (capability[31:8] !== 24'h01_08) fail($sformatf("CAPABILITY reads %h", capability));
 
     // The schedule arithmetic divides by the column count, so a run that
