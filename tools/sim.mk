@@ -19,3 +19,11 @@ xcheck:
 	  echo "four-state check passed without a reset"; exit 1; fi
 	grep -q 'unknown control outputs' $(SIM_BUILD)/xcheck_no_reset.log
 	@echo "xcheck: known after reset; unknown without one, as expected"
+
+# Testbench at EXPAND_COLUMNS = 5, from a top that sets the parameter by defparam
+BENCH_C5_SIMULATOR := poppy sim --top fmbconv_c5_tb --timescale 1ns/1ps --threads 4 --seed 1
+export BENCH_C5_SIMULATOR
+
+.PHONY: bench_c5
+bench_c5:
+	C5_BUILD=$(SIM_BUILD)/c5 tests/c5/run.sh
