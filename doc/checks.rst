@@ -201,6 +201,18 @@ own seed:
 
 Neither copy is kept in the repository.
 
+Testbench at five expand columns
+--------------------------------
+
+``make bench_c5`` (``tests/c5/run.sh``) runs the testbench in the four-state
+simulator from ``tests/c5/fmbconv_c5_tb.sv``, which sets EXPAND_COLUMNS = 5 by
+a defparam. Verilator takes no defparam through two levels of hierarchy, and
+sign-off does not allow the testbench to override a parameter. The ``shapes``
+and ``workload`` runs must pass, the testbench must read 5 columns from
+CAPABILITY (``+columns=5``), and the workload must give ``pixel_cycles`` 416.
+The script also runs the same checks on a wrong expected rate and on a run
+that expects four columns, and fails unless both miss.
+
 How each check was seen to fail
 -------------------------------
 
@@ -250,3 +262,8 @@ expected reason.
      - ``+clear_wins`` on the ``done_clear`` run
      - "irq_done stayed high, expected CLEAR_WON" at the two steps that meet
        the end of the layer, 5.75 and 6.25 ns
+   * - ``tests/c5/run.sh``
+     - 415 as the expected ``pixel_cycles`` of the workload, and
+       ``+columns=4`` on the ``shapes`` run
+     - "pixel_cycles is 416, expected 415", and "CAPABILITY EXPAND_COLUMNS is
+       5, the build has 4"

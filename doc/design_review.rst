@@ -157,3 +157,9 @@ the RTL is frozen, their fix is a stated rule or a test.
        document.
      - latency bench (``make latency``), row gate check on every row and cycle
        of the ``shapes`` and ``stalls`` runs
+   * - V5
+     - EXPAND_COLUMNS = 5 was never simulated in a committed test.
+     - medium
+     - The testbench runs at C = 5 from a top that sets the parameter.
+     - ``make bench_c5``, runs ``shapes`` and ``workload`` (416 cycles a
+       pixel)

@@ -35,6 +35,7 @@ signoff_early() {
 step "model self-test" python3 -m pytest -q tests/model
 step "sign-off: lock, design, bench, coverage, mutants" signoff_sources
 step "latency bench" make latency
+step "testbench at five expand columns" make bench_c5
 step "four-state check after reset" make xcheck
 step "flow through scan stitching, floorplan check and its failing input, equivalence" make ci
 step "sign-off early checks on the placed design" signoff_early
