@@ -252,8 +252,8 @@ expected reason.
      - 111 of 256 bits wrong on chain 3, the other 15 chains clean
    * - ``tests/latency/run.sh``, run ``wrong_row_gate``
      - ``+row_busy_offset=-1`` on the ``shapes`` run
-     - "ROW GATE FAIL" on every row, one cycle before the end of its work,
-       with BENCH PASS
+     - "ROW GATE FAIL" on every row in the last cycle of its work, with
+       BENCH PASS
    * - ``tests/latency/run.sh``, run ``wrong_row_slots``
      - ``+row_slots=5`` on the ``stalls`` run
      - "feat_in_ready low before beat 32 of layer narrow, whose row slot is

@@ -60,10 +60,9 @@ all of its beats have arrived and the row of the next beat has a row slot, and
 low otherwise. There are four row slots. A row takes one with its first beat
 and keeps it until input row q is released, when the project lane starts the
 last pixel of output row q + 1 (specification, section Line buffer rows). The
-release cannot be seen at the ports, but it comes at least a dozen cycles
-before the first beat of that pixel is offered on ``act_out_valid``. In each
-cycle, with y the row of the next beat, the testbench holds
-``feat_in_ready`` to this table:
+release cannot be seen at the ports, but it comes before the first beat of
+that pixel is offered on ``act_out_valid``. In each cycle, with y the row of
+the next beat, the testbench holds ``feat_in_ready`` to this table:
 
 ==================================================================== =============
 Cycle                                                                feat_in_ready
@@ -205,14 +204,14 @@ and drops ``irq_done``.
 A write that clears DONE can meet the end of a layer. The end of the layer
 wins, so the host never loses it to a clear made at the same time:
 
-=========================================== ==================== ==========================================
-Edge at which the clear is performed        DONE afterwards      ``irq_done``, with DONE set before it
-=========================================== ==================== ==========================================
-before the edge at which DONE sets          set                  low from the edge after the clear until
-                                                                 the edge after DONE sets
+=========================================== ==================== ===================================================
+Edge at which the clear is performed        DONE afterwards      ``irq_done``, with DONE and IRQ_ENABLE set before
+=========================================== ==================== ===================================================
+before the edge at which DONE sets          set                  low from the edge after the clear until the edge
+                                                                 after DONE sets
 the edge at which DONE sets                 set                  stays high
 after the edge at which DONE sets           clear                low from the edge after the clear
-=========================================== ==================== ==========================================
+=========================================== ==================== ===================================================
 
 A host that clears DONE while a layer may be ending cannot tell which edge
 the write met, so it reads STATUS afterwards: BUSY clear says that the layer
@@ -227,7 +226,7 @@ Case                                            Outcome
 weight word offered while a layer runs          waits, ready is low until done
 START written while BUSY                        ignored
 shape register written while BUSY                takes effect at the next start
-DONE cleared at the edge the layer ends         DONE stays set, ``irq_done`` stays high
+DONE cleared at the edge at which DONE sets     DONE stays set, ``irq_done`` stays high
 START with a shape out of range                 refused with CONFIG_ERROR, nothing else changes
 feature beat offered before START               waits
 output not taken (act_out_ready low)            the engine holds at pass boundaries, nothing is lost
