@@ -69,7 +69,9 @@
    "+test=short_reset",
    "+test=port_reset",
    "+test=registers",
-   "+test=wload_busy"
+   "+test=wload_busy",
+   "+test=done_clear",
+   "+test=bounds"
   ]
  },
  "spec": "doc/specification.rst",

@@ -115,11 +115,117 @@ random pattern, and once a chain is full, 256 bits are compared at
 inverts it when N is odd, since each flop has only an inverting output. Any
 wrong or unknown bit fails the chain.
 
+Testbench rules
+---------------
+
+The testbench (``tb/fmbconv_tb.sv``) checks more than the output beats. The
+rules below were added after the RTL freeze (design review, V rows). Each
+prints a ``BENCH FAIL`` line on a miss, so the run fails in sign-off as well.
+
+Feature input ready. In every cycle of every run the testbench holds
+``feat_in_ready`` to the table in the interface specification (section
+Streams). It counts the feature beats taken and the output beats offered in
+the layer, which give the row of the next beat and tell whether the first
+beat of the last pixel of output row y - 3 has been offered. It checks nothing
+in core reset, while the ``short_reset`` run cannot know whether its START was
+performed, or where the table says free. A miss prints "feat_in_ready low
+before beat N of layer L, whose row slot is free" or "feat_in_ready high with
+no layer started or all its beats in". With ``+row_slots=N`` the testbench
+expects N row slots instead of four.
+
+DONE against the end of a layer. The run ``done_clear`` leaves DONE set,
+starts the ``tiny`` layer with IRQ_ENABLE, holds its last output beat and
+writes STATUS to clear DONE. The beat is released 3.5 to 9.25 ns after the
+rclk edge at which the write is requested, in 24 steps of 0.25 ns, which moves
+the end of the layer across the edge at which the write is performed. That
+edge shows at the ports as the fall of ``irq_done`` one edge later, and the
+last beat gives the edge at which DONE sets. Each step is classed by the table
+in the interface specification (section Registers), and STATUS and
+``irq_done`` must then read as stated, with the clear performed between the
+rise of ``reg_req`` and that of ``reg_ack``. The run fails unless it meets all
+three cases. In the passing run 9 steps clear after the end, 2 meet it and 13
+clear before it. With ``+clear_wins`` the testbench expects the clear to win
+the meeting.
+
+Shape limits. The run ``bounds`` loads one 32-128-32 weight image and walks a
+list of 52 shapes from ``model/gen_cases.py``: a legal 2 x 2 8-4-8 base, each
+of W, H, Cin, Cexp and Cout set in turn to values at and beyond its limits,
+and three residual cases. The list gives the model's verdict
+(``shape_is_legal``) and its T and G at C = 4 and C = 5 for each shape. A
+refused shape must set CONFIG_ERROR alone and leave SCHEDULE, PIXELS_OUT and
+the shape registers as the interface states, while the beats of the next legal
+shape are offered and must not be taken. A legal shape must run with the
+model's schedule and outputs. Of the 52 shapes, 37 are refused and 15 run.
+
+Project row clock gates
+-----------------------
+
+``tests/latency/fmb_row_gate_check.sv`` is bound into ``fmb_project_array``
+in the latency bench (``make latency``), since sign-off does not allow a bind
+in the testbench. In every cycle it compares the enable of each row's clock
+gate with the row's work. The gate must be open in reset, and from the cycle
+in which the row's operand loads (``operand_load``, a signal that the
+specification names) through the Cout / 2 + 1 cycles after it, which covers
+the pair selects, multiplies and adds. It must be closed in every other cycle:
+the rest of the T cycles in which the row holds its operand, hold slots and
+the time between layers. In an expand-idle slot the project rows work, and
+their gates are open. A miss prints ``ROW GATE FAIL`` with the row, and the
+run ends with ``ROW GATE PASS`` or ``ROW GATE FAIL`` and the counts. With
+``+row_busy_offset=N`` the check expects the work of a row to end N cycles
+later.
+
+Mutants that sign-off leaves alive
+----------------------------------
+
+Two control mutants in ``fmb_project_array`` survive the sign-off draw at its
+own seed:
+
+- The enable of row 0's clock gate stuck at 1. The results do not change,
+  because the registers behind the gate are read only in cycles where the
+  gate is open anyway. Sign-off did not prove this in its time, and its
+  testbench cannot see inside the block, because a bind is against its rules
+  and the mutants run on a flattened netlist. The row gate check catches the
+  mutant: on a copy of the RTL with that enable tied high, the ``shapes`` and
+  ``stalls`` runs printed BENCH PASS and failed the check in 12,439 and 7,252
+  row cycles.
+- ``select_active`` set at an operand load whatever ``last_pair`` is. This
+  mutant is equivalent. ``last_pair`` is ``cfg_cout[5:1] - 1``, and the layer
+  copy ``cfg_cout`` has two writers: a core reset, which gives 0 (``last_pair``
+  15), and a START that passes the shape check, which gives 8, 16, 24 or 32
+  (``last_pair`` 3, 7, 11 or 15). The check is registered one cycle behind the
+  shape registers, but the four-phase handshake puts several core cycles
+  between two accesses, so a START always sees the check of the current
+  registers. ``last_pair`` is therefore never 0, and the test is always true.
+  On a copy of the RTL with this mutant all eleven bench runs passed,
+  ``bounds`` among them.
+
+Neither copy is kept in the repository.
+
+Testbench at five expand columns
+--------------------------------
+
+``make bench_c5`` (``tests/c5/run.sh``) runs the testbench in the four-state
+simulator from ``tests/c5/fmbconv_c5_tb.sv``, which sets EXPAND_COLUMNS = 5 by
+a defparam. Verilator takes no defparam through two levels of hierarchy, and
+sign-off does not allow the testbench to override a parameter. The ``shapes``
+and ``workload`` runs must pass, the testbench must read 5 columns from
+CAPABILITY (``+columns=5``), and the workload must give ``pixel_cycles`` 416.
+The script also runs the same checks on a wrong expected rate and on a run
+that expects four columns, and fails unless both miss.
+
 How each check was seen to fail
 -------------------------------
 
-Each test below makes its broken input in its work folder, runs the check,
-and passes only when the check fails on it for the expected reason.
+Two checks were seen to fail once on a copy of the repository outside it. The
+row gate check, on the RTL with row 0's gate enable tied high, is described
+under the surviving mutants above. The ``bounds`` run, with the 2 x 2 8-4-16
+shape marked illegal in ``shapes.hex``, stopped after 20 errors, the first
+"feat_in_ready high with no layer started or all its beats in" as the layer
+that the list said to refuse began to take its beats.
+
+Each test below makes its broken input in its work folder or gives it as a
+plusarg, runs the check, and passes only when the check fails on it for the
+expected reason.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +250,20 @@ and passes only when the check fails on it for the expected reason.
    * - ``tests/scan/broken_chain.py``
      - the scan input of the middle flop of chain 3 tied low
      - 111 of 256 bits wrong on chain 3, the other 15 chains clean
+   * - ``tests/latency/run.sh``, run ``wrong_row_gate``
+     - ``+row_busy_offset=-1`` on the ``shapes`` run
+     - "ROW GATE FAIL" on every row in the last cycle of its work, with
+       BENCH PASS
+   * - ``tests/latency/run.sh``, run ``wrong_row_slots``
+     - ``+row_slots=5`` on the ``stalls`` run
+     - "feat_in_ready low before beat 32 of layer narrow, whose row slot is
+       free", the first beat of row 4
+   * - ``tests/latency/run.sh``, run ``wrong_done_rule``
+     - ``+clear_wins`` on the ``done_clear`` run
+     - "irq_done stayed high, expected CLEAR_WON" at the two steps that meet
+       the end of the layer, 5.75 and 6.25 ns
+   * - ``tests/c5/run.sh``
+     - 415 as the expected ``pixel_cycles`` of the workload, and
+       ``+columns=4`` on the ``shapes`` run
+     - "pixel_cycles is 416, expected 415", and "CAPABILITY EXPAND_COLUMNS is
+       5, the build has 4"

@@ -6,6 +6,8 @@ working concrete cases through it. A second review of the plan added four
 cases (S1 to S4). Each row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. Later changes to
 the architecture are reviewed the same way and added at the end (A rows).
+Gaps in verification found after the RTL freeze follow them (V rows). Since
+the RTL is frozen, their fix is a stated rule or a test.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +123,43 @@ the architecture are reviewed the same way and added at the end (A rows).
      - Tap and project words hold one expanded channel each; a pass reads one
        word per column, and a station beside each bank selects 16 bits.
      - latency bench, weight latency 3 on every tap and column; bus table
+   * - V1
+     - ``feat_in_ready`` was checked only where it must be low, so a port that
+       kept a free row waiting would pass.
+     - medium
+     - The interface gives the cycles in which it must be high, low, or is
+       free.
+     - every bench run; latency bench run ``wrong_row_slots``
+   * - V2
+     - A STATUS write that clears DONE as the layer ends could hide the end
+       of the layer from the NPU.
+     - medium
+     - The end of the layer wins. The interface gives the edges of BUSY, DONE
+       and ``irq_done``, and a host that clears DONE reads STATUS after it.
+     - bench run ``done_clear``, 24 offsets across the end of a layer
+   * - V3
+     - A Cout of 2 or 3 would give ``last_pair`` = 0, and a row would
+       multiply pair 0 alone. The mutant of that test survives sign-off.
+     - low
+     - Every field out of range is refused at START with CONFIG_ERROR, and
+       the interface states what a refused shape leaves. The mutant is
+       equivalent, because the layer copy of Cout only ever holds 0, 8, 16,
+       24 or 32.
+     - bench run ``bounds``, 37 refused shapes and 15 legal ones against the
+       model
+   * - V4
+     - The clock gate of a project row held open (a mutant of its enable that
+       sign-off leaves alive) clocks the row in every hold slot and idle
+       cycle, and nothing at the ports shows it.
+     - medium
+     - The gate of each row is open exactly from its operand load to the add
+       of its last pair, and in reset. The rule is in the own checks
+       document.
+     - latency bench (``make latency``), row gate check on every row and cycle
+       of the ``shapes`` and ``stalls`` runs
+   * - V5
+     - EXPAND_COLUMNS = 5 was never simulated in a committed test.
+     - medium
+     - The testbench runs at C = 5 from a top that sets the parameter.
+     - ``make bench_c5``, runs ``shapes`` and ``workload`` (416 cycles a
+       pixel)

@@ -52,9 +52,32 @@ every ready and ``act_out_valid`` are low.
 
 Feature input. A beat holds channels 8q to 8q + 7 of one pixel, channel
 8q + b in bits 8b + 7 to 8b, as signed INT8. A layer takes exactly H x W x
-Cin / 8 beats in order of row, pixel, octet. ``feat_in_ready`` is high only
-while a layer runs, the row the next beat belongs to has a free row slot, and
-not all the layer's beats have arrived. Beats offered before a start wait.
+Cin / 8 beats in order of row, pixel, octet. Beats offered before a start
+wait.
+
+``feat_in_ready`` comes from a register. It is high while a layer runs, not
+all of its beats have arrived and the row of the next beat has a row slot, and
+low otherwise. There are four row slots. A row takes one with its first beat
+and keeps it until input row q is released, when the project lane starts the
+last pixel of output row q + 1 (specification, section Line buffer rows). The
+release cannot be seen at the ports, but it comes before the first beat of
+that pixel is offered on ``act_out_valid``. In each cycle, with y the row of
+the next beat, the testbench holds ``feat_in_ready`` to this table:
+
+==================================================================== =============
+Cycle                                                                feat_in_ready
+==================================================================== =============
+no layer runs, or all of the layer's beats have arrived              low
+from the rise of ``reg_req`` for the START write to the rise of      free
+``reg_ack``
+the next beat continues row y, or y < 4                              high
+the next beat begins row y >= 4, and the first beat of the last      high
+pixel of output row y - 3 has been offered
+the next beat begins row y >= 4, and that beat has not been offered  free
+==================================================================== =============
+
+Where the table says free, the value depends on progress inside the engine
+that the ports do not show.
 
 Weight load. ``wload_addr`` is a word address:
 
@@ -115,9 +138,8 @@ word still on its way to a memory when a core reset takes effect may be lost,
 so the weights are loaded again after a core reset.
 
 Bounds that the testbench holds the block to: ``irq_done`` follows a write
-of CONTROL or STATUS within 8 clk cycles, DONE sets within 10 clk cycles of
-the last output beat, and ``wload_ready`` rises within 16 clk cycles of the
-end of a core reset.
+of CONTROL or STATUS within 8 clk cycles, and ``wload_ready`` rises within 16
+clk cycles of the end of a core reset.
 
 Registers
 ---------
@@ -141,20 +163,59 @@ Address Name         Access Fields
 0x20    PIXELS_OUT   RO     23:0 output pixels fully sent in the running or last layer
 ======= ============ ====== ==========================================================
 
+A register access is performed at one rising edge of clk, after ``reg_req``
+rises and before ``reg_ack`` rises.
+
 Start. Writing CONTROL with bit 0 set starts a layer if none runs. Every
 write of CONTROL also sets IRQ_ENABLE from bit 1, so a start with the
-interrupt enabled writes 0x3. A start clears neither DONE nor CONFIG_ERROR. The shape
-registers are checked first: an illegal shape sets CONFIG_ERROR and starts
-nothing. Otherwise the layer takes a copy of WIDTH, HEIGHT, CHANNELS and MODE,
-sets BUSY, clears PIXELS_OUT and sets SCHEDULE. A START while BUSY is ignored.
-Writing the shape registers while BUSY is allowed and affects only the next
-layer.
+interrupt enabled writes 0x3. A start clears neither DONE nor CONFIG_ERROR.
+The shape registers are checked first, against the legal values of the
+specification (section Layer shape). The shape registers hold any value that
+fits their fields, but a shape with any field out of range is refused as a
+whole. This covers zero in any field, a W above 128, a Cin or Cout that is not
+8, 16, 24 or 32 (for example 2, 3, 9, 33 or 255), a Cexp above 128, and
+RESIDUAL with Cout unequal to Cin. A START with a legal shape and one with a
+refused shape do the following:
 
-Done. When the last output beat of the layer has been taken, BUSY clears and
-DONE sets. ``irq_done`` is DONE and IRQ_ENABLE, from a register, so it follows
-a write of either by a few cycles. Writing STATUS with bit 1 set clears DONE
-and drops ``irq_done``. If a layer finishes in the same cycle as a write that
-clears DONE, DONE ends set.
+================== ==================================== ====================================
+Item               Legal shape                          Refused shape
+================== ==================================== ====================================
+STATUS             BUSY set                             CONFIG_ERROR set, BUSY stays clear
+shape registers    copied for the layer                 keep and read back what was written
+SCHEDULE           T and G of the new layer             unchanged
+PIXELS_OUT         cleared                              unchanged
+``feat_in_ready``  as in section Streams                low, no beat is taken
+``act_out_valid``  the layer's beats                    low
+``wload_ready``    low until done                       high
+DONE, irq_done     unchanged until the layer ends       unchanged
+================== ==================================== ====================================
+
+A refused shape therefore leaves the engine idle, and the host can correct
+the registers and write START again. A START while BUSY is ignored, whatever
+the shape. Writing the shape registers while BUSY is allowed and affects only
+the next layer.
+
+Done. BUSY clears and DONE sets at the rising edge of clk after the one at
+which the last output beat of the layer is taken. ``irq_done`` is DONE and
+IRQ_ENABLE, from a register, so it follows DONE one edge later and follows a
+write of IRQ_ENABLE by a few cycles. Writing STATUS with bit 1 set clears DONE
+and drops ``irq_done``.
+
+A write that clears DONE can meet the end of a layer. The end of the layer
+wins, so the host never loses it to a clear made at the same time:
+
+=========================================== ==================== ===================================================
+Edge at which the clear is performed        DONE afterwards      ``irq_done``, with DONE and IRQ_ENABLE set before
+=========================================== ==================== ===================================================
+before the edge at which DONE sets          set                  low from the edge after the clear until the edge
+                                                                 after DONE sets
+the edge at which DONE sets                 set                  stays high
+after the edge at which DONE sets           clear                low from the edge after the clear
+=========================================== ==================== ===================================================
+
+A host that clears DONE while a layer may be ending cannot tell which edge
+the write met, so it reads STATUS afterwards: BUSY clear says that the layer
+has ended, even where DONE reads clear.
 
 Requests that meet
 ------------------
@@ -165,7 +226,8 @@ Case                                            Outcome
 weight word offered while a layer runs          waits, ready is low until done
 START written while BUSY                        ignored
 shape register written while BUSY                takes effect at the next start
-DONE cleared in the cycle the layer finishes    DONE is set
+DONE cleared at the edge at which DONE sets     DONE stays set, ``irq_done`` stays high
+START with a shape out of range                 refused with CONFIG_ERROR, nothing else changes
 feature beat offered before START               waits
 output not taken (act_out_ready low)            the engine holds at pass boundaries, nothing is lost
 core reset during a layer                       the layer ends, all core registers clear

@@ -262,6 +262,9 @@ module fmbconv_tb;
   bit start_in_doubt = 1'b0;
   bit stream_checks = 1'b0;
 
+  // Set while DONE is left set on purpose, so that irq_done stays high in a layer
+  bit done_left_set = 1'b0;
+
   // Output port: every beat against the model, in order
   logic out_waiting = 1'b0;
   logic [63:0] out_waiting_data = '0;
@@ -312,8 +315,6 @@ module fmbconv_tb;
       if (feat_in_valid && feat_in_ready) begin
         if (features_allowed == 0) fail("feature beat taken with no layer started or all its beats in");
         else features_allowed--;
-      end else if (feat_in_ready && features_allowed == 0 && !start_in_doubt) begin
-        fail("feat_in_ready high with no layer started or all its beats in");
       end
       if (layer_state == RUNNING && wload_ready) begin
         fail("wload_ready high while a layer runs");
@@ -321,10 +322,54 @@ module fmbconv_tb;
       if (layer_state == IDLE && !start_in_doubt && core_run_cycles > IDLE_SETTLE_CYCLES && !wload_ready) begin
         fail("wload_ready low with the core out of reset and no layer running");
       end
-      if (layer_state == RUNNING && irq_done) begin
+      if (layer_state == RUNNING && irq_done && !done_left_set) begin
         fail("irq_done high while a layer runs after DONE was cleared");
       end
     end
+  end
+
+  // feat_in_ready in every cycle. It is free only while the START write is
+  // pending, and at the first beat of a row y >= 4 until the first beat of the
+  // last pixel of output row y - 3 has been offered, because the release of
+  // row y - 4 that it waits for is not seen at the ports. +row_slots=N makes
+  // the bench expect N row slots instead of 4, so that the rule can be seen to fail.
+  int row_slots = 4;
+  int ready_features_taken = 0;
+  int ready_outputs_taken = 0;
+  bit start_acked = 1'b0;
+
+  initial void'($value$plusargs("row_slots=%d", row_slots));
+
+  // 1 where the rule wants ready high, 0 where low, -1 where it is free
+  function automatic int feature_ready_due();
+    int row_beats;
+    int next_row;
+    int release_beat;
+    if (layer_state == IDLE) return 0;
+    if (layer_state == STARTING && !start_acked) return -1;
+    if (ready_features_taken >= checked_shape.feature_beats) return 0;
+    row_beats = checked_shape.width * checked_shape.cin / 8;
+    next_row = ready_features_taken / row_beats;
+    if (next_row < row_slots || ready_features_taken % row_beats != 0) return 1;
+    release_beat = ((next_row - row_slots + 2) * checked_shape.width - 1) * (checked_shape.cout / 8);
+    if (ready_outputs_taken > release_beat || (ready_outputs_taken == release_beat && act_out_valid)) return 1;
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    int due;
+    if (stream_checks && rst_n && core_reset_cycles == 0 && !start_in_doubt) begin
+      due = feature_ready_due();
+      if (due == 1 && !feat_in_ready) begin
+        fail($sformatf("feat_in_ready low before beat %0d of layer %s, whose row slot is free", ready_features_taken,
+                       checked_name));
+      end else if (due == 0 && feat_in_ready) begin
+        fail("feat_in_ready high with no layer started or all its beats in");
+      end
+    end
+    if (feat_in_valid && feat_in_ready) ready_features_taken++;
+    if (act_out_valid && act_out_ready) ready_outputs_taken++;
+    if (layer_state == STARTING && reg_req && reg_we && reg_addr == CONTROL && reg_ack) start_acked = 1'b1;
   end
 
   // Ports are quiet while the core is in reset.
@@ -471,9 +516,13 @@ module fmbconv_tb;
 
   task automatic read_capability(bit print_figure);
     logic [31:0] capability;
+    int built_columns;
     reg_access(1'b0, CAPABILITY, '0, capability, 200, 1'b1);
     columns = int'(capability[7:0]);
     if (columns != 4 && columns != 5) fail($sformatf("CAPABILITY EXPAND_COLUMNS is %0d", columns));
+    if ($value$plusargs("columns=%d", built_columns) && columns != built_columns) begin
+      fail($sformatf("CAPABILITY EXPAND_COLUMNS is %0d, the build has %0d", columns, built_columns));
+    end
     if (capability[31:8] !== 24'h01_08) fail($sformatf("CAPABILITY reads %h", capability));
 
     // The schedule arithmetic divides by the column count, so a run that
@@ -565,11 +614,14 @@ module fmbconv_tb;
   endtask
 
   // Output ready patterns: 0 always, 1 random, 2 long random stalls,
-  // 3 a stall of one strip time after every short burst of ready
+  // 3 a stall of one strip time after every short burst of ready, 4 every
+  // beat at once but the layer's last, which waits for release_last_beat
   int ready_mode = 0;
   int stall_scale = 256;
   int stall_left = 0;
   int stall_kind = 0;
+  int held_layer_taken = 0;
+  bit release_last_beat = 1'b0;
 
   always @(posedge clk) begin
     case (ready_mode)
@@ -585,6 +637,10 @@ module fmbconv_tb;
           else stall_left <= 1 + random_below(stall_scale);
           act_out_ready <= stall_kind != 0;
         end
+      end
+      4: begin
+        if (act_out_valid && act_out_ready) held_layer_taken++;
+        act_out_ready <= release_last_beat || held_layer_taken < checked_shape.output_beats - 1;
       end
       default: begin
         if (stall_left > 0) begin
@@ -604,9 +660,17 @@ module fmbconv_tb;
 
   task automatic start_layer(string name, shape_t shape);
     read_expected(name, shape);
+    start_checked_layer(shape);
+  endtask
+
+  // Starts the layer whose expected beats are already in place
+  task automatic start_checked_layer(shape_t shape);
     features_allowed = features_allowed + shape.feature_beats;
     outputs_left = shape.output_beats;
     outputs_taken = 0;
+    ready_features_taken = 0;
+    ready_outputs_taken = 0;
+    start_acked = 1'b0;
     layer_state = STARTING;
     reg_write(CONTROL, START | (irq_on ? IRQ_ENABLE : 0));
     start_request_cycle = reg_request_cycle;
@@ -943,6 +1007,165 @@ module fmbconv_tb;
     run_layer("short_reset");
   endtask
 
+  // A STATUS write that clears DONE, as the layer ends. DONE is left set by
+  // the layer before, so irq_done shows the edge at which the write takes
+  // effect, one edge after DONE clears. The last output beat is held and
+  // released at a growing offset after the rclk edge at which the write is
+  // requested, which moves the end of the layer across that edge.
+  localparam int COLLISION_STEPS = 24;
+  localparam real COLLISION_FIRST_NS = 3.5;
+  localparam real COLLISION_STEP_NS = 0.25;
+
+  typedef enum {
+    CLEARED_BEFORE,
+    CLEARED_TOGETHER,
+    CLEARED_AFTER,
+    CLEAR_WON
+  } collision_t;
+
+  bit done_watch = 1'b0;
+  logic irq_before = 1'b0;
+  longint irq_fall_cycle = -1;
+  longint irq_rise_cycle = -1;
+  int irq_changes = 0;
+  longint ack_cycle = -1;
+
+  always @(posedge clk) begin
+    if (done_watch) begin
+      if (irq_before && !irq_done) begin
+        irq_changes++;
+        if (irq_fall_cycle < 0) irq_fall_cycle = cycle;
+      end
+      if (!irq_before && irq_done) begin
+        irq_changes++;
+        if (irq_rise_cycle < 0) irq_rise_cycle = cycle;
+      end
+      if (reg_ack && ack_cycle < 0) ack_cycle = cycle;
+    end
+    irq_before = irq_done;
+  end
+
+  // A layer that ends with DONE and irq_done set, and leaves them so
+  task automatic layer_leaving_done(string name, shape_t shape);
+    ready_mode = 0;
+    read_features(name);
+    start_feeding();
+    start_layer(name, shape);
+    wait_outputs();
+    repeat (10) @(posedge clk);
+    reg_expect(STATUS, DONE, $sformatf("layer %s ended", name));
+    if (!irq_done) fail("irq_done low with DONE and IRQ_ENABLE set");
+    layer_state = IDLE;
+  endtask
+
+  task automatic test_done_clear();
+    shape_t shape;
+    logic [31:0] status;
+    realtime offset;
+    longint ended;
+    collision_t outcome;
+    collision_t stated;
+    string seen_irq;
+    bit clear_wins = $test$plusargs("clear_wins");
+    bit done_set = 1'b0;
+    int seen [4] = '{0, 0, 0, 0};
+    watchdog_cycles = 100000;
+    reset_both();
+    read_capability(1'b0);
+    irq_on = 1'b1;
+    read_shape("tiny", shape);
+    load_weights("tiny");
+    configure(shape);
+    for (int step = 0; step < COLLISION_STEPS; step++) begin
+      offset = COLLISION_FIRST_NS + COLLISION_STEP_NS * step;
+      if (!done_set) layer_leaving_done("tiny", shape);
+      done_left_set = 1'b1;
+
+      // The layer, with its last beat held at the head of the queue
+      read_features("tiny");
+      start_feeding();
+      held_layer_taken = 0;
+      release_last_beat = 1'b0;
+      ready_mode = 4;
+      start_layer("tiny", shape);
+      wait (act_out_valid && outputs_left == 1);
+      repeat (4) @(posedge clk);
+      if (!irq_done) fail("irq_done low in a layer started with DONE and IRQ_ENABLE set");
+
+      irq_fall_cycle = -1;
+      irq_rise_cycle = -1;
+      irq_changes = 0;
+      ack_cycle = -1;
+      done_watch = 1'b1;
+      fork
+        reg_write(STATUS, DONE);
+        begin
+          @(posedge rclk);
+          #(offset);
+          release_last_beat = 1'b1;
+        end
+      join
+      wait (outputs_left == 0);
+      repeat (12) @(posedge clk);
+      done_watch = 1'b0;
+      release_last_beat = 1'b0;
+      ended = last_beat_cycle;
+
+      // DONE sets one edge after the last beat is taken, and irq_done
+      // follows DONE one edge later, so a clear at or before the edge at which
+      // DONE sets leaves a dip that ends 3 edges after the beat.
+      if (irq_fall_cycle < 0) outcome = CLEARED_TOGETHER;
+      else if (irq_fall_cycle <= ended + 2) outcome = CLEARED_BEFORE;
+      else if (irq_fall_cycle == ended + 3) outcome = CLEAR_WON;
+      else outcome = CLEARED_AFTER;
+      seen[outcome]++;
+      stated = outcome;
+      if (outcome == CLEAR_WON && !clear_wins) stated = CLEARED_TOGETHER;
+      if (outcome == CLEARED_TOGETHER && clear_wins) stated = CLEAR_WON;
+      if (stated != outcome) begin
+        seen_irq = outcome == CLEAR_WON ? "fell as DONE set" : "stayed high";
+        fail($sformatf("clear %0.2f ns into the write, last beat at cycle %0d: irq_done %s, expected %s", offset, ended,
+                       seen_irq, stated.name()));
+      end
+      if (outcome == CLEARED_BEFORE && (irq_rise_cycle != ended + 3 || irq_changes != 2)) begin
+        fail($sformatf("clear before the end, last beat at cycle %0d: irq_done fell at %0d and rose at %0d, %0d changes",
+                       ended, irq_fall_cycle, irq_rise_cycle, irq_changes));
+      end
+      if ((outcome == CLEARED_AFTER || outcome == CLEAR_WON) && irq_changes != 1) begin
+        fail($sformatf("clear after the end: irq_done changed %0d times", irq_changes));
+      end
+      if (outcome == CLEARED_TOGETHER && irq_changes != 0) begin
+        fail($sformatf("clear as the layer ended: irq_done changed %0d times", irq_changes));
+      end
+      if (irq_fall_cycle >= 0 && (irq_fall_cycle - 2 <= reg_request_cycle || irq_fall_cycle - 2 >= ack_cycle)) begin
+        fail($sformatf("DONE cleared at cycle %0d, outside the write (request %0d, acknowledge %0d)", irq_fall_cycle - 2,
+                       reg_request_cycle, ack_cycle));
+      end
+
+      done_set = outcome == CLEARED_BEFORE || outcome == CLEARED_TOGETHER;
+      reg_read(STATUS, status);
+      if (status !== (done_set ? DONE : 0)) begin
+        fail($sformatf("STATUS reads %h after a clear %0.2f ns into the write, outcome %s", status, offset, outcome.name()));
+      end
+      if (irq_done !== done_set) fail($sformatf("irq_done is %b with DONE %b", irq_done, done_set));
+      $display("collision step %0d: release %0.2f ns, last beat at cycle %0d, irq_done fell at %0d, %s", step, offset,
+               ended, irq_fall_cycle, outcome.name());
+      done_left_set = done_set;
+      layer_state = IDLE;
+    end
+
+    if (seen[CLEARED_BEFORE] == 0 || seen[CLEARED_TOGETHER] + seen[CLEAR_WON] == 0 || seen[CLEARED_AFTER] == 0) begin
+      fail($sformatf("the sweep met %0d clears before the end, %0d with it and %0d after it", seen[CLEARED_BEFORE],
+                     seen[CLEARED_TOGETHER] + seen[CLEAR_WON], seen[CLEARED_AFTER]));
+    end
+    ready_mode = 0;
+    reg_write(STATUS, DONE);
+    done_left_set = 1'b0;
+    repeat (8) @(posedge clk);
+    if (irq_done) fail("irq_done high after DONE was cleared");
+    reg_expect(STATUS, 0, "STATUS after the sweep");
+  endtask
+
   // Register-port reset alone during a layer: the layer goes on
   task automatic test_port_reset();
     shape_t shape;
@@ -1179,6 +1402,125 @@ module fmbconv_tb;
     finish_layer();
   endtask
 
+  // Shapes at and past the limits of each field. The model's verdict decides:
+  // an illegal shape must be refused at START with CONFIG_ERROR and leave
+  // everything else as it was, while the next layer's beats are offered, and
+  // a legal one must run, with the model's schedule and outputs.
+  localparam int MAX_BOUND_SHAPES = 64;
+  localparam int BOUND_FIELDS = 11;
+
+  logic [31:0] bound_words [0:BOUND_FIELDS * MAX_BOUND_SHAPES];
+  logic [63:0] bound_features [0:MAX_BEATS - 1];
+  logic [63:0] bound_outputs [0:MAX_BEATS - 1];
+
+  task automatic test_bounds();
+    shape_t base;
+    shape_t shape;
+    shape_t offered;
+    logic [31:0] model_schedule;
+    logic [31:0] schedule_before;
+    logic [31:0] pixels_before;
+    int shapes;
+    int entry;
+    int feature_base = 0;
+    int output_base = 0;
+    int offered_base = 0;
+    int legal_count = 0;
+    int refused_count = 0;
+    watchdog_cycles = 150000;
+    reset_both();
+    read_capability(1'b0);
+    irq_on = 1'b1;
+    read_shape("bounds", base);
+    load_weights("bounds");
+    for (int i = 0; i < BOUND_FIELDS * MAX_BOUND_SHAPES + 1; i++) bound_words[i] = '0;
+    $readmemh(case_file("bounds", "shapes.hex"), bound_words);
+    $readmemh(case_file("bounds", "feat.hex"), bound_features, 0, base.feature_beats - 1);
+    $readmemh(case_file("bounds", "out.hex"), bound_outputs, 0, base.output_beats - 1);
+    shapes = int'(bound_words[0]);
+    if (shapes < 1 || shapes > MAX_BOUND_SHAPES) begin
+      fail($sformatf("case bounds: %0d shapes in shapes.hex", shapes));
+      end_run();
+    end
+
+    for (int i = 0; i < shapes; i++) begin
+      entry = 1 + BOUND_FIELDS * i;
+      shape = '0;
+      shape.width = int'(bound_words[entry]);
+      shape.height = int'(bound_words[entry + 1]);
+      shape.cin = int'(bound_words[entry + 2]);
+      shape.cexp = int'(bound_words[entry + 3]);
+      shape.cout = int'(bound_words[entry + 4]);
+      shape.residual = int'(bound_words[entry + 5]);
+      model_schedule = columns == 5 ? {16'h0000, bound_words[entry + 10][7:0], bound_words[entry + 9][7:0]}
+                                    : {16'h0000, bound_words[entry + 8][7:0], bound_words[entry + 7][7:0]};
+
+      // The beats of the next legal shape are offered from here on.
+      if (!feeding) begin
+        offered_base = feature_base;
+        for (int j = i; j < shapes; j++) begin
+          if (bound_words[1 + BOUND_FIELDS * j + 6] != 0) begin
+            offered = '0;
+            offered.width = int'(bound_words[1 + BOUND_FIELDS * j]);
+            offered.height = int'(bound_words[1 + BOUND_FIELDS * j + 1]);
+            offered.cin = int'(bound_words[1 + BOUND_FIELDS * j + 2]);
+            feature_count = offered.width * offered.height * offered.cin / 8;
+            for (int k = 0; k < feature_count; k++) feature_beats[k] = bound_features[offered_base + k];
+            start_feeding();
+            break;
+          end
+        end
+      end
+
+      reg_read(SCHEDULE, schedule_before);
+      reg_read(PIXELS_OUT, pixels_before);
+      configure(shape);
+      if (bound_words[entry + 6] == 0) begin
+        reg_write(CONTROL, START | IRQ_ENABLE);
+        repeat (20) @(posedge clk);
+        reg_expect(STATUS, CONFIG_ERROR, $sformatf("START with shape %0d x %0d, %0d-%0d-%0d, residual %0d",
+                                                   shape.width, shape.height, shape.cin, shape.cexp, shape.cout,
+                                                   shape.residual));
+        reg_expect(SCHEDULE, schedule_before, "SCHEDULE after a refused start");
+        reg_expect(PIXELS_OUT, pixels_before, "PIXELS_OUT after a refused start");
+        reg_expect(WIDTH, shape.width & 'hFF, "WIDTH after a refused start");
+        reg_expect(HEIGHT, shape.height & 'hFFFF, "HEIGHT after a refused start");
+        reg_expect(CHANNELS, channels_word(shape), "CHANNELS after a refused start");
+        if (irq_done) fail("irq_done high after a refused start");
+        reg_write(STATUS, CONFIG_ERROR);
+        refused_count++;
+        continue;
+      end
+
+      shape.feature_beats = shape.width * shape.height * shape.cin / 8;
+      shape.output_beats = shape.width * shape.height * shape.cout / 8;
+      if (model_schedule != schedule_word(shape)) begin
+        fail($sformatf("shape %0d-%0d-%0d: the model's schedule is %h, the bench's %h", shape.cin, shape.cexp,
+                       shape.cout, model_schedule, schedule_word(shape)));
+      end
+      if (offered_base != feature_base) fail("case bounds: features offered out of order");
+      for (int k = 0; k < shape.output_beats; k++) expected_beats[k] = bound_outputs[output_base + k];
+      checked_shape = shape;
+      checked_name = $sformatf("bounds %0d (%0d x %0d, %0d-%0d-%0d, residual %0d)", i, shape.width, shape.height,
+                               shape.cin, shape.cexp, shape.cout, shape.residual);
+      ready_mode = legal_count % 2;
+      stall_scale = strip_cycles_of(shape);
+      start_checked_layer(shape);
+      wait_outputs();
+      finish_layer();
+      wait (!feeding);
+      feature_base += shape.feature_beats;
+      output_base += shape.output_beats;
+      legal_count++;
+    end
+
+    if (feature_base != base.feature_beats || output_base != base.output_beats) begin
+      fail($sformatf("case bounds: %0d of %0d feature and %0d of %0d output beats used", feature_base,
+                     base.feature_beats, output_base, base.output_beats));
+    end
+    $display("bounds: %0d shapes refused, %0d run", refused_count, legal_count);
+  endtask
+
   // A weight load offered while a layer runs waits for the end of the layer,
   // and the next layer uses the new weights.
   task automatic test_wload_busy();
@@ -1221,6 +1563,8 @@ module fmbconv_tb;
       "port_reset": test_port_reset();
       "registers": test_registers();
       "wload_busy": test_wload_busy();
+      "done_clear": test_done_clear();
+      "bounds": test_bounds();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
