@@ -32,8 +32,40 @@ signoff_early() {
   signoff run signoff/fmbconv.toml --early build/fmbconv/results/4_scan.def
 }
 
+# A step in the background, its output kept until it is awaited
+background() {
+  local name="$1"
+  shift
+  mkdir -p build/ci
+  local log="build/ci/$(echo "$name" | tr -c 'a-z0-9\n' '_').log"
+  ( start=$SECONDS; "$@" > "$log" 2>&1; status=$?; echo "$((SECONDS - start))" > "$log.time"; exit $status ) &
+  background_pid["$name"]=$!
+  background_log["$name"]=$log
+  echo "=== $name: started in the background"
+}
+
+await() {
+  local name="$1"
+  echo "=== $name"
+  local status=0
+  wait "${background_pid[$name]}" || status=$?
+  cat "${background_log[$name]}"
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($(cat "${background_log[$name]}.time") s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL (exit $status)"
+  fi
+}
+
+declare -A background_pid background_log
+
+# The sign-off groups on the sources share no files with the flow, so they
+# run beside the other steps.
+background "sign-off: lock, design, bench, coverage, mutants" signoff_sources
 step "model self-test" python3 -m pytest -q tests/model
-step "sign-off: lock, design, bench, coverage, mutants" signoff_sources
 step "latency bench" make latency
 step "testbench at five expand columns" make bench_c5
 step "four-state check after reset" make xcheck
@@ -41,6 +73,7 @@ step "flow through scan stitching, floorplan check and its failing input, equiva
 step "sign-off early checks on the placed design" signoff_early
 step "scan flush of the stitched netlist" make scan_flush FINAL_NET=build/fmbconv/results/4_scan.v CHAIN_REPORT=build/fmbconv/reports/4_scan_chains.txt
 step "scan flush fails on a broken chain" make test_scan_flush
+await "sign-off: lock, design, bench, coverage, mutants"
 
 echo
 for name in "${failures[@]}"; do
