@@ -1,0 +1,19 @@
+# Integration guide: the tables of doc/integration.rst, generated from a built
+# and signed-off block
+
+INTEGRATION_BUILD   ?= $(BUILD_DIR)
+INTEGRATION_SIGNOFF ?= build/signoff/$(DESIGN)
+INTEGRATION_WORK    ?= build/integration
+INTEGRATION_RUN     ?=
+INTEGRATION_COMMIT  ?=
+
+.PHONY: integration_tables test_integration_tables
+integration_tables:
+	@test -n "$(INTEGRATION_RUN)" && test -n "$(INTEGRATION_COMMIT)" || \
+	  { echo "integration_tables: name the run and commit of the build in INTEGRATION_RUN and INTEGRATION_COMMIT"; exit 1; }
+	python3 doc/integration/tables.py --build $(INTEGRATION_BUILD) --signoff $(INTEGRATION_SIGNOFF) \
+	  --work $(INTEGRATION_WORK) --run $(INTEGRATION_RUN) --commit $(INTEGRATION_COMMIT)
+
+# The generator must stop on a truncated abstract and on a missing parasitics file
+test_integration_tables:
+	tests/integration_tables/bad_inputs.sh $(INTEGRATION_BUILD) $(INTEGRATION_SIGNOFF) $(INTEGRATION_WORK)/bad_inputs
