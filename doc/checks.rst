@@ -115,6 +115,29 @@ random pattern, and once a chain is full, 256 bits are compared at
 inverts it when N is odd, since each flop has only an inverting output. Any
 wrong or unknown bit fails the chain.
 
+Integration tables
+------------------
+
+``doc/integration/tables.py`` writes the tables of the integration guide
+(doc/integration.rst) from the views, the chain report, the sign-off report
+and the limits, and runs ``doc/integration/clock_arrival.tcl`` in the timer
+at SS and FF for the clock arrivals and the port slacks. It checks no target
+of its own, but it must never write a table from a partial or mixed build, so
+it stops with ``tables: FAIL`` and exits non-zero when
+
+- an input is missing or empty, or a line of the LEF, a Liberty model, the
+  constraints or the chain report cannot be read
+- the final DEF is not the one that the sign-off report judged, or the
+  views' netlist differs from the final netlist
+- a chain of the report does not run, flop for flop, from ``scan_in`` to
+  ``scan_out`` in the views' netlist
+- the abstract's pin order departs from the RTL's port list
+- a timer session fails, runs too long, or finds a net with loads and no
+  parasitics
+
+On a build whose layout had been made again after its sign-off run, it
+stopped with "fmbconv.def is not the DEF that the sign-off report judged".
+
 How each check was seen to fail
 -------------------------------
 
@@ -144,3 +167,7 @@ and passes only when the check fails on it for the expected reason.
    * - ``tests/scan/broken_chain.py``
      - the scan input of the middle flop of chain 3 tied low
      - 111 of 256 bits wrong on chain 3, the other 15 chains clean
+   * - ``tests/integration_tables/bad_inputs.sh``
+     - the views' LEF cut to half its lines, and the views' SPEF taken away
+     - "fmbconv.lef: ends before END LIBRARY (truncated?)" and "missing input
+       .../views/fmbconv.spef", each with exit 1 before any table was written
