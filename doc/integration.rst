@@ -93,8 +93,8 @@ Pins
 ----
 
 Signal pins lie on M4 on the west and east edges and on M5 on the north and
-south edges, one track apart within a group. Each interface forms one group
-in bit order. On the west edge ``feat_in`` lies below ``wload``, on the east
+south edges, evenly spaced within a group at the pitch that the tables give.
+Each interface forms one group in bit order. On the west edge ``feat_in`` lies below ``wload``, on the east
 edge is ``act_out``, and on the north edge the register port with
 ``irq_done`` beside it. The west and east groups stand above the SRAM row, so
 that their wires inside the block enter the logic band and not the channels
