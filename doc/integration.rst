@@ -282,8 +282,9 @@ Outputs, all times in ps but the period:
 Power
 -----
 
-The workload power is the sign-off figure of the 32-128-32 workload in the
-bench, with the activity of a simulation without cell delays.
+The workload power is the sign-off figure of the bench's workload, a
+32-128-32 layer on a tile of 16 x 4 pixels, with the activity of a simulation
+without cell delays.
 
 .. include:: integration/power.rst
 
