@@ -205,6 +205,7 @@ FORCE:
 # Own checks
 include tools/checks.mk
 include checks/checks.mk
+include doc/doc.mk
 
 # Landing tests, as CI runs them
 .PHONY: test

@@ -213,6 +213,29 @@ CAPABILITY (``+columns=5``), and the workload must give ``pixel_cycles`` 416.
 The script also runs the same checks on a wrong expected rate and on a run
 that expects four columns, and fails unless both miss.
 
+Integration tables
+------------------
+
+``doc/integration/tables.py`` writes the tables of the integration guide
+(doc/integration.rst) from the views, the chain report, the sign-off report
+and the limits, and runs ``doc/integration/clock_arrival.tcl`` in the timer
+at SS and FF for the clock arrivals and the port slacks. It checks no target
+of its own, but it must never write a table from a partial or mixed build, so
+it stops with ``tables: FAIL`` and exits non-zero when
+
+- an input is missing or empty, or a line of the LEF, a Liberty model, the
+  constraints or the chain report cannot be read
+- the final DEF is not the one that the sign-off report judged, or the
+  views' netlist differs from the final netlist
+- a chain of the report does not run, flop for flop, from ``scan_in`` to
+  ``scan_out`` in the views' netlist
+- the abstract's pin order departs from the RTL's port list
+- a timer session fails, runs too long, or finds a net with loads and no
+  parasitics
+
+On a build whose layout had been made again after its sign-off run, it
+stopped with "fmbconv.def is not the DEF that the sign-off report judged".
+
 How each check was seen to fail
 -------------------------------
 
@@ -267,3 +290,7 @@ expected reason.
        ``+columns=4`` on the ``shapes`` run
      - "pixel_cycles is 416, expected 415", and "CAPABILITY EXPAND_COLUMNS is
        5, the build has 4"
+   * - ``tests/integration_tables/bad_inputs.sh``
+     - the views' LEF cut to half its lines, and the views' SPEF taken away
+     - "fmbconv.lef: ends before END LIBRARY (truncated?)" and "missing input
+       .../views/fmbconv.spef", each with exit 1 before any table was written
