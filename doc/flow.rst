@@ -98,37 +98,35 @@ next to the logic it serves.
 Power grid
 ----------
 
-The cell rails run on M1 and M2 (0.018 um, following the rows). The only
-straps are on M9: vertical, 1.6 um wide, a VDD and a VSS strap every 10.8 um,
-the VDD strap first, half a pitch into the core. The M9 straps are the
-block's supply pins over their whole length. Every crossing of an M9 strap
-with a rail of its net gets a via stack from M2 to M9, two cuts wide, and
-every crossing with an SRAM supply pin (M4, across the macro) gets a stack
-from M4 to M9.
+The cell rails run on M1 and M2 (0.018 um, following the rows). The straps
+are on M9: vertical, 0.8 um wide, a VDD and a VSS strap alternating every
+2.7 um, so each net has a strap every 5.4 um, the VDD strap first, 2.7 um into
+the core. The M9 straps are the block's supply pins over their whole length.
+Every crossing of an M9 strap with a rail of its net gets a via stack from M2
+to M9, two cuts wide, and every crossing with an SRAM supply pin (M4, across
+the macro) gets a stack from M4 to M9, four cuts wide. A wider stack leaves
+M7 metal over the deck's width limit.
 
-M8 carries no straps. A horizontal strap on M8 would lie over the rails, and
-over the SRAMs' M4 pins, and would block the stacks to everything beneath it;
-in a trial, M8 straps over the SRAMs blocked about half of their stacks.
+Where the drop comes from. Sign-off feeds every M9 strap along its length and
+draws each SRAM's current at the middle of each of its M4 supply pins. With
+the first grid (1.6 um straps, 10.8 um per net) the drop read 1.97% on VDD
+at the small project parameter memory, which only one strap of each net
+crosses: each pin's current ran along the 0.096 um M4 pin for about 2 um and
+then through one stack. In the logic the worst cell read 7.3 mV, midway along
+a rail between stacks 10.8 um apart. Halving the pitch and the width keeps
+the metal on M9 and halves both paths: each rail is fed every 5.4 um, and
+every SRAM has a strap of each net within 1.4 um of its centre. The small
+memory stands with its centre midway between a VDD and a VSS strap.
+runs/009 gives the drop per rail and at each memory before and after.
 
-Each SRAM of 16.72 um is crossed by at least one strap of each net. The
-project parameter memory of 6.08 um is placed so that the VSS strap lies
-wholly on its supply pins and the VDD strap covers their west end by 0.45 um;
-with both straps only partly on the pins, the stacks could not be built.
-
-Static drop, estimated. With the straps fed along their length, the drop is
-in the rails and the stacks. A rail of one net carries the current of 0.54 um
-of row height and is fed every 10.8 um. Taking the logic at 150 mW (an
-assumption until the power figure of a routed run exists) over the 27,800
-um\ :sup:`2` of the band gives 4.6 uA per um of rail. With M1 and M2 in
-parallel (28 ohm/um) the drop at mid-span is
-
-    4.6e-6 x 10.8\ :sup:`2` / 8 x 28 = 1.9 mV
-
-and each stack (about 40 ohm for two cuts from V2 to V8) carries 50 uA, another
-2 mV. That is about 0.6% of 0.63 V on each rail, against the limit of 2%. The
-SRAMs (3 mW for a 256x128 bank) reach M9 through about a hundred stacks each
-and add well under 0.1%. These figures rest on the platform's wire values;
-sign-off measures the drop with the kit's.
+M8 carries no straps. M8 runs horizontally, like the rails and the SRAMs' M4
+pins, so a strap there adds no crossing with them and no new stack. It would
+only carry current between M9 straps, which are all fed. Lying over the rails
+it blocks the other net's stacks beneath it: with a layer of M8 straps at the
+M9 pitch the grid could not be built, because the rows under each strap were
+left without stacks of the other net (runs/009). Straps over single SRAM pins
+cannot stand closer than 1 um on M8 (the deck's spacing for long edges), so
+at most one pin in five could get one.
 
 Clocks
 ------

@@ -93,9 +93,9 @@ set row_top [expr {[[[lindex $columns 0 end] getBBox] yMax] / double($dbu)}]
 
 # Parameter memories
 # Both stand at the east end of the band with their pins facing west. The
-# small one is narrower than a VDD and VSS pair of M9 straps, so it is set
-# across both, each strap covering about 1.1 um of its supply pins. With the
-# VDD strap over only half a micron its drop read 2.05%.
+# small one is crossed by one strap of each net, so it is set with its centre
+# midway between a VDD strap and the next VSS strap, which keeps the path
+# along its M4 supply pins short for both.
 set expand_param [lindex $memory(expand_param) 0]
 set project_param [lindex $memory(project_param) 0]
 set expand_width [expr {[[$expand_param getMaster] getWidth] / double($dbu)}]

@@ -9,8 +9,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M9 runs north to south over the whole core, a VDD and a VSS strap every
 # m9_pitch, and reaches the rails by stacks at every crossing. The straps are
 # the block's supply pins. The offset counts to the centre of the first
-# strap, a VDD one, half a pitch into the core. M8 holds only the stacks: a
-# horizontal strap would lie over the rails and block the stacks beneath it.
+# strap, a VDD one, half a pitch into the core. The narrow straps at a short
+# pitch feed each rail every 5.4 um and cross every SRAM near its centre,
+# where the drop analysis draws the SRAM's current.
+# M8 holds only the stacks. A horizontal strap would lie over the rails and
+# block the other net's stacks beneath it: with a layer of M8 straps the grid
+# could not be built, since the rows under them were left without stacks.
 set m9_offset [expr {$m9_pitch / 2}]
 set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer_high

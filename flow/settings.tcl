@@ -31,8 +31,8 @@ set tap_distance 25
 # Power grid
 set rail_width 0.018
 set strap_layer_high M9
-set m9_width 1.6
-set m9_pitch 10.8
+set m9_width 0.8
+set m9_pitch 5.4
 
 # Routing layers
 set signal_layers M2-M7
