@@ -136,3 +136,12 @@ input_ns = [0.0, 0.455]
 output_ns = [0.0, 0.455]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# Hand-off views kept in the repository, equal to the ones built from the layout
+[[rebuilt]]
+committed = "views/fmbconv.lef"
+built = "build/fmbconv/views/fmbconv.lef"
+
+[[rebuilt]]
+committed = "views/fmbconv_*.lib"
+built = "build/fmbconv/views/fmbconv_*.lib"
