@@ -170,20 +170,22 @@ Once the tree stands, the constraints are read again with
 arrival (see Constraints), and setup and hold are repaired with the slow and
 the fast corner loaded together.
 
-The flow reads the constraints with sign-off's derates: 5% on-chip variation
-on every cell and wire, early and late, and 10% on the SRAMs, whose timing
-views are typical only. Its repairs then see each path as sign-off will, and
-no extra hold uncertainty is needed at the SRAM clock pins. The hand-off
-views leave the derates to the top.
+The constraints carry sign-off's derates: 5% on-chip variation on every cell
+and wire, early and late, and 10% on the SRAMs, whose timing views are typical
+only. The flow reads the same file, so its repairs see each path with the
+derates that sign-off applies.
 
-Hold is repaired to a margin of 7 ps at every corner. We derive it from two
-figures. On the first layout timed with the derates (runs/008), the flow read
-+5.1 ps of hold after routing and sign-off read +4.0 ps at FF on the same
-path class (an SRAM write input), so the flow reads hold about 1.1 ps
-optimistic. We want at least 6 ps at sign-off, because flat timing at the
-NPU top reads hold inside a block a few picoseconds worse than the block
-alone (a different slew at the clock port, and the top's own derate on the
-common clock path). The margin is the sum, rounded up.
+Hold is repaired to a margin of 7 ps at every corner. Until run 007 the flow
+repaired to 8 ps and put 18 ps of hold uncertainty on the SRAM clock pins
+instead of the constraints' 10, after run 003 had read the SRAM write paths
+6 to 7 ps tighter at sign-off than in the flow. On the first layout of run
+008, repaired to 5 ps without the extra uncertainty, the flow read +5.1 ps of
+hold after routing and sign-off read +4.0 ps at FF, both on an SRAM write
+input, so the flow now reads hold about 1.1 ps optimistic. We want at least
+6 ps at sign-off, because flat timing at the NPU top reads hold inside a
+block a few picoseconds worse than the block alone (a different slew at the
+clock port, and the top's own derate on the common clock path). The margin
+is the sum, rounded up, and holds at every endpoint alike.
 
 Register copies. Several wide registers are copied whole from one clock
 gate's group into another's with no logic between: the window's five fill
@@ -192,7 +194,7 @@ their shadows and the shadows into the active weights, the project array's
 station into its row weights, and the residual and line buffer stages. The
 tree builder gives each gate its own branch, and a capture branch that
 arrives a few picoseconds after its launch branch leaves such a copy short of
-hold on every bit (in the first run with the derates, 1,906 hold buffers on
+hold on every bit (in the first run of runs/008, 1,906 hold buffers on
 the window copy alone). ``flow/clock_copies.tcl`` finds every pair of gated
 groups with at least 32 bits copied directly, and settles the launch gates
 from the end of each chain of copies backwards: a launch gate gets clock

@@ -75,19 +75,6 @@ proc read_constraints {} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
-
-    # Sign-off derates
-    # Sign-off times with 5% on-chip variation on every cell and wire, and
-    # 10% on the SRAMs, whose views are typical only. The flow reads the same
-    # derates, so that its repairs see each path as sign-off will. The views
-    # leave them to the top.
-    if {![info exists ::SIGNOFF_MODE]} {
-        set_timing_derate -early 0.95
-        set_timing_derate -late 1.05
-        set memories [get_lib_cells -quiet */fakeram*]
-        set_timing_derate -cell_delay -early 0.90 $memories
-        set_timing_derate -cell_delay -late 1.10 $memories
-    }
 }
 
 read_constraints
