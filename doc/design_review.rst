@@ -7,7 +7,8 @@ cases (S1 to S4). Each row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. Later changes to
 the architecture are reviewed the same way and added at the end (A rows).
 Gaps in verification found after the RTL freeze follow them (V rows). Since
-the RTL is frozen, their fix is a stated rule or a test.
+the RTL is frozen, their fix is a stated rule or a test. Faults of method in
+the layout found after the first sign-off come last (P rows).
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +164,46 @@ the RTL is frozen, their fix is a stated rule or a test.
      - The testbench runs at C = 5 from a top that sets the parameter.
      - ``make bench_c5``, runs ``shapes`` and ``workload`` (416 cycles a
        pixel)
+   * - P1
+     - The chains were stitched by location before the tree, so neighbours
+       hung on different clock leaves and 16,012 of 21,608 hold buffers sat
+       on scan inputs.
+     - medium
+     - The chains are stitched again by clock leaf once the tree stands,
+       still balanced, by domain, with chain 15 on rclk.
+     - runs/008; scan flush, floorplan and scan check and sign-off's own
+       scan checks in runs/010
+   * - P2
+     - Hold was repaired with a blanket 8 ps margin and 18 ps more
+       uncertainty at the SRAM clock pins, taken from one early reading of
+       the SRAM write paths.
+     - medium
+     - The extra uncertainty is gone, and the 7 ps margin is derived from the
+       measured flow to sign-off difference (doc/flow.rst).
+     - runs/008 (flow +5.1 ps against sign-off +4.0 ps); hold at FF in
+       runs/010
+   * - P3
+     - Wide copies between clock-gated groups needed a hold buffer on every
+       bit (1,906 on the window's current copy).
+     - medium
+     - The launch gates of copies get clock buffers, within a skew budget
+       of 65 ps.
+     - runs/008; clock tree check (skew at most 80 ps) in runs/010
+   * - P4
+     - The static drop was 1.97% of 2% at the small parameter memory, with
+       only estimated SRAM powers behind it.
+     - high
+     - M9 straps of 0.8 um every 2.7 um; M8 straps were shown not to help.
+     - runs/009; sign-off ir in runs/010
+   * - P5
+     - The outline joined the locked limits as a goal on the die area.
+     - low
+     - The lock is copied into signoff/ and the outline kept.
+     - sign-off lock and goals checks, CI and runs/010
+   * - P6
+     - The README's synthesized count (62,616) differed from the sign-off
+       record (62,596).
+     - low
+     - Synthesis counts the 20 SRAMs among its 62,616 instances; sign-off
+       counts the 62,596 standard cells. The README quotes both so.
+     - README, targets table
