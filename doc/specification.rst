@@ -437,8 +437,9 @@ RTL freeze
 The RTL is frozen at commit 48ff09c. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, and is recorded in runs/.
 
-Synthesis of the frozen RTL at the slow corner gives 62,616 cells, of which
-22,162 are registers, and 10,842.8 um2 of standard cells. The twenty macros
+Synthesis of the frozen RTL at the slow corner gives 62,616 instances: the
+20 SRAMs and 62,596 standard cells, of which 22,162 are registers, with
+10,842.8 um2 of standard cells. Sign-off counts the standard cells alone. The twenty macros
 take 20,092.0 um2. At 52% utilization the core must hold
 
 ::
