@@ -175,17 +175,23 @@ and wire, early and late, and 10% on the SRAMs, whose timing views are typical
 only. The flow reads the same file, so its repairs see each path with the
 derates that sign-off applies.
 
-Hold is repaired to a margin of 7 ps at every corner. Until run 007 the flow
-repaired to 8 ps and put 18 ps of hold uncertainty on the SRAM clock pins
-instead of the constraints' 10, after run 003 had read the SRAM write paths
-6 to 7 ps tighter at sign-off than in the flow. On the first layout of run
-008, repaired to 5 ps without the extra uncertainty, the flow read +5.1 ps of
-hold after routing and sign-off read +4.0 ps at FF, both on an SRAM write
-input, so the flow now reads hold about 1.1 ps optimistic. We want at least
-6 ps at sign-off, because flat timing at the NPU top reads hold inside a
-block a few picoseconds worse than the block alone (a different slew at the
-clock port, and the top's own derate on the common clock path). The margin
-is the sum, rounded up, and holds at every endpoint alike.
+Hold is repaired to a margin of 8.5 ps at every corner. Until run 007 the
+flow repaired to 8 ps and put 18 ps of hold uncertainty on the SRAM clock
+pins instead of the constraints' 10, after run 003 had read the SRAM write
+paths 6 to 7 ps tighter at sign-off than in the flow. The cause turned up in
+runs/010: the flow's repair and report after routing still timed the route
+estimates, because the extraction reaches the timer only through a SPEF (see
+Routing). With the extraction read back and the extra uncertainty gone, the
+flow read +9.2 ps of hold after routing, at the write data of line buffer
+bank 0, and sign-off read +6.8 ps at the same endpoint, the worst of the
+block. The flow therefore still reads hold up to 2.4 ps optimistic there
+(sign-off's extraction sets the cut layers' resistance itself, 17.2 ohm a
+cut on V1, and with the same setting the flow's extractor stopped on one net
+with too many resistors in a row, so the flow keeps the platform's setting). We want at least 6 ps at
+sign-off, because flat timing at the NPU top reads hold inside a block a few
+picoseconds worse than the block alone (a different slew at the clock port,
+and the top's own derate on the common clock path). The margin is the sum,
+6 + 2.4, rounded up to 8.5 ps, and holds at every endpoint alike.
 
 Register copies. Several wide registers are copied whole from one clock
 gate's group into another's with no logic between: the window's five fill
@@ -320,6 +326,15 @@ extracted and hold is repaired once more, with the fill taken out to make
 room. Every net whose cells are new or moved loses its wires, and the router
 runs again from the wires that are left. The finish stage checks that no site
 is left empty.
+
+The extraction reaches the timer only through a SPEF, so the stage writes
+the extracted parasitics and reads them back before each repair and report.
+Until run 010 it did not, and the repair and the route report both timed the
+route estimates. On run 010's first layout the flow then read +7.7 ps of
+hold and sign-off -6.0 ps, at the write data of a line buffer bank, whose
+clock comes late through its own buffer and whose data arrives over a long
+wire. The extra SRAM hold uncertainty of the early runs had covered the same
+error.
 
 ASAP7's technology LEF has no antenna rules. The route stage still runs the
 antenna check, which finds nothing, and no diodes are placed.

@@ -77,6 +77,15 @@ proc read_constraints {} {
     }
 }
 
+# Extraction
+# The timer takes an extraction only through a SPEF, so the wires are written
+# out and read back.
+proc extract_wires {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+}
+
 read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists input_db]} {

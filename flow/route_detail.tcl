@@ -30,42 +30,59 @@ set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $
 detailed_route -output_drc $reports/8_route_drc_first.rpt {*}$route_options
 
 # Hold on extracted wires
-# Hold is repaired once more on the extracted wires, with the fill taken out
-# to make room. Every net whose cells are new or moved loses its wires and is
-# routed again.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-read_constraints
-remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
-}
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
+# Hold is repaired on the extracted wires, with the fill taken out to make
+# room. Every net whose cells are new or moved loses its wires and is routed
+# again. The new wires move a few other paths, so the round repeats until the
+# worst hold on the extracted wires reaches route_hold_floor.
+file delete -force $reports/8_route_drc.rpt
+for {set round 1} {1} {incr round} {
+    extract_wires $results/8_route_$round.spef
+    read_constraints
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "route: worst hold %.1f ps on extracted wires, round %d" $hold $round]
+    if {$hold >= $route_hold_floor} {
+        break
+    }
+    if {$round > $route_hold_rounds} {
+        error [format "route: worst hold %.1f ps after %d rounds of repair, under %s" $hold $route_hold_rounds $route_hold_floor]
+    }
+
+    remove_fillers
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [$inst getLocation]
+    }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
             }
         }
     }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
+    puts "route: [dict size $touched] nets routed again after hold repair"
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $reports/8_route_drc.rpt {*}$route_options
 }
-puts "route: [dict size $touched] nets routed again after hold repair"
-global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-detailed_route -output_drc $reports/8_route_drc.rpt {*}$route_options
+
+if {![file exists $reports/8_route_drc.rpt]} {
+    file copy $reports/8_route_drc_first.rpt $reports/8_route_drc.rpt
+}
 
 # Antennas
 # The ASAP7 technology LEF has no antenna rules, so the check finds nothing
@@ -73,8 +90,6 @@ detailed_route -output_drc $reports/8_route_drc.rpt {*}$route_options
 check_antennas -report_file $reports/8_antennas.txt
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-read_constraints
 set timing $reports/8_route_timing.txt
 report_worst_slack -max -digits 1 > $timing
 report_tns -digits 1 >> $timing

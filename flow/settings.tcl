@@ -50,7 +50,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 40
 set clock_max_slew 75
-set hold_margin 7
+set hold_margin 8.5
 set copy_min_bits 32
 set copy_max_buffers 4
 set copy_lead 10
@@ -68,3 +68,7 @@ foreach flavour {L SL} {
 }
 set route_adjustment 0.25
 set route_setup_floor 40
+# Sign-off target of 6 ps plus the 2.4 ps by which the flow reads hold
+# optimistic at the worst endpoint (doc/flow.rst, section Clock tree)
+set route_hold_floor 8.4
+set route_hold_rounds 3

@@ -78,8 +78,7 @@ close $stream
 
 # Parasitics
 # ASAP7 has one set of extraction rules, so one SPEF serves every corner.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/$design.spef
+extract_wires $views/$design.spef
 
 # Constraints
 # Each mode, read again on the extracted wires so that each budget counts
