@@ -389,4 +389,9 @@ supply pin or grid. The scan stage repeats these checks after stitching.
 (``flow/check_floorplan.tcl``), the test of that check
 (``tests/floorplan_check/moved_port.sh``, which moves one port into the die and
 expects the check to fail), and the equivalence of the stitched netlist with
-the RTL. ``make picture`` draws ``reports/5_place.png``.
+the RTL. The same check also runs on the routed DEF (``make check_floorplan
+PLACED_DEF=build/fmbconv/final/fmbconv.def``), where it traces the chains as
+stitched again after the tree and reads the layers of the routed signal
+wires from the DEF's NETS section. A copy of the routed DEF with one signal
+wire moved to M8 failed it ("a signal wire is routed on M8"). ``make
+picture`` draws ``reports/5_place.png``.
