@@ -219,7 +219,8 @@ Integration tables
 ``doc/integration/tables.py`` writes the tables of the integration guide
 (doc/integration.rst) from the views, the chain report, the sign-off report
 and the limits, and runs ``doc/integration/clock_arrival.tcl`` in the timer
-at SS and FF for the clock arrivals and the port slacks. It checks no target
+at SS and FF, under the views' functional and shift constraints, for the
+clock arrivals and the port slacks. It checks no target
 of its own, but it must never write a table from a partial or mixed build, so
 it stops with ``tables: FAIL`` and exits non-zero when
 
@@ -230,6 +231,8 @@ it stops with ``tables: FAIL`` and exits non-zero when
 - a chain of the report does not run, flop for flop, from ``scan_in`` to
   ``scan_out`` in the views' netlist
 - the abstract's pin order departs from the RTL's port list
+- the views' constraints of a mode hold ``scan_en`` at another value than
+  that mode's, or give a clock another period than the limits
 - a timer session fails, runs too long, or finds a net with loads and no
   parasitics
 

@@ -1,4 +1,4 @@
-# Clock arrival at every sink and at the budgets' reference registers, one corner
+# Clock arrivals, reference registers and port slacks at one corner in one mode
 
 foreach lib $::env(CORNER_LIBS) {
     read_liberty $lib
@@ -102,7 +102,7 @@ foreach {clock name} $::env(REFERENCE_PINS) {
 }
 
 # Worst slack through each interface's ports, as the block's own timing sees
-# them under the views' constraints
+# them under the views' constraints of this mode
 foreach {label direction ports} $::env(PORT_GROUPS) {
     set found {}
     foreach bound {max min} {
@@ -121,5 +121,5 @@ foreach {label direction ports} $::env(PORT_GROUPS) {
 foreach text $faults {
     puts "FAULT $text"
 }
-puts [format "clock_arrival: %s %s" $corner [expr {[llength $faults] ? "FAIL" : "DONE"}]]
+puts [format "clock_arrival: %s %s %s" $corner $::env(MODE) [expr {[llength $faults] ? "FAIL" : "DONE"}]]
 exit [expr {[llength $faults] ? 1 : 0}]

@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import fnmatch
+import gzip
 import hashlib
 import json
 import os
@@ -18,8 +19,11 @@ GENERATOR = "doc/integration/tables.py"
 CLOCK_SLEW_PS = 20.0
 DATA_SLEW_PS = 20.0
 STA_TIMEOUT_S = 1800
+TIMER_SESSIONS = 2
+CHAIN_REPORT = "6_cts_scan_chains.txt"
 CORNER_OF_VIEW = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MODES = ("func", "shift")
+SCAN_ENABLE = {"func": "0", "shift": "1"}
 NOTED_CHECKS = ("equiv", "crossings", "routing", "antenna", "power", "ir", "drc", "lvs", "corners", "slack",
                 "electrical", "constrained")
 
@@ -470,9 +474,27 @@ def worst(model, pins, kind, load_ff):
     return min(found) if kind == "early" else max(found)
 
 
+def model_difference(first, second):
+    if set(first["pins"]) != set(second["pins"]):
+        return None
+    largest = 0.0
+    for name, pin in first["pins"].items():
+        other = second["pins"][name]["arcs"]
+        if [(arc["type"], arc["related"], arc["early"], sorted(arc["tables"])) for arc in pin["arcs"]] != \
+                [(arc["type"], arc["related"], arc["early"], sorted(arc["tables"])) for arc in other]:
+            return None
+        for arc, twin in zip(pin["arcs"], other):
+            for key, values in arc["tables"].items():
+                if values.indices != twin["tables"][key].indices:
+                    return None
+                for row, twin_row in zip(values.values, twin["tables"][key].values):
+                    largest = max([largest] + [abs(x - y) for x, y in zip(row, twin_row)])
+    return largest
+
+
 # Constraints written with the views
 
-def read_view_sdc(path, work):
+def read_view_sdc(path, work, mode):
     text = need(path).read_text()
     clocks = {}
     for match in re.finditer(r"create_clock -name (\S+) -period (\S+) \[get_ports \{(\S+)\}\]", text):
@@ -507,6 +529,12 @@ def read_view_sdc(path, work):
     if set(derates) != {"early", "late"}:
         raise InputFault(f"{path}: no global early and late derate")
 
+    # The mode shows only in the value held on scan_en
+    held = re.findall(r"^set_case_analysis (\S+) \[get_ports \{scan_en\}\]$", text, re.M)
+    if held != [SCAN_ENABLE[mode]]:
+        raise InputFault(f"{path}: scan_en held at {', '.join(held) or 'no value'}, the {mode} mode holds it at "
+                         f"{SCAN_ENABLE[mode]}")
+
     # Copy without driving cells on the clock pins, for the timer
     ports = {clock["port"] for clock in clocks.values()}
     lines = text.splitlines()
@@ -518,7 +546,7 @@ def read_view_sdc(path, work):
         kept.append(line)
     if len(kept) != len(lines) - len(ports):
         raise InputFault(f"{path}: not exactly one driving cell on each clock pin")
-    copy = Path(work) / "clock_pins.sdc"
+    copy = Path(work) / f"clock_pins_{mode}.sdc"
     copy.write_text("\n".join(kept) + "\n")
     return {"clocks": clocks, "references": {clock: pins.pop() for clock, pins in references.items()},
             "delays": delays, "derates": derates, "copy": copy}
@@ -572,33 +600,31 @@ def trace_back(net, instances, drivers):
 
 
 def read_chains(reports):
-    for name in ("6_cts_scan_chains.txt", "4_scan_chains.txt"):
-        path = Path(reports) / name
-        if path.is_file():
-            break
-    else:
-        raise InputFault(f"no chain report (6_cts_scan_chains.txt or 4_scan_chains.txt) in {reports}")
+    path = need(Path(reports) / CHAIN_REPORT)
     chains = []
     header = None
-    for number, line in enumerate(need(path).read_text().splitlines(), 1):
+    changes = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
-        if words[:3] == ["chain", "clock", "flops"]:
+        if words == ["chain", "clock", "flops", "leaves", "last", "flop"]:
             header = words
             continue
-        if header is None or not words or not words[0].isdigit():
-            if header is not None and words and not line.startswith(("Leaf changes", "Chains")):
-                raise InputFault(f"{path}:{number}: cannot read '{line}'")
+        if header is None or not words:
             continue
-        if len(words) != len(header) - 1:
+        if match := re.fullmatch(r"Leaf changes along the chains: (\d+)", line.strip()):
+            changes = int(match.group(1))
+            continue
+        if len(words) != 5 or not all(word.isdigit() for word in (words[0], words[2], words[3])):
             raise InputFault(f"{path}:{number}: cannot read '{line}'")
-        chain = dict(zip(header[:-2] + ["last"], words[:len(header) - 2] + [words[-1]]))
-        chains.append({"chain": int(chain["chain"]), "clock": chain["clock"], "flops": int(chain["flops"]),
-                       "last": chain["last"].replace("\\[", "[").replace("\\]", "]")})
+        chains.append({"chain": int(words[0]), "clock": words[1], "flops": int(words[2]), "leaves": int(words[3]),
+                       "last": words[4].replace("\\[", "[").replace("\\]", "]")})
     if header is None or not chains:
-        raise InputFault(f"{path}: no chain table")
+        raise InputFault(f"{path}: no chain table with a column of leaves")
+    if changes is None:
+        raise InputFault(f"{path}: no count of leaf changes")
     if [chain["chain"] for chain in chains] != list(range(len(chains))):
         raise InputFault(f"{path}: chains are not numbered 0 up")
-    return path, chains
+    return path, chains, changes
 
 
 def check_chains(chains, instances, drivers):
@@ -630,7 +656,7 @@ def clock_limits(limits, path, name, mode):
     raise InputFault(f"{path}: no clock {name} in mode {mode}")
 
 
-def interfaces(limits, path, model, port_names):
+def interfaces(limits, path, models, port_names):
     groups = []
     entries = limits["timing"]["port"]
     for entry in entries:
@@ -640,6 +666,7 @@ def interfaces(limits, path, model, port_names):
                                        for other in entries):
             continue
         mode = "func" if "func" in modes else modes[0]
+        model = models[mode]
         matched = [name for name in port_names if fnmatch.fnmatchcase(name, pattern)]
         if not matched:
             raise InputFault(f"{path}: port budget {pattern} matches no pin")
@@ -666,9 +693,26 @@ def interfaces(limits, path, model, port_names):
 
 # Timer runs
 
-def run_timer(corner, libraries, args, sdc, references, groups):
-    log = Path(args.work) / f"clock_arrival_{corner}.log"
-    environment = dict(os.environ, CORNER=corner, DESIGN=args.design, CORNER_LIBS=" ".join(libraries),
+def timer_library(path, work):
+    # The kit's clock gates give their falling arc the condition ENA + !ENA SE.
+    # With scan_en held at 1 that condition disables their default arc too, so
+    # no rising edge reaches a gated flop in the shift mode. The timer reads a
+    # copy without the condition, as sign-off does.
+    opener = gzip.open if path.suffix == ".gz" else open
+    with opener(path, "rt", errors="replace") as stream:
+        text = stream.read()
+    text, count = re.subn(r'(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";', r"\1", text)
+    if not count:
+        return path
+    copy = Path(work) / "liberty" / path.name.removesuffix(".gz")
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text(text)
+    return copy
+
+
+def run_timer(corner, mode, libraries, args, sdc, references, groups):
+    log = Path(args.work) / f"clock_arrival_{corner}_{mode}.log"
+    environment = dict(os.environ, CORNER=corner, MODE=mode, DESIGN=args.design, CORNER_LIBS=" ".join(libraries),
                        NETLIST=str(Path(args.build) / "views" / f"{args.design}.v"),
                        SPEF=str(Path(args.build) / "views" / f"{args.design}.spef"), SDC=str(sdc),
                        CLOCK_SLEW=str(CLOCK_SLEW_PS),
@@ -681,15 +725,16 @@ def run_timer(corner, libraries, args, sdc, references, groups):
             status = subprocess.run([args.sta, "-no_splash", "-exit", str(script)], env=environment,
                                     stdout=stream, stderr=subprocess.STDOUT, timeout=STA_TIMEOUT_S).returncode
         except subprocess.TimeoutExpired:
-            raise InputFault(f"timer at {corner} ran past {STA_TIMEOUT_S} s, see {log}")
-    return read_timer_log(corner, log, status, references, groups)
+            raise InputFault(f"timer at {corner} in the {mode} mode ran past {STA_TIMEOUT_S} s, see {log}")
+    return read_timer_log(corner, mode, log, status, references, groups)
 
 
-def read_timer_log(corner, log, status, references, groups):
+def read_timer_log(corner, mode, log, status, references, groups):
     text = log.read_text()
     faults = re.findall(r"^FAULT (.*)$", text, re.M)
-    if status != 0 or faults or f"clock_arrival: {corner} DONE" not in text:
-        raise InputFault(f"timer at {corner} failed ({'; '.join(faults) or f'exit {status}'}), see {log}")
+    if status != 0 or faults or f"clock_arrival: {corner} {mode} DONE" not in text:
+        raise InputFault(f"timer at {corner} in the {mode} mode failed "
+                         f"({'; '.join(faults) or f'exit {status}'}), see {log}")
     arrivals = {}
     for match in re.finditer(r"^arrival: (\S+) (\S+) sinks (\d+) minimum (\S+) mean (\S+) maximum (\S+)$", text, re.M):
         clock, _, count, earliest, mean, latest = match.groups()
@@ -704,7 +749,7 @@ def read_timer_log(corner, log, status, references, groups):
     annotation = re.search(r"^annotation: (\d+) unannotated drivers, (\d+) of them without loads$", text, re.M)
     if not arrivals or set(reference) != set(references) or not annotation or \
             set(slacks) != {(group["key"], group["direction"]) for group in groups}:
-        raise InputFault(f"timer at {corner}: cannot read its results in {log}")
+        raise InputFault(f"timer at {corner} in the {mode} mode: cannot read its results in {log}")
     return {"arrivals": arrivals, "reference": reference, "unannotated": int(annotation.group(1)), "slacks": slacks}
 
 
@@ -763,6 +808,7 @@ def main():
     parser.add_argument("--out", default="doc/integration")
     parser.add_argument("--limits", default="signoff/fmbconv.limits.toml")
     parser.add_argument("--rtl", default="rtl/fmbconv.sv")
+    parser.add_argument("--committed", default="views")
     parser.add_argument("--design", default="fmbconv")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--tech-lef", default=os.environ.get("TECH_LEF"))
@@ -789,7 +835,7 @@ def generate(args):
     Path(args.out).mkdir(parents=True, exist_ok=True)
 
     # Inputs and their agreement
-    for name in (f"{design}.lef", f"{design}.v", f"{design}.spef", f"{design}.sdc"):
+    for name in (f"{design}.lef", f"{design}.v", f"{design}.spef", f"{design}.sdc", f"{design}_shift.sdc"):
         need(views / name)
     report_path = need(Path(args.signoff) / "report.json")
     try:
@@ -813,13 +859,23 @@ def generate(args):
     pins = signal_pins(macro)
     supply = straps(macro)
     models = [(path, corner, mode, read_liberty(path, design)) for path, corner, mode in model_files(views, design)]
-    functional = {corner: model for path, corner, mode, model in models if mode == "func"}
-    for corner in ("SS", "FF"):
-        if corner not in functional:
-            raise InputFault(f"no functional timing model at {corner}")
-    sdc = read_view_sdc(views / f"{design}.sdc", args.work)
+    by_mode = {mode: {corner: model for _, corner, each, model in models if each == mode} for mode in MODES}
+    for mode in MODES:
+        for corner in ("SS", "FF"):
+            if corner not in by_mode[mode]:
+                raise InputFault(f"no {mode} timing model at {corner}")
+    functional = by_mode["func"]
+    constraints = {"func": read_view_sdc(views / f"{design}.sdc", args.work, "func"),
+                   "shift": read_view_sdc(views / f"{design}_shift.sdc", args.work, "shift")}
+    sdc = constraints["func"]
+    for mode, each in constraints.items():
+        for clock, entry in each["clocks"].items():
+            period = clock_limits(limits, args.limits, clock, mode)["period_ns"] * 1000
+            if abs(entry["period"] - period) > 1e-6:
+                raise InputFault(f"{clock} has a period of {entry['period']:g} ps in the views' {mode} constraints "
+                                 f"and {period:g} ps in the limits")
     instances, drivers = read_netlist(views / f"{design}.v", design)
-    chain_report, chains = read_chains(build / "reports")
+    chain_report, chains, leaf_changes = read_chains(build / "reports")
     check_chains(chains, instances, drivers)
 
     # Port order against the RTL
@@ -840,21 +896,22 @@ def generate(args):
         raise InputFault("the supply pins are not last in the abstract")
 
     # Interfaces of the port budgets
-    budgets = interfaces(limits, args.limits, functional["SS"], port_names)
+    budgets = interfaces(limits, args.limits, {mode: by_mode[mode]["SS"] for mode in MODES}, port_names)
 
-    # Timer, one session per corner
+    # Timer, one session per corner and mode
     libraries = {}
     for corner, variable in (("SS", "LIB_FILES"), ("FF", "FAST_LIB_FILES")):
         if not os.environ.get(variable) or not os.environ.get("MACRO_LIB_FILES"):
             raise InputFault(f"{variable} and MACRO_LIB_FILES must name the cell and SRAM libraries")
-        libraries[corner] = os.environ[variable].split() + os.environ["MACRO_LIB_FILES"].split()
-        for path in libraries[corner]:
-            need(path)
-    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        futures = {corner: pool.submit(run_timer, corner, libraries[corner], args, sdc["copy"], sdc["references"],
-                                       [group for group in budgets if group["mode"] == "func"])
-                   for corner in libraries}
-        timing = {corner: future.result() for corner, future in futures.items()}
+        libraries[corner] = [str(timer_library(need(path), args.work))
+                             for path in os.environ[variable].split() + os.environ["MACRO_LIB_FILES"].split()]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=TIMER_SESSIONS) as pool:
+        futures = {(corner, mode): pool.submit(run_timer, corner, mode, libraries[corner], args,
+                                               constraints[mode]["copy"], constraints[mode]["references"],
+                                               [group for group in budgets if group["mode"] == mode])
+                   for mode in MODES for corner in libraries}
+        sessions = {key: future.result() for key, future in futures.items()}
+    timing = {corner: sessions[(corner, "func")] for corner in libraries}
 
     width, height = macro.size
     out = args.out
@@ -867,6 +924,27 @@ def generate(args):
         f"equals the final one. The chain report read is ``{chain_report.name}``, and every chain in it was "
         f"traced through the netlist of the views from ``scan_in`` to ``scan_out``.")
     write(out, "source.rst", [source])
+
+    # Views kept in the repository
+    committed = sorted(Path(args.committed).glob(f"{design}.lef")) + sorted(Path(args.committed).glob(f"{design}_*.lib"))
+    if not committed:
+        raise InputFault(f"no abstract or timing model of {design} in {args.committed}")
+    rebuilt = checks.get("rebuilt")
+    if rebuilt is None:
+        raise InputFault(f"{report_path}: no check rebuilt")
+    rebuilt_items = {Path(item.get("name", "")).name: item for item in rebuilt.get("items", [])}
+    rows = []
+    for path in committed:
+        built = views / path.name
+        same = "missing from the build" if not built.is_file() else "yes" if sha256(path) == sha256(built) else "no"
+        item = rebuilt_items.get(path.name)
+        verdict = f"{item['status']}, {escape(item.get('text', ''))}" if item else "not judged"
+        with open(path, errors="replace") as stream:
+            script = re.search(r"\bfrom (\S+?)(?: \*/)?$", stream.readline().strip())
+        rows.append([f"``{path.name}``", f"``{script.group(1)}``" if script else "none", same, verdict])
+    write(out, "committed.rst", [
+        table(["File", "First line names", "Same bytes as the view read here", "Sign-off's rebuilt check"], rows),
+        f"The rebuilt check as a whole: {rebuilt.get('status', '?')}."])
 
     # Outline
     core = (figures.get("core_width_um"), figures.get("core_height_um"))
@@ -1009,12 +1087,17 @@ def generate(args):
                          ps(tree["max_clock_tree_path"])])
     clock_table = table(["Clock", "Pin", "Corner", "Sinks", "Minimum", "Mean", "Maximum", "Skew",
                          "Model minimum", "Model maximum"], rows)
-    rows = []
-    for clock, name in sorted(sdc["references"].items()):
-        for corner in ("SS", "FF"):
-            reference = timing[corner]["reference"][clock]
-            rows.append([clock, corner, f"``{name}``", ps(reference["late"]), ps(reference["early"])])
-    reference_table = table(["Clock", "Corner", "Reference register pin", "Late (ps)", "Early (ps)"], rows)
+    found = {}
+    for mode in MODES:
+        for clock, name in sorted(constraints[mode]["references"].items()):
+            for corner in ("SS", "FF"):
+                reference = sessions[(corner, mode)]["reference"][clock]
+                key = (clock, corner, name, ps(reference["late"]), ps(reference["early"]))
+                found.setdefault(key, []).append(mode)
+    rows = [[clock, corner, ", ".join(modes), f"``{name}``", late, early]
+            for (clock, corner, name, late, early), modes in found.items()]
+    rows.sort(key=lambda row: (row[0], row[1] != "SS", row[2]))
+    reference_table = table(["Clock", "Corner", "Modes", "Reference register pin", "Late (ps)", "Early (ps)"], rows)
     write(out, "clock.rst", [clock_table])
     write(out, "reference.rst", [reference_table])
 
@@ -1047,40 +1130,44 @@ def generate(args):
         f"Inputs with a setup arc and no hold arc: {', '.join('``' + name + '``' for name in setup_only) or 'none'}.",
         f"Outputs with an early and a late clock-to-output arc: {paired} of {outputs}.",
     ]
+    for corner in CORNER_OF_VIEW.values():
+        pair = [by_mode[mode].get(corner) for mode in MODES]
+        if None in pair:
+            notes.append(f"At {corner} the views hold no pair of functional and shift models.")
+            continue
+        difference = model_difference(*pair)
+        notes.append(f"At {corner} the shift model has other pins or arcs than the functional one." if difference is None
+                     else f"At {corner} the shift model has the pins and arcs of the functional one, and its table "
+                          f"values differ from them by at most {difference:.2f} ps.")
     write(out, "models.rst", [model_table, " ".join(notes)])
 
     # Models against the port budgets
-    derate = sdc["derates"]
     input_rows = []
     output_rows = []
     for group in budgets:
         clock_entry = clock_limits(limits, args.limits, group["clock"], group["mode"])
         period = clock_entry["period_ns"] * 1000
         hold_uncertainty, setup_uncertainty = (value * 1000 for value in clock_entry["uncertainty_ns"])
-        if group["mode"] == "func" and abs(sdc["clocks"][group["clock"]]["period"] - period) > 1e-6:
-            raise InputFault(f"{group['clock']} has a period of {sdc['clocks'][group['clock']]['period']} ps in "
-                             f"the views' constraints and {period} ps in the limits")
-        late = timing["SS"]["reference"][group["clock"]]["late"]
-        early = timing["FF"]["reference"][group["clock"]]["early"]
+        mode = group["mode"]
+        slow, fast = sessions[("SS", mode)], sessions[("FF", mode)]
+        late = slow["reference"][group["clock"]]["late"]
+        early = fast["reference"][group["clock"]]["early"]
+        derate = constraints[mode]["derates"]
         low, high = group["budget"]
         members = group["members"]
         load = group["load"]
-        if group["mode"] == "func":
-            slack = [timing["SS"]["slacks"][(group["key"], group["direction"])][0],
-                     timing["FF"]["slacks"][(group["key"], group["direction"])][1]]
-            slack = [ps(value) for value in slack]
-        else:
-            slack = [".", "."]
-        head = [group["name"], len(members), group["clock"], f"{period / 1000:g} ({group['mode']})"]
+        key = (group["key"], group["direction"])
+        slack = [ps(slow["slacks"][key][0]), ps(fast["slacks"][key][1])]
+        head = [group["name"], len(members), group["clock"], f"{period / 1000:g} ({mode})"]
         if group["direction"] == "input":
-            setup = worst(functional["SS"], members, "setup", load)
-            hold = worst(functional["FF"], members, "hold", load)
+            setup = worst(by_mode[mode]["SS"], members, "setup", load)
+            hold = worst(by_mode[mode]["FF"], members, "hold", load)
             input_rows.append(head + [ps(setup), ps(hold), f"{high:g} / {low:g}",
                                       ps(period - setup_uncertainty - setup - late - high),
                                       ps(early + low - hold_uncertainty - hold)] + slack)
         else:
-            latest = worst(functional["SS"], members, "late", load)
-            earliest = worst(functional["FF"], members, "early", load)
+            latest = worst(by_mode[mode]["SS"], members, "late", load)
+            earliest = worst(by_mode[mode]["FF"], members, "early", load)
             output_rows.append(head + [ps(latest), ps(earliest), f"{high:g} / {low:g}",
                                        ps(period - setup_uncertainty + late - high - derate["late"] * latest),
                                        ps(derate["early"] * earliest - early - hold_uncertainty + low)] + slack)
@@ -1093,23 +1180,36 @@ def generate(args):
         output_rows)])
 
     # Scan
-    edge_order = {name: pin["position"] for name, pin in ((pin["name"], pin) for pin in pins)}
+    by_name = {pin["name"]: pin for pin in pins}
+    core = [chain for chain in chains if chain["clock"] == "clk"]
+    part = width / len(core)
     rows = []
+    own = 0
     for chain in chains:
         index = chain["chain"]
-        rows.append([index, chain["clock"], chain["flops"], "inverted" if chain["inverted"] else "true",
-                     um(edge_order[f"scan_in[{index}]"]), um(edge_order[f"scan_out[{index}]"]),
-                     f"``{chain['last']}``"])
-    scan_table = table(["Chain", "Clock", "Flops", "scan_out after N shifts", "scan_in x (um)",
-                        "scan_out x (um)", "Last flop"], rows)
-    orders = []
+        ports = [by_name[f"scan_in[{index}]"], by_name[f"scan_out[{index}]"]]
+        if chain in core and all(pin["edge"] == "north" for pin in ports):
+            parts = [int(pin["position"] // part) for pin in ports]
+            own += parts == [index, index]
+            where = " / ".join(str(value) for value in parts)
+        else:
+            where = "."
+        rows.append([index, chain["clock"], chain["flops"], chain["leaves"],
+                     "inverted" if chain["inverted"] else "true",
+                     *(f"{pin['edge']}, {um(pin['position'])}" for pin in ports), where, f"``{chain['last']}``"])
+    scan_table = table(["Chain", "Clock", "Flops", "Leaves", "scan_out after N shifts", "scan_in x (um)",
+                        "scan_out x (um)", "Part in / out", "Last flop"], rows)
+    notes = [f"The north edge cut into {len(core)} equal parts of {um(part)} um, counted from 0 at the west end, "
+             f"gives the column of parts. The ports of {own} of the {len(core)} clk chains stand over the part "
+             f"of their own number.",
+             f"The chains change clock leaf {leaf_changes} times in all."]
     for port in ("scan_in", "scan_out"):
         named = sorted((pin for pin in pins if bus_base(pin["name"])[0] == port), key=lambda pin: pin["position"])
         edges = {pin["edge"] for pin in named}
-        orders.append(f"``{port}`` on the {'/'.join(sorted(edges))} edge, west to east: "
-                      + ", ".join(str(bus_base(pin["name"])[1]) for pin in named) + ".")
+        notes.append(f"``{port}`` on the {'/'.join(sorted(edges))} edge, west to east: "
+                     + ", ".join(str(bus_base(pin["name"])[1]) for pin in named) + ".")
     shift_rows = []
-    for clock in sorted(sdc["clocks"]):
+    for clock in sorted(constraints["shift"]["clocks"]):
         entry = clock_limits(limits, args.limits, clock, "shift")
         shift_rows.append([clock, f"{entry['period_ns']:g}", f"{entry['uncertainty_ns'][1] * 1000:g}",
                            f"{entry['uncertainty_ns'][0] * 1000:g}"])
@@ -1117,21 +1217,26 @@ def generate(args):
                         if entry["name"] == "scan_*" and "shift" in entry.get("modes", MODES)), None)
     if scan_budget is None:
         raise InputFault(f"{args.limits}: no shift budget for scan_*")
-    functional_scan = sorted({value for (port, kind, bound), value in sdc["delays"].items()
-                              if port.startswith("scan_") and bound == "max"})
     slack = {key: figures.get(key) for key in ("setup_slack_shift_SS_ns", "hold_slack_shift_FF_ns")}
     if None in slack.values():
         raise InputFault(f"{report_path}: no shift-mode slacks")
-    budget_rows = [
-        ["shift (limits)", f"{scan_budget['input_ns'][1] * 1000:g}", f"{scan_budget['output_ns'][1] * 1000:g}",
-         scan_budget.get("driver", "."), f"{scan_budget.get('load_ff', '.')}"],
-        ["func (views' constraints)", ", ".join(f"{value:g}" for value in functional_scan),
-         ", ".join(f"{value:g}" for value in functional_scan), ".", "."],
-    ]
-    write(out, "scan.rst", [scan_table, " ".join(orders)])
+    budget_rows = [["shift", "limits", f"{scan_budget['input_ns'][1] * 1000:g}",
+                    f"{scan_budget['output_ns'][1] * 1000:g}", scan_budget.get("driver", "."),
+                    f"{scan_budget.get('load_ff', '.')}"]]
+    for mode in ("shift", "func"):
+        delays = constraints[mode]["delays"]
+        values = [sorted({value for (port, kind, bound), value in delays.items()
+                          if port.startswith("scan_") and kind == direction and bound == "max"})
+                  for direction in ("input", "output")]
+        if not all(values):
+            raise InputFault(f"the views' {mode} constraints give the scan ports no input or output delay")
+        budget_rows.append([mode, f"``{design}{'' if mode == 'func' else '_' + mode}.sdc``",
+                            *(", ".join(f"{value:g}" for value in each) for each in values), ".", "."])
+    write(out, "scan.rst", [scan_table, " ".join(notes)])
     write(out, "shift.rst", [
         table(["Clock", "Shift period (ns)", "Setup uncertainty (ps)", "Hold uncertainty (ps)"], shift_rows),
-        table(["Mode", "Input delay, max (ps)", "Output delay, max (ps)", "Driver", "Load (fF)"], budget_rows),
+        table(["Mode", "From", "Input delay, max (ps)", "Output delay, max (ps)", "Driver", "Load (fF)"],
+              budget_rows),
         f"Sign-off slack in the shift mode: setup {slack['setup_slack_shift_SS_ns'] * 1000:+.1f} ps at SS, "
         f"hold {slack['hold_slack_shift_FF_ns'] * 1000:+.1f} ps at FF."])
 
