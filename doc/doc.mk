@@ -14,6 +14,7 @@ integration_tables:
 	python3 doc/integration/tables.py --build $(INTEGRATION_BUILD) --signoff $(INTEGRATION_SIGNOFF) \
 	  --work $(INTEGRATION_WORK) --run $(INTEGRATION_RUN) --commit $(INTEGRATION_COMMIT)
 
-# The generator must stop on a truncated abstract and on a missing parasitics file
+# The generator must stop on a truncated abstract, a missing parasitics file and
+# shift-mode constraints in the functional mode
 test_integration_tables:
 	tests/integration_tables/bad_inputs.sh $(INTEGRATION_BUILD) $(INTEGRATION_SIGNOFF) $(INTEGRATION_WORK)/bad_inputs
