@@ -20,18 +20,39 @@ move with the layout.
 Hand-off
 --------
 
-=============================== ===================================================
-File                            Contents
-=============================== ===================================================
-``fmbconv.gds``                 layout, with the SRAMs as empty cells
-``fmbconv.lef``                 abstract, pins in the order of the module's ports,
-                                supply pins last
-``fmbconv.v``                   routed netlist
-``fmbconv.spef``                extracted parasitics, one set for every corner
-``fmbconv.sdc``                 functional constraints on the built clock tree
-``fmbconv_<corner>.lib``        timing model of one corner (see Timing model)
-doc/bus_table.rst               every bus across the block, with its slack
-=============================== ===================================================
+================================ ======================= ===========================================
+File                             Kept in                 Contents
+================================ ======================= ===========================================
+``fmbconv.lef``                  ``views/``              abstract, pins in the order of the module's
+                                                         ports, supply pins last
+``fmbconv_<corner>.lib``         ``views/``              functional timing model of one corner
+                                                         (see Timing model)
+``fmbconv_shift_<corner>.lib``   ``views/``              shift-mode timing model of one corner
+``fmbconv.gds``                  ``build/fmbconv/final`` layout, with the SRAMs as empty cells
+``fmbconv.v``                    ``build/fmbconv/views`` routed netlist
+``fmbconv.spef``                 ``build/fmbconv/views`` extracted parasitics, one set for every
+                                                         corner
+``fmbconv.sdc``                  ``build/fmbconv/views`` functional constraints on the built clock
+                                                         tree, ``scan_en`` held at 0
+``fmbconv_shift.sdc``            ``build/fmbconv/views`` shift-mode constraints on the built clock
+                                                         tree, ``scan_en`` held at 1 and both clocks
+                                                         at the shift period
+``bus_table.rst``                ``doc/``                every bus across the block, with its slack
+================================ ======================= ===========================================
+
+The abstract and the six timing models are kept in the repository, so the
+top can take them without building the block. Sign-off builds them again
+from the layout and compares them with the kept files (its rebuilt check),
+the abstract word for word and each model's figures to within 1% (or 0.5 ps
+for a time). The GDS, the netlist, the parasitics and both constraint files
+are kept only in the build folder and are made again by every build. Each
+view names the script that wrote it in its first line, a comment
+(``flow/views.tcl`` for the abstract, ``flow/views_corner.tcl`` for the
+models). The ``model_<mode>_<corner>.sdc`` files beside the built views are
+the working copies of the constraints from which the models were written,
+and are no part of the hand-off.
+
+.. include:: integration/committed.rst
 
 The flow document (doc/flow.rst, section Final layout and hand-off views)
 describes how each view is written. The platform has no layout for the
@@ -43,9 +64,10 @@ Outline and placement
 .. include:: integration/outline.rst
 
 The second engine needs MY. A placer that follows the LEF strictly allows a
-macro only the orientations that its ``SYMMETRY`` statement names, so where
-the table shows no symmetry, the top either tells its placer to take MY
-regardless or asks for an abstract that states ``SYMMETRY Y``.
+macro only the orientations that its ``SYMMETRY`` statement names. The
+abstract states the symmetry that the table gives, and ``X Y`` allows R0,
+MX, MY and R180, so the top's placer can take MY from the abstract as it
+stands.
 
 The east edge carries the activation output, so it is the edge that faces
 the activation buffer. The engine in R0 stands west of the buffer and the
@@ -98,9 +120,10 @@ Each interface forms one group in bit order. On the west edge ``feat_in`` lies b
 edge is ``act_out``, and on the north edge the register port with
 ``irq_done`` beside it. The west and east groups stand above the SRAM row, so
 that their wires inside the block enter the logic band and not the channels
-between the SRAMs. The scan pins form no group and lie where the pin placer
-put them (see Scan). ``clk`` and ``rst_n`` enter at the middle of the south
-edge.
+between the SRAMs. The scan ports are spread along the whole north edge, each
+clk chain's pair above its own flops, and ``scan_en`` and the ports of the
+rclk chain lie where the pin placer put them (see Scan). ``clk`` and
+``rst_n`` enter at the middle of the south edge.
 
 The tables list each edge in physical order, with buses as ranges. "From"
 and "To" are the centres of the first and last pin of a range, as y on the
@@ -119,15 +142,21 @@ Clocks
 
 ``clk`` enters at the middle of the south edge, in the channel between tap
 banks 2 and 3, and the trunk of the block's tree rises from there into the
-logic band. The tree serves every flop and the twenty SRAM clock pins.
+logic band. The tree serves every flop and the twenty SRAM clock pins. Where
+a wide register is copied whole from one clock gate's group into another's,
+the launch group gets extra clock buffers behind its gate, so that its data
+leaves after the capture edge (doc/flow.rst, section Clock tree). These
+groups clock later than the rest on purpose, and the table's figures include
+them.
 ``rclk`` enters on the north edge beside the register port and has a small
 tree of its own. The clocks are asynchronous to each other.
 
 The requirements hold the insertion delay of ``clk`` to at most 350 ps and
 its skew to at most 80 ps, both at SS. The table gives the insertion delay
-of every sink, measured by ``doc/integration/clock_arrival.tcl`` in one timer
-session per corner, on the netlist and parasitics of the views with the
-corner's cell libraries and the views' constraints. The figures are the
+of every sink, measured by ``doc/integration/clock_arrival.tcl`` in the
+functional timer session of each corner, on the netlist and parasitics of the
+views with the corner's cell libraries and the views' functional
+constraints. The figures are the
 latest arrival of the rising edge with the constraints' late derate, counted
 from the clock pin, with a 20 ps transition at the pin and no driver in front
 of it. The own clock tree check (doc/checks.rst) counts from the edge in
@@ -185,29 +214,44 @@ reset pins, so the top can reset one engine while the other runs.
 Scan
 ----
 
-The block has 16 scan chains, stitched by location after the first
-placement. Chains 0 to 14 shift on ``clk`` and chain 15 holds the ``rclk``
-flops. Every scan flop has only an inverting output, so a chain of N flops
-passes ``scan_in`` to ``scan_out`` inverted N times, unless an odd number of
-inverters stands between its flops. The generator reads the chain report of
-the flow and follows each chain backwards through the netlist of the views,
-from ``scan_out`` to ``scan_in``. It stops when a chain's length or its last
-flop differs from the report, and it counts the inversions along the way,
-which the table gives as the value at ``scan_out`` after N shifts.
+The block has 16 scan chains. Chains 0 to 14 shift on ``clk`` and take its
+flops in fifteen slabs of equal count, west to east, and chain 15 holds the
+``rclk`` flops. The chains are stitched by location after the first
+placement and stitched again by clock leaf once the clock tree stands
+(doc/flow.rst, section Scan). The flops of one leaf then follow one another,
+and a chain moves to another leaf only between runs, which the Leaves column
+counts.
+
+Every scan flop has only an inverting output, so a chain of N flops passes
+``scan_in`` to ``scan_out`` inverted N times, unless an odd number of
+inverters stands between its flops. The generator reads the flow's chain
+report of the second stitching and follows each chain backwards through the
+netlist of the views, from ``scan_out`` to ``scan_in``. It stops when a
+chain's length or its last flop differs from the report, and it counts the
+inversions along the way, which the table gives as the value at
+``scan_out`` after N shifts.
+
+The pins are placed with the chains in view. The flow cuts the north edge
+into fifteen equal parts, counted from 0 at the west end, and places both
+ports of clk chain i over part i, above the chain's own slab, so each chain
+starts and ends near its flops. The ports of chain 15 and ``scan_en`` are
+free on the north edge. The table gives each port's position and the part
+it stands over, and the note below it counts the chains whose ports stand
+over their own part. In MY the parts count from the east end of the
+instance instead.
 
 .. include:: integration/scan.rst
 
-The flow placed the pins after a first global placement and stitched the
-chains only after that, when the scan ports were still unconnected. The scan
-pins therefore lie neither in chain order nor near their chains, and the
-table gives where each one ended up. The top routes them as they are, or a
-later layout places them again after stitching.
-
 In the shift mode both clocks run at the shift period with ``scan_en`` at 1.
-The limits give the scan ports budgets of their own in that mode. In the
-functional mode the views' constraints give the scan ports the budget of the
-other core ports. The sign-off slacks below are for the whole block in the
-shift mode.
+The limits give the scan ports budgets of their own in that mode, and the
+views' shift constraints carry them. In the functional mode the views'
+constraints give the scan ports the budget of the other core ports. The
+sign-off slacks below are for the whole block in the shift mode.
+
+A top that times the engines flat in the shift mode meets a fault of the
+kit's clock gates. Held open by ``scan_en``, a gate passes no rising edge in
+the timer unless its library is mended (see Making the tables), and every
+flop behind it is then left without a clock.
 
 .. include:: integration/shift.rst
 
@@ -215,9 +259,11 @@ Timing model
 ------------
 
 Each Liberty file is the extracted timing model of the routed block at one
-corner, written from the extracted parasitics in a session that loads only
-that corner, in the functional mode (``scan_en`` held at 0) and from the
-constraints without their driving cells. The generator lists every
+corner in one mode. It is written from the extracted parasitics in a session
+that loads only that corner, from the constraints of its mode without their
+driving cells. The functional models (``fmbconv_<corner>.lib``) hold
+``scan_en`` at 0, and the shift models (``fmbconv_shift_<corner>.lib``) hold
+it at 1 with both clocks at the shift period. The generator lists every
 ``fmbconv_*.lib`` of the views and takes the corner and the mode from the
 file name.
 
@@ -237,10 +283,19 @@ derate to them as the block's own timing does. The margins below agree with
 the block's own slacks only in this reading. The model leaves out:
 
 - the clock uncertainty of the constraints, which the top applies as its own
-- any arc between ``clk`` and ``rclk``, and any arc on ``scan_en`` and on the
-  unread top bits of ``reg_wdata`` (listed above)
-- the shift mode, which has no model of its own
+- any arc between ``clk`` and ``rclk``, and any arc on the unread top bits
+  of ``reg_wdata`` (listed above)
+- any arc on ``scan_en``, which each mode holds constant
 - power and noise
+
+Both modes have the same arcs. The scan flops of the cell library have
+setup and hold arcs on their data input that hold whatever their scan enable
+is, so a shift model keeps the arcs of the functional ports and a functional
+model those of the scan ports. The
+note under the table above says how far the two modes' models differ at
+each corner. The minimum period of a shift model is close to the functional
+one, as the functional paths are timed in both modes, and is no limit on the
+shift period.
 
 The tables compare each interface's model with the port budgets of the limits
 file. Setup figures are read from the SS model and hold figures from the FF
@@ -263,11 +318,12 @@ views' constraints, Dmax and Dmin the budget, and R the late (SS) or early
 (FF) arrival at the reference register. A margin that is not negative means
 that the model honours the budget. The last two columns are the worst slack
 through the same ports in the generator's timer sessions, under the views'
-constraints (setup at SS, hold at FF). Where model and block agree to a few
-ps, the model can stand in for the block at the top. The scan rows use the
-shift period and budgets of the limits with the functional model, whose scan
-arcs run through the same flops and wires. The views' constraints have no
-shift mode, so these rows have no block slack.
+constraints of the row's mode (setup at SS, hold at FF). Where model and
+block agree to a few ps, the model can stand in for the block at the top.
+The scan rows are in the shift mode. They use the shift period and budgets of
+the limits, the shift models, and for the block slack the timer sessions
+under ``fmbconv_shift.sdc``. The reference registers and their arrivals
+below come from the sessions of each mode.
 
 .. include:: integration/reference.rst
 
@@ -320,7 +376,8 @@ These were not checked:
 - the timing models against a top, since the margins above compare each
   model with the budgets and with the block, not with the top's paths
 - the timing models at TT, which the tables list but do not compare
-- the shift mode against a model, which does not exist
+- the change of ``scan_en`` between shift and capture, which neither mode
+  times, since each holds it constant
 - the layout of the SRAMs, which are empty cells in the GDS and black boxes
   for the layout checks
 
@@ -338,22 +395,36 @@ runs the generator on the build folder ``INTEGRATION_BUILD`` (default
 technology LEF that the Makefile exports. The run and the commit name the
 sign-off run that the build belongs to. The generator reads:
 
-============================================================= ===========================================
-Input                                                         Used for
-============================================================= ===========================================
-``views/fmbconv.lef``                                         outline, supply, layers, pins, port order
-``views/fmbconv.v``, ``.spef``, ``.sdc``                      clock arrivals, chains, SRAM count, budgets
-``views/fmbconv_*.lib``                                       timing model tables
-``final/fmbconv.def``, ``final/fmbconv.v``                    agreement of views and sign-off report
-``reports/6_cts_scan_chains.txt``, else ``4_scan_chains.txt`` chains
-``report.json`` of the sign-off folder                        core, power, drop, shift slacks, notes
-signoff/fmbconv.limits.toml                                   budgets, clocks, SRAM estimates, drop limit
-rtl/fmbconv.sv                                                port order
-technology LEF of the platform                                routing layers
-============================================================= ===========================================
+========================================== ==================================================
+Input                                      Used for
+========================================== ==================================================
+``views/fmbconv.lef``                      outline, supply, layers, pins, port order
+``views/fmbconv.v``, ``.spef``             clock arrivals, chains, SRAM count, block slacks
+``views/fmbconv.sdc``                      functional budgets, timer sessions of that mode
+``views/fmbconv_shift.sdc``                shift budgets, timer sessions of that mode
+``views/fmbconv_*.lib``                    timing model tables, margins against the budgets
+``final/fmbconv.def``, ``final/fmbconv.v`` agreement of views and sign-off report
+``reports/6_cts_scan_chains.txt``          chains and their leaves
+``report.json`` of the sign-off folder     core, power, drop, shift slacks, rebuilt views,
+                                           notes
+views/ of the repository                   kept abstract and models, against the built ones
+signoff/fmbconv.limits.toml                budgets, clocks, SRAM estimates, drop limit
+rtl/fmbconv.sv                             port order
+technology LEF of the platform             routing layers
+========================================== ==================================================
+
+It times the block in four sessions, at SS and FF in each mode. The kit's
+clock gates carry a condition on their falling clock arc that, with the gate
+held open by ``scan_en``, makes the timer drop their rising arc as well, so
+in the shift mode no rising edge would reach a gated flop. The sessions
+therefore read copies of the kit's sequential libraries without that
+condition, as sign-off does. Without the copies, only the sinks on ``clk``
+directly kept a clock arrival in the shift sessions.
 
 It stops with ``tables: FAIL`` and a non-zero exit when an input is missing,
 a line cannot be read, the final DEF is not the one the sign-off report
 judged, the views' netlist differs from the final one, a chain differs from
-the netlist, or a timer session fails. The timer sessions and their logs are
-in ``INTEGRATION_WORK`` (default ``build/integration``).
+the netlist, the views' constraints of a mode hold ``scan_en`` at another
+value or give a clock another period than the limits, or a timer session
+fails. The timer sessions and their logs are in ``INTEGRATION_WORK``
+(default ``build/integration``).
