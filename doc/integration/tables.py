@@ -923,6 +923,14 @@ def generate(args):
         f"That report was made on the same final DEF (same SHA-256) as the views read here, whose netlist "
         f"equals the final one. The chain report read is ``{chain_report.name}``, and every chain in it was "
         f"traced through the netlist of the views from ``scan_in`` to ``scan_out``.")
+    failed = []
+    for name, check in checks.items():
+        if check.get("status") not in ("pass", "n/a"):
+            items = [escape(f"{item['name']}: {item.get('text', '')}") for item in check.get("items", [])
+                     if item.get("status") != "pass"]
+            failed.append(f"{name} ({'; '.join(items)})")
+    if failed:
+        source += f" Checks of that report that did not pass: {', '.join(failed)}."
     write(out, "source.rst", [source])
 
     # Views kept in the repository
