@@ -10,7 +10,12 @@ CHAIN_REPORT := $(REPORTS)/6_cts_scan_chains.txt
 .PHONY: own_checks check_slvt test_slvt_check check_clock_tree test_clock_tree_check bus_table test_bus_table \
         scan_flush test_scan_flush
 
-own_checks: check_slvt check_clock_tree bus_table scan_flush xcheck
+own_checks: check_routed_floorplan check_slvt check_clock_tree bus_table scan_flush xcheck
+
+# Floorplan and scan targets on the routed layout, chains as stitched after the tree
+.PHONY: check_routed_floorplan
+check_routed_floorplan: $(FINAL_DEF)
+	$(MAKE) check_floorplan PLACED_DEF=$(FINAL_DEF)
 
 # SLVT share of the routed cells
 check_slvt: $(FINAL_DEF)
