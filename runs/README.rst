@@ -7,23 +7,38 @@ unless the stage says sign-off. Area is the design area (cells and macros)
 that the flow reports; synthesis gives its own estimate. Overflow counts
 global-route edges past their free tracks, and DRC the router's markers.
 
-===== ====================== ======== ===== ======== ======== ===== ============
-Run   Stage reached          WNS      TNS   Hold     Overflow DRC   Area, um2
-===== ====================== ======== ===== ======== ======== ===== ============
-001   synthesis              +11      0     .        .        .     30,627
-002   clock tree             0        0     +5.4     .        .     34,476
-003   detailed route         +33.9    0     +3.7     0        4     34,882
-003   sign-off timing only   +46.8    0     -2.7     .        .     .
-004   detailed route         +33.4    0     +8.0     0        4     35,052
-004   whole sign-off         +54.0    0     +5.0     .        101   .
-005   detailed route, trial  +25.2    0     +7.8     0        0     34,954
-006   sign-off, layout only  +45.6    0     +4.5     .        0     .
-007   whole sign-off         +45.6    0     +4.5     0        0     35,023
-===== ====================== ======== ===== ======== ======== ===== ============
+====== ======================== ===== === ===== ======== === =========
+Run    Stage reached            WNS   TNS Hold  Overflow DRC Area, um2
+====== ======================== ===== === ===== ======== === =========
+001    synthesis                +11   0   .     .        .   30,627
+002    clock tree               0     0   +5.4  .        .   34,476
+003    detailed route           +33.9 0   +3.7  0        4   34,882
+003    sign-off timing only     +46.8 0   -2.7  .        .   .
+004    detailed route           +33.4 0   +8.0  0        4   35,052
+004    whole sign-off           +54.0 0   +5.0  .        101 .
+005    detailed route, trial    +25.2 0   +7.8  0        0   34,954
+006    sign-off, layout only    +45.6 0   +4.5  .        0   .
+007    whole sign-off           +45.6 0   +4.5  0        0   35,023
+008 A  detailed route           +18.6 0   +5.1  0        0   .
+008 A  sign-off timing only     +40.4 0   +4.0  .        .   .
+008 F  detailed route           +30.6 0   +7.7  0        0   .
+009 X1 sign-off grid, DRC, drop .     .   .     0        0   .
+009 X2 floorplan, stopped       .     .   .     .        .   .
+010 G  sign-off timing only     +45.8 0   +6.8  .        .   .
+010 F  whole sign-off, failed   .     .   -6.0  0        0   .
+010    detailed route           +73.7 0   +10.7 0        0   33,639
+010    whole sign-off           +85.1 0   +10.6 0        0   33,639
+====== ======================== ===== === ===== ======== === =========
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
 worst positive slack. Run 004's DRC count at sign-off is the router's 4
 markers and 97 of the layout deck's.
 
-``signoff.csv`` holds the figures of run 007 as the sign-off command wrote
+Runs 008 to 010 closed hold, the supply grid and the correlation of the
+flow with sign-off; their letters name the flow runs of the records. Run
+009's X2 stopped in the grid generator (runs/009). Run 008 F's figures are
+the flow's reading on route estimates, before the extraction was read back
+(runs/010).
+
+``signoff.csv`` holds the figures of run 010 as the sign-off command wrote
 them with ``--record``; every later run is held to them within 2%.
