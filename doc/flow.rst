@@ -351,18 +351,25 @@ DEF streamed without the technology LEF loses its vias with only a warning.
 
 ``make views`` writes the hand-off views into ``build/fmbconv/views``:
 
-============================ ==================================================
-File                         Contents
-============================ ==================================================
-``fmbconv.lef``              abstract, pins in the order of the module's ports,
-                             each bus from bit 0 up, supply pins last
-``fmbconv.v``                final netlist
-``fmbconv.spef``             extracted parasitics (ASAP7 has one set of rules)
-``fmbconv.sdc``              functional mode on the built tree
-``fmbconv_slow.lib``,        timing model at SS, TT and FF
-``fmbconv_typical.lib``,
-``fmbconv_fast.lib``
-============================ ==================================================
+================================ ==============================================
+File                             Contents
+================================ ==============================================
+``fmbconv.lef``                  abstract, pins in the order of the module's
+                                 ports, each bus from bit 0 up, supply pins
+                                 last, ``SYMMETRY X Y`` for a mirrored place
+``fmbconv.v``                    final netlist
+``fmbconv.spef``                 extracted parasitics (ASAP7 has one set of
+                                 rules)
+``fmbconv.sdc``                  functional mode on the built tree
+``fmbconv_shift.sdc``            shift mode on the built tree
+``fmbconv_<corner>.lib``         functional timing model at SS, TT and FF
+                                 (``slow``, ``typical``, ``fast``)
+``fmbconv_shift_<corner>.lib``   shift-mode timing model at each corner
+================================ ==============================================
+
+The abstract and the six timing models are kept in ``views/``, and sign-off's
+rebuilt check compares them with the ones built from the layout. Each view's
+first line names the script that wrote it.
 
 Each Liberty model is written in a session of its own with only that corner
 loaded. With several corners loaded, every model gets the slow clock-to-output
