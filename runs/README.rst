@@ -28,6 +28,7 @@ Run    Stage reached            WNS   TNS Hold  Overflow DRC Area, um2
 010 F  whole sign-off, failed   .     .   -6.0  0        0   .
 010    detailed route           +73.7 0   +10.7 0        0   33,639
 010    whole sign-off           +85.1 0   +10.6 0        0   33,639
+011    release sign-off         +85.1 0   +10.6 0        0   33,639
 ====== ======================== ===== === ===== ======== === =========
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
