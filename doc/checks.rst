@@ -109,7 +109,10 @@ clock gate the project's model, and cells without logic are left out.
 The bench (``tests/scan/scan_flush_tb.sv``) holds ``scan_en`` high and runs
 both clocks at the shift period of 10 ns, a quarter period apart, so that a
 flop on the wrong clock drops or repeats a bit. The length and clock of each
-chain come from the stitching report. Every chain is shifted at once with a
+chain come from the chain report: for the routed netlist the one written
+when the chains are stitched again after the tree
+(``reports/6_cts_scan_chains.txt``), for the netlist of CI the first
+stitching's (``reports/4_scan_chains.txt``). Every chain is shifted at once with a
 random pattern, and once a chain is full, 256 bits are compared at
 ``scan_out``. A chain of N flops passes a bit through in N cycles and
 inverts it when N is odd, since each flop has only an inverting output. Any
