@@ -20,6 +20,10 @@ set_register_policy keep
 set_keep_registers
 set_tie_cells -per_port -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 
+# The revision module is built once, as a module of its own, so that each
+# version bit stays a tie cell that a metal change can join anew.
+set_keep_hierarchy -ports fmb_revision
+
 # Design
 read_slang -top $::env(DESIGN) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
