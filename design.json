@@ -13,6 +13,7 @@
   "rtl/fmb_requant.sv",
   "rtl/fmb_reset_sync.sv",
   "rtl/fmb_residual.sv",
+  "rtl/fmb_revision.sv",
   "rtl/fmb_sequencer.sv",
   "rtl/fmb_sram_128x64.sv",
   "rtl/fmb_sram_256x128.sv",

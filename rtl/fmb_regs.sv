@@ -6,6 +6,9 @@
 // layer and sets BUSY until the last output beat has been taken. Each domain's
 // reset state crosses as a flag that the other side must answer before
 // accesses flow again, so a reset of one domain never replays an access.
+//
+// Release 1.1 (specification, change record): the interrupt also follows
+// CONFIG_ERROR, STATUS bit 3 records an output stall, and the version is 2.
 
 module fmb_regs #(
   parameter int EXPAND_COLUMNS = 4,
@@ -33,13 +36,14 @@ module fmb_regs #(
   output logic        busy,
   output logic        irq_done,
 
+  input  logic        act_out_valid,
+  input  logic        act_out_ready,
+
   input  logic [7:0]  sched_t,
   input  logic [7:0]  sched_g,
   input  logic        pixel_sent,
   input  logic        layer_done
 );
-
-  localparam logic [7:0] VERSION = 8'd1;
 
   localparam logic [7:0] ADDRESS_CAPABILITY = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL    = 8'h04;
@@ -79,6 +83,8 @@ module fmb_regs #(
   logic        irq_enable;
   logic        done;
   logic        config_error;
+  logic        stall_seen;
+  logic        output_stalled;
   logic [7:0]  width;
   logic [15:0] height;
   logic [7:0]  cin;
@@ -93,6 +99,10 @@ module fmb_regs #(
   logic        start_request;
   logic        layer_start;
   logic [31:0] read_value;
+  logic [7:0]  version;
+
+  // Version, from tie cells that a metal change can join anew
+  fmb_revision #(.VERSION(8'd2)) u_revision (.version(version));
 
   // Front end on rclk
   fmb_regs_port u_port (
@@ -218,7 +228,7 @@ module fmb_regs #(
       irq_done     <= 1'b0;
     end else begin
       start    <= layer_start;
-      irq_done <= done && irq_enable;
+      irq_done <= irq_enable && (done || config_error);
 
       if (layer_start)
         busy <= 1'b1;
@@ -237,6 +247,25 @@ module fmb_regs #(
 
       if (write && access_address == ADDRESS_CONTROL)
         irq_enable <= access_data[1];
+    end
+  end
+
+  // Output stall
+  // act_out_ready arrives late in the cycle, so a stall is first taken into a
+  // register of its own and sets OUTPUT_STALLED one edge later. A stall wins
+  // over a clear in the same cycle, as the end of a layer does for DONE; a
+  // START clears nothing.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_seen     <= 1'b0;
+      output_stalled <= 1'b0;
+    end else begin
+      stall_seen <= act_out_valid && !act_out_ready;
+
+      if (stall_seen)
+        output_stalled <= 1'b1;
+      else if (write && access_address == ADDRESS_STATUS && access_data[3])
+        output_stalled <= 1'b0;
     end
   end
 
@@ -294,9 +323,9 @@ module fmb_regs #(
   // Read data
   always_comb begin
     case (access_address)
-      ADDRESS_CAPABILITY: read_value = {8'd0, VERSION, 8'(STRIP_PIXELS), 8'(EXPAND_COLUMNS)};
+      ADDRESS_CAPABILITY: read_value = {8'd0, version, 8'(STRIP_PIXELS), 8'(EXPAND_COLUMNS)};
       ADDRESS_CONTROL:    read_value = {30'd0, irq_enable, 1'b0};
-      ADDRESS_STATUS:     read_value = {29'd0, config_error, done, busy};
+      ADDRESS_STATUS:     read_value = {28'd0, output_stalled, config_error, done, busy};
       ADDRESS_WIDTH:      read_value = {24'd0, width};
       ADDRESS_HEIGHT:     read_value = {16'd0, height};
       ADDRESS_CHANNELS:   read_value = {8'd0, cout, cexp, cin};

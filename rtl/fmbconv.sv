@@ -212,6 +212,8 @@ module fmbconv #(
     .start        (start),
     .busy         (busy),
     .irq_done     (irq_done),
+    .act_out_valid(act_out_valid),
+    .act_out_ready(act_out_ready),
     .sched_t      (sched_t),
     .sched_g      (sched_g),
     .pixel_sent   (pixel_sent),
