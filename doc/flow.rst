@@ -30,6 +30,12 @@ of 367.092 x 166.860 um, which is 52.03%. ``flow/floorplan.tcl`` computes this
 from every netlist, so the outline follows the RTL until it is frozen, and
 writes the figures to ``reports/2_floorplan_area.txt``.
 
+The outline was frozen with the RTL at 605 rows of 6,751 sites, a core of
+364.554 x 163.350 um in a die of 368.874 x 167.670 um (61,849 um\ :sup:`2`).
+Since release 1.1 the settings give these counts and the floorplan no longer
+sizes the core from the netlist, so the base of release 1.1, whose netlist is
+a few hundred cells smaller, keeps the outline of release 1.0.
+
 Macro row
 ---------
 
@@ -247,6 +253,75 @@ nothing afterwards are removed.
 flops arrives at ``scan_out`` inverted N times. ``reports/6_cts_scan_chains.txt``
 gives each chain's clock, length and number of leaves, and the scan flush of
 the routed netlist reads it. ``scan_en`` is buffered as a tree.
+
+Spare cells
+-----------
+
+A fix found after the base layers are made must go in by a change of metal
+alone, so the base carries spare cells for it (``flow/spares.tcl``, run at
+the end of the first global placement). They come in clusters of 30 cells:
+
+============================================ ======
+Cells                                        Count
+============================================ ======
+``INVx1``, ``INVx2``                         2 + 2
+``NAND2x1``, ``NAND3x1``                     3 + 1
+``NOR2x1``, ``NOR3x1``                       3 + 1
+``AND2x2``, ``OR2x2``                        1 + 1
+``AO21x1``, ``AO22x1``, ``AOI21x1``          2 + 2 + 1
+``OA21x2``, ``OA22x2``, ``OAI21x1``          2 + 1 + 1
+``XOR2x1``, ``XNOR2x1``                      1 + 1
+``BUFx2``, ``BUFx4``                         2 + 1
+``SDFHx1`` (scan flop)                       2
+============================================ ======
+
+The kit has no two-input multiplexer, so ``AO22x1`` with an inverter on the
+select stands in for one, and the AND-OR and OR-AND cells also build small
+decodes. All are LVT, the flavour of most of the logic, so that a patch
+meets the same delays as the logic around it.
+
+Clusters stand at three kinds of place. A grid of 8 x 3 pieces over the area
+the cells occupy puts one at the mean position of the cells in each piece that
+holds at least 200 of them. One stands at the mean position of the first cells
+behind each interface's ports (``feat_in``, ``wload``, ``act_out``, ``reg_``
+and ``irq_done``) and one at the mean position of the register block's cells
+outside the rclk front end. Then, while any cell is more than 50 um
+(Manhattan) from every centre, a cluster is added at the farthest such cell;
+these fill the pin channels between the SRAMs and the strip along the north
+edge. The base has 33 clusters, 990 spare cells (1.6% of the 62,363 synthesized
+cells) and 165 tie cells. ``reports/3_spares.txt`` lists each cluster with its
+place and purpose, and the farthest cell from any centre (47.0 um in the base).
+
+Every input of a combinational spare is tied low, 16 pins to a ``TIELOx1``
+of its own cluster, and every output is left open. The cells of a cluster
+are created in rows around the centre and legalized with the rest at the
+first detailed placement, after which they are ``LOCKED``. The combinational
+spares, their tie cells and the tie nets are under dont_touch from the start,
+so no repair sizes, buffers, moves or removes them; the buffer clean-up after
+the scan reorder skips them too.
+
+The spare flops take the core clock, ``scan_en`` and a tied ``D``, and stand
+in the scan chains like every other flop. Their clock pins therefore hang on
+a nearby leaf of the tree, which the tree builder chooses, so a fix that takes
+one finds it clocked, scanned and timed. They come under dont_touch only after
+the tree and the chain reorder, because the tree builder refuses to connect a
+flop under dont_touch. Tying their clocks instead would have left the chains
+broken at every spare and every fix would have had to route a clock.
+
+Names tell the cells apart: ``spare_cNN_<cell>_<i>`` for a spare of cluster
+NN, ``spare_cNN_tie_<i>`` for its tie cells and nets.
+
+Revision ties
+~~~~~~~~~~~~~
+
+The version field of CAPABILITY comes from the module ``fmb_revision``, which
+synthesis keeps apart so that each bit leaves it from a tie cell and is not
+folded into the read logic as a constant. After the first global placement
+the tie of each bit is replaced by a pair, ``revision_bit<k>_hi``
+(``TIEHIx1``) and ``revision_bit<k>_lo`` (``TIELOx1``), side by side at the
+bit's reader, and the bit's net joins the one that gives the base's value. A
+bit's index is found from the read data register its net reaches. A new
+version is then a change of the wires between the pair and the net.
 
 Constraints
 -----------

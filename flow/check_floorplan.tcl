@@ -18,8 +18,8 @@ proc microns {value} {
 }
 
 # Settings
-if {$target_utilization != 0.52 || $aspect_ratio != 2.2} {
-    fault "settings: utilization $target_utilization and aspect $aspect_ratio, not 0.52 and 2.2"
+if {$core_rows != 605 || $core_sites != 6751} {
+    fault "settings: core of $core_rows rows of $core_sites sites, not the frozen 605 of 6751"
 }
 if {$scan_chains != 16 || $register_scan_chain != 15} {
     fault "settings: $scan_chains chains with the rclk chain at $register_scan_chain, not 16 and 15"

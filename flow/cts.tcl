@@ -117,6 +117,15 @@ if {[llength [info procs balance_clock_tree]]} {
 # Register copies
 source flow/clock_copies.tcl
 
+# Spare flops
+# They stay free until the tree and the chains have taken them, because the
+# tree builder refuses to connect a flop under dont_touch.
+foreach inst [$block getInsts] {
+    if {[string match spare_c* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Constraints on the built tree
 set clock_tree_built 1
 estimate_parasitics -placement

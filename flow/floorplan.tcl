@@ -4,9 +4,7 @@ source flow/load.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Outline from the synthesized area
-# Utilization counts standard cells and macros over the core. The die is
-# aspect_ratio times as wide as it is high, with the core core_margin inside it.
+# Outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -18,20 +16,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-
-# (k h - 2 m)(h - 2 m) = core area, solved for the die height h
-set k $aspect_ratio
-set m $core_margin
-set b [expr {-2.0 * $m * ($k + 1)}]
-set c [expr {4.0 * $m * $m - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $k * $c)) / (2.0 * $k)}]
-set core_rows [expr {round(($die_height - 2 * $m) / $row_height)}]
 set core_height [expr {$core_rows * $row_height}]
-set die_height [expr {$core_height + 2 * $m}]
-set core_sites [expr {round(($k * $die_height - 2 * $m) / $site_width)}]
 set core_width [expr {$core_sites * $site_width}]
-set die_width [expr {$core_width + 2 * $m}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set m $core_margin
 
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
@@ -42,7 +31,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set report [open $reports/2_floorplan_area.txt w]
 puts $report [format "standard cells   %10.1f um2" $cell_area]
 puts $report [format "macros           %10.1f um2" $macro_area]
-puts $report [format "target core      %10.1f um2 at %.0f%%" $core_target [expr {100 * $target_utilization}]]
 puts $report [format "core             %10.3f x %.3f um (%d rows)" $core_width $core_height $core_rows]
 puts $report [format "die              %10.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
 puts $report [format "utilization      %10.2f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -9,6 +9,13 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Spares and revision ties stay where this first legalization puts them
+foreach inst [$block getInsts] {
+    if {[string match spare_c* [$inst getName]] || [string match revision_bit* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

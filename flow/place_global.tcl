@@ -9,6 +9,7 @@ global_placement -skip_io -density $place_density
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 global_placement -timing_driven -routability_driven -density $place_density
+source flow/spares.tcl
 
 estimate_parasitics -placement
 report_design_area

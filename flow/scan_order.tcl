@@ -247,12 +247,14 @@ close $report
 # Buffers left without loads
 # Repair had buffered some QN nets toward their old SI pins. Buffers and
 # inverters that now drive nothing are removed, back along their inputs.
+# Spares drive nothing on purpose and are under dont_touch.
 set removed 0
 set changed 1
 while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [[$inst getMaster] getType] ne "CORE"} {
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [[$inst getMaster] getType] ne "CORE" ||
+            [$inst isDoNotTouch]} {
             continue
         }
         set net [output_net $inst]

@@ -1,8 +1,10 @@
 # Flow settings by stage
 
 # Floorplan
-set target_utilization 0.52
-set aspect_ratio 2.2
+# The outline was sized at the RTL freeze for 52% utilization at 2.2:1 and is
+# frozen since (605 rows of 6751 sites), so later netlists keep it.
+set core_rows 605
+set core_sites 6751
 set core_margin 2.16
 set site_name asap7sc7p5t
 set row_height 0.270
@@ -40,6 +42,22 @@ set clock_layers M4-M7
 
 # Placement
 set place_density 0.65
+
+# Spares
+# Thirty cells a cluster (doc/flow.rst, section Spare cells). The kit has no
+# two-input multiplexer, so AO22 with an inverter on the select stands in.
+set spare_flavour L
+set spare_mix {
+    INVx1 2 INVx2 2 NAND2x1 3 NAND3x1 1 NOR2x1 3 NOR3x1 1 AND2x2 1 OR2x2 1
+    AO21x1 2 AO22x1 2 OA21x2 2 OA22x2 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 XNOR2x1 1
+    BUFx2 2 BUFx4 1 SDFHx1 2
+}
+set spare_grid {8 3}
+set spare_grid_least 200
+set spare_reach 50
+set spare_interfaces {feat_in wload act_out reg_ irq_done}
+set spare_tie_fanout 16
+set spare_row_cells 10
 
 # Scan
 set scan_chains 16
