@@ -53,6 +53,17 @@ export VIEWS_DIR := $(VIEWS)
 
 FLOW_COMMON := flow/load.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILE)
 
+# Release 1.1: base and change
+# The base is the whole flow on the frozen copies of the two units that the
+# change touches (rtl/base), with the spares and revision ties. The release is
+# that routed base with the change applied as a metal-only ECO. LAYOUT is full
+# for the base's build folder and eco for the release's.
+BASE_DIR       := build/base
+BASE_RTL_FILES := $(filter-out rtl/fmb_regs.sv rtl/fmbconv.sv,$(sort $(wildcard rtl/*.sv))) rtl/base/fmb_regs.sv rtl/base/fmbconv.sv
+LAYOUT         ?= eco
+export BASE_RESULTS := $(BASE_DIR)/results
+BASE_MAKE      := $(MAKE) LAYOUT=full BUILD_DIR=$(BASE_DIR) RTL_FILES='$(BASE_RTL_FILES)'
+
 include tools/tools.mk
 include tools/sim.mk
 FLOW_COMMON += $(LAYOUT_HOOKS)
@@ -89,7 +100,7 @@ $(HASHES)/synth: FORCE
 $(HASHES)/floorplan: FORCE | $(RESULTS)/1_synth.v
 	$(call hash_inputs,$(RESULTS)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl,$(FLOW_VARS))
 $(HASHES)/place_global: FORCE | $(RESULTS)/2_floorplan.odb
-	$(call hash_inputs,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/place_global.tcl,$(FLOW_VARS))
+	$(call hash_inputs,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/place_global.tcl flow/spares.tcl,$(FLOW_VARS))
 $(HASHES)/scan: FORCE | $(RESULTS)/3_place_global.odb
 	$(call hash_inputs,$(RESULTS)/3_place_global.odb $(FLOW_COMMON) flow/scan_stitch.tcl flow/scan_trace.tcl,$(FLOW_VARS))
 $(HASHES)/place: FORCE | $(RESULTS)/4_scan.odb
@@ -126,9 +137,26 @@ $(RESULTS)/8_route.odb: $(HASHES)/route
 # Final layout
 # Fill, the last checks, the DEF and the netlist come from the router's
 # database; the GDS is merged from the DEF and the cells' layouts.
+ifeq ($(LAYOUT),full)
 $(RESULTS)/9_final.odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v &: $(HASHES)/finish
 	@mkdir -p $(FINAL)
 	$(call run_layout,finish)
+else
+# The change on the routed base: edits, the changed nets routed alone, their
+# wires spliced into the edited layout, then its checks, timing and record.
+.PHONY: base_layout
+base_layout:
+	$(BASE_MAKE) $(BASE_DIR)/results/9_final.odb
+$(HASHES)/eco: FORCE base_layout
+	$(call hash_inputs,$(BASE_DIR)/results/9_final.odb $(FLOW_COMMON) flow/eco.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl,$(LATE_VARS))
+$(RESULTS)/9_final.odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v &: $(HASHES)/eco
+	@mkdir -p $(FINAL)
+	$(call run_layout,eco)
+	$(call run_layout,eco_route)
+	python3 flow/eco_splice.py $(RESULTS)/10_eco_edit.def $(RESULTS)/10_eco_routed.def $(RESULTS)/10_eco_nets.txt \
+	  $(RESULTS)/10_eco.def
+	$(call run_layout,eco_finish)
+endif
 $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/finish_gds.py
 	$(call run_gds_merge,$(FINAL)/$(DESIGN).def,$@)
 
@@ -151,13 +179,18 @@ $(VIEWS)/$(DESIGN).lef: $(HASHES)/views
 # stitched netlist equals the RTL.
 .PHONY: ci
 ci:
-	$(MAKE) scan
-	$(MAKE) check_floorplan PLACED_DEF=$(RESULTS)/4_scan.def
-	$(MAKE) test_floorplan_check PLACED_DEF=$(RESULTS)/4_scan.def
-	$(MAKE) equivalence
+	$(BASE_MAKE) scan
+	$(BASE_MAKE) check_floorplan PLACED_DEF=$(BASE_DIR)/results/4_scan.def
+	$(BASE_MAKE) test_floorplan_check PLACED_DEF=$(BASE_DIR)/results/4_scan.def
+	$(BASE_MAKE) equivalence
 
 equivalence: $(RESULTS)/4_scan.v
 	$(call run_equivalence,$(RESULTS)/4_scan.v)
+
+# The release's netlist, the base with the change, against the changed RTL
+.PHONY: equivalence_release
+equivalence_release: $(FINAL)/$(DESIGN).v $(RESULTS)/1_synth.v
+	$(call run_equivalence,$(FINAL)/$(DESIGN).v)
 
 # Views and checks
 # The picture and the floorplan check run in OpenROAD, from the DEF.
@@ -188,13 +221,20 @@ test_floorplan_check: $(PLACED_DEF)
 # Sign-off
 # The build from the RTL to the GDS and the views, then the sign-off command
 # and the project's own checks. Both always run, and the target fails if
-# either does.
-.PHONY: signoff
+# either does. signoff signs off release 1.1 (the base with the change);
+# signoff_base signs off the base alone.
+.PHONY: signoff signoff_base base
 signoff:
-	$(MAKE) finish views
+	$(MAKE) synth finish views
 	@mkdir -p $(LOGS)
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; verdict=$$?; tail -60 $(LOGS)/signoff.log; \
-	  $(MAKE) own_checks; checks=$$?; exit $$((verdict || checks))
+	  $(MAKE) own_checks eco_checks; checks=$$?; exit $$((verdict || checks))
+base:
+	$(BASE_MAKE) finish views
+signoff_base: base
+	@mkdir -p $(BASE_DIR)/logs
+	signoff run signoff/$(DESIGN)_base.toml $(SIGNOFF_ARGS) > $(BASE_DIR)/logs/signoff.log 2>&1; verdict=$$?; \
+	  tail -60 $(BASE_DIR)/logs/signoff.log; $(BASE_MAKE) own_checks; checks=$$?; exit $$((verdict || checks))
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -33,7 +33,11 @@ if {[llength $corners] > 1} {
     }
 }
 
-if {[info exists input_db]} {
+if {[info exists input_path]} {
+    read_db $input_path
+} elseif {[info exists input_def]} {
+    read_def $input_def
+} elseif {[info exists input_db]} {
     read_db $results/$input_db
 } else {
     read_verilog $results/1_synth.v
@@ -88,6 +92,6 @@ proc extract_wires {spef} {
 
 read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
-if {[info exists input_db]} {
+if {[info exists input_db] || [info exists input_path] || [info exists input_def]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }

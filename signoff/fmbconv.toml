@@ -8,6 +8,13 @@ synth = "build/fmbconv/results/1_synth.v"
 def = "build/fmbconv/final/fmbconv.def"
 gds = "build/fmbconv/final/fmbconv.gds"
 
+# Release 1.1 is the base layout with the change in metal alone
+[frozen]
+start = "build/base/final/fmbconv.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M1", "M8", "M9"]
+reason = "the change request is applied by rewiring spare cells and revision ties of the routed base"
+
 # SRAM macros, with our own behavioural models
 [[macro]]
 name = "fakeram_256x128"
