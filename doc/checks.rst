@@ -9,7 +9,7 @@ prints its figures and a verdict line (PASS or FAIL), and exits non-zero on a
 miss and on an input that it cannot read. Each also has a test that feeds it
 a broken input and passes only when the check fails on it.
 
-The scripts in ``checks/`` run in OpenROAD from the project root, with the
+The Tcl scripts in ``checks/`` run in OpenROAD from the project root, with the
 views and constraints that the Makefile exports, and take their inputs from
 the environment:
 
@@ -242,6 +242,125 @@ it stops with ``tables: FAIL`` and exits non-zero when
 On a build whose layout had been made again after its sign-off run, it
 stopped with "fmbconv.def is not the DEF that the sign-off report judged".
 
+Metal-only ECO
+--------------
+
+Release 1.1 is made as a metal-only ECO on the routed layout of release 1.0.
+The spare and tie cells that the base already holds are connected by new
+routing, and no cell is added, removed, moved, resized, swapped or turned.
+Fill, decap and tap cells stay as they are. ``checks/eco_compare.py``
+compares the ECO'd layout with the base and fails on any change below the
+router's layers. It runs in Python with the klayout module (``$PYTHON_EXE``)
+rather than in OpenROAD, and on the whole block it takes about half a minute
+and 0.6 GB:
+
+.. code-block:: sh
+
+   make eco_compare BASE_DEF=base/fmbconv.def BASE_GDS=base/fmbconv.gds ECO_NETS=eco_nets.txt
+
+=============== ===========================================================
+Variable        Contents
+=============== ===========================================================
+``BASE_DEF``    routed DEF of the base (release 1.0)
+``BASE_GDS``    GDS of the base
+``ECO_DEF``     ECO'd DEF, by default ``build/fmbconv/final/fmbconv.def``
+``ECO_GDS``     ECO'd GDS, by default ``build/fmbconv/final/fmbconv.gds``
+``ECO_NETS``    nets that the ECO is meant to change, one a line
+``ECO_REPORT``  report, by default ``build/fmbconv/checks/eco_compare.rpt``
+=============== ===========================================================
+
+A name in ``ECO_NETS`` may be written with or without the DEF's backslash
+escapes (``data\[3\]`` or ``data[3]``). Blank lines and lines that begin
+with ``#`` are skipped.
+
+In the DEF, every component is compared by name: its master, location,
+orientation, placement status and any other attribute. Fill, decap and tap
+cells are compared like the others. A component that is added, removed,
+moved, remastered or turned fails, and so does a change of status (PLACED to
+FIXED). Each net of NETS and SPECIALNETS is compared as text first. Where the
+texts differ, the net is read again with its connections sorted and its
+wiring split into segments at each NEW and sorted, so that a net written in
+another order does not count as changed. We then fail
+
+- a changed net that is not in ``ECO_NETS``, and a net that is added or
+  removed without being listed
+- any changed special net (VDD, VSS)
+- a different design name, units, die area or row
+
+A listed net without a change, or in neither DEF, gives a warning. The other
+sections (PINS, VIAS, BLOCKAGES and the like) are only listed when they
+differ, and a changed PINS section gives a warning.
+
+In the GDS, the router draws V1 and M2 upward, so every layer below V1 is a
+base layer: M1, V0 and the front-end layers. The layer numbers are taken from
+the LEF/DEF layer map of the kit's ``asap7.lyt``, which the GDS merge reads.
+Note that M2 is layer 20 and V1 is layer 21, so the routing layers must be
+picked by name and not by a number limit. They are V1 (21), M2 (20), V2 (25),
+M3 (30), V3 (35), M4 (40), V4 (45), M5 (50), V5 (55), M6 (60), V6 (65),
+M7 (70), V7 (75), M8 (80), V8 (85), M9 (90) and V9 (95), each with all its
+datatypes (pins, labels and so on).
+
+The two GDS files are compared cell by cell with KLayout's LayoutDiff, so the
+die is never flattened. It compares the cells by name with their shapes on
+each layer, the top cell's instances (cell, transformation and the component
+name that the merge stores as property 1), and the top cell's own shapes. A
+cell that draws on routing layers and on no base layer but M1 is a via cell.
+Every other cell is a placed cell, a standard cell or an SRAM.
+
+================================================================ =================
+Difference                                                       Result
+================================================================ =================
+shape on a base layer, in the top cell or in a via cell          FAIL
+contents of a placed cell, on any layer                          FAIL
+placed cell instance added, removed, moved, remastered or turned FAIL
+cell present in one GDS only, unless it is a via cell            FAIL
+M1 drawing changed under an added or removed via                 FAIL
+via instance added or removed                                    information
+top-cell shape on a routing layer                                information
+================================================================ =================
+
+A V1 via (VIA12) draws an 18 x 22 nm pad on M1 under its cut. Every via that
+the ECO adds or removes therefore changes the M1 shapes of the layout, but not
+the M1 drawing as long as the pad lands on a pin. For each such via the check
+compares the merged M1 of both layouts inside the pad's box, and any
+difference fails. In the 1.0 layout every via pad lies on cell or rail M1,
+which we checked once on the flattened M1. In the GDS a turned cell is also
+listed as moved, because the origin of its instance moves with the
+orientation.
+
+The report begins with the counts, the failures and the warnings. The details
+follow, with each list cut at 20 entries, and then a table of the routing
+layers with the shapes and vias removed and added on each, which is for
+information only. The last line is the verdict, ``eco_compare: PASS`` or
+``eco_compare: FAIL``, and the exit code tells the cases apart:
+
+==== ==================================================================
+Exit Meaning
+==== ==================================================================
+0    pass, possibly with warnings
+1    a change that fails
+2    no comparison: a missing file, a DEF that is cut short or has an
+     unreadable section or a wrong count, an unreadable GDS, or a GDS
+     with more than one top cell
+==== ==================================================================
+
+The check says nothing about the connectivity or the design rules of the new
+routing, which sign-off covers.
+
+As an example, we changed the wiring of two nets in a copy of the 1.0 DEF (an
+M4 wire made 72 nm longer on ``_000002_``, and a V1 via with its M2 wire taken
+away on ``_000005_``) and merged it to GDS again with the flow's script. With
+both nets and a third, unchanged one listed, the check passed with a warning
+for the third, and reported V1, M2 and M4 as changed with one via pad compared
+and found equal. With only ``_000002_`` listed it failed on ``_000005_``. With
+one VIA12 of ``_000001_`` moved 27 nm off its pin it failed with "via pads
+change the drawing of 19/0 M1 drawing around (128.196, 161.775)". None of
+these copies is kept.
+
+``make test_eco_compare`` runs ``tests/eco_compare/run.sh`` on the build's
+final DEF and GDS, or on ``BASE_DEF`` and ``BASE_GDS`` when they are given.
+It first compares the layout with itself, which must pass.
+
 How each check was seen to fail
 -------------------------------
 
@@ -300,3 +419,9 @@ expected reason.
      - the views' LEF cut to half its lines, and the views' SPEF taken away
      - "fmbconv.lef: ends before END LIBRARY (truncated?)" and "missing input
        .../views/fmbconv.spef", each with exit 1 before any table was written
+   * - ``tests/eco_compare/run.sh``
+     - the tie cell ``_108452_`` moved one site (54 nm) in the DEF and the GDS,
+       a second TIELOx1 added 0.54 um beside it in both, and the DEF cut to
+       half its length
+     - exit 1 with the cell listed as moved, and then as added, in the DEF and
+       in the GDS, and exit 2 with "ends inside NETS (cut short?)"
