@@ -63,6 +63,15 @@ BASE_RTL_FILES := $(filter-out rtl/fmb_regs.sv rtl/fmbconv.sv,$(sort $(wildcard 
 LAYOUT         ?= eco
 export BASE_RESULTS := $(BASE_DIR)/results
 BASE_MAKE      := $(MAKE) LAYOUT=full BUILD_DIR=$(BASE_DIR) RTL_FILES='$(BASE_RTL_FILES)'
+# Stage results that the own checks read: the release's floorplan, placement
+# and chains are the base's.
+ifeq ($(LAYOUT),full)
+STAGE_RESULTS  := $(RESULTS)
+STAGE_REPORTS  := $(REPORTS)
+else
+STAGE_RESULTS  := $(BASE_DIR)/results
+STAGE_REPORTS  := $(BASE_DIR)/reports
+endif
 
 include tools/tools.mk
 include tools/sim.mk
@@ -207,9 +216,9 @@ $(REPORTS)/final.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 # The committed picture of the routed block, made small
 doc/images/routed.png: $(REPORTS)/final.png
 	convert $< -resize 900x -colors 64 -strip $@
-PLACED_DEF ?= $(RESULTS)/5_place.def
-check_floorplan: $(RESULTS)/2_floorplan.def $(PLACED_DEF)
-	@CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def openroad -no_splash -exit flow/check_floorplan.tcl \
+PLACED_DEF ?= $(STAGE_RESULTS)/5_place.def
+check_floorplan: $(STAGE_RESULTS)/2_floorplan.def $(PLACED_DEF)
+	@CHECK_STAGE=floorplan CHECK_DEF=$(STAGE_RESULTS)/2_floorplan.def openroad -no_splash -exit flow/check_floorplan.tcl \
 	  > $(LOGS)/check_floorplan.log 2>&1; status=$$?; grep '^check_floorplan\|^FAULT\|^Error' $(LOGS)/check_floorplan.log; \
 	  exit $$status
 	@CHECK_STAGE=placed CHECK_DEF=$(PLACED_DEF) openroad -no_splash -exit flow/check_floorplan.tcl \
@@ -245,6 +254,15 @@ FORCE:
 # Own checks
 include tools/checks.mk
 include checks/checks.mk
+include checks/eco.mk
+
+# The release against its base: the comparison on the DEF and GDS, and the
+# equivalence of its netlist with the changed RTL
+.PHONY: eco_checks
+eco_checks:
+	$(MAKE) eco_compare BASE_DEF=$(BASE_DIR)/final/$(DESIGN).def BASE_GDS=$(BASE_DIR)/final/$(DESIGN).gds \
+	  ECO_NETS=$(RESULTS)/10_eco_nets.txt
+	$(MAKE) equivalence_release
 include doc/doc.mk
 
 # Landing tests, as CI runs them

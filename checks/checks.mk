@@ -5,7 +5,7 @@ CHECK_VIEW  := XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR))/xdg openroad -no_splash -
 FINAL_DEF   := $(FINAL)/$(DESIGN).def
 FINAL_SPEF  := $(VIEWS)/$(DESIGN).spef
 FINAL_NET   := $(FINAL)/$(DESIGN).v
-CHAIN_REPORT := $(REPORTS)/6_cts_scan_chains.txt
+CHAIN_REPORT := $(STAGE_REPORTS)/6_cts_scan_chains.txt
 
 .PHONY: own_checks check_slvt test_slvt_check check_clock_tree test_clock_tree_check bus_table test_bus_table \
         scan_flush test_scan_flush
@@ -43,8 +43,8 @@ test_bus_table: $(FINAL_DEF)
 # Scan flush through every chain of the routed netlist
 scan_flush: $(FINAL_NET) $(CHAIN_REPORT)
 	tests/scan/run_flush.sh $(FINAL_NET) $(CHAIN_REPORT) $(CHECKS)/scan_flush
-test_scan_flush: $(RESULTS)/4_scan.v $(REPORTS)/4_scan_chains.txt
-	tests/scan/broken_chain.py $(RESULTS)/4_scan.v $(REPORTS)/4_scan_chains.txt $(CHECKS)/broken_chain
+test_scan_flush: $(STAGE_RESULTS)/4_scan.v $(STAGE_REPORTS)/4_scan_chains.txt
+	tests/scan/broken_chain.py $(STAGE_RESULTS)/4_scan.v $(STAGE_REPORTS)/4_scan_chains.txt $(CHECKS)/broken_chain
 
 # Latency bench with probes bound to the named signals
 .PHONY: latency

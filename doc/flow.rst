@@ -309,7 +309,9 @@ flop under dont_touch. Tying their clocks instead would have left the chains
 broken at every spare and every fix would have had to route a clock.
 
 Names tell the cells apart: ``spare_cNN_<cell>_<i>`` for a spare of cluster
-NN, ``spare_cNN_tie_<i>`` for its tie cells and nets.
+NN, ``spare_cNN_tie_<i>`` for its tie cells and ``spare_cNN_tie_net_<i>`` for
+their nets. A net never shares a name with a cell, because a SPEF reader takes
+``name:node`` of such a net for a pin of the cell.
 
 Revision ties
 ~~~~~~~~~~~~~

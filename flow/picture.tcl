@@ -12,4 +12,10 @@ foreach control {Layers/M8 Layers/M9 Layers/V8 Layers/V2 Layers/V3 Layers/V4 Lay
                  Layers/M1 Layers/M2} {
     lappend hidden -display_option [list $control false]
 }
+
+# Spare clusters and revision ties, marked
+if {[info exists ::env(PICTURE_SPARES)]} {
+    select -type Inst -name spare_c* -highlight 0
+    select -type Inst -name revision_bit* -highlight 1
+}
 save_image -width 1600 {*}$hidden $::env(PICTURE_FILE)

@@ -233,9 +233,9 @@ for {set c 0} {$c < [llength $centres]} {incr c} {
         }
     }
     for {set first 0} {$first < [llength $tied]} {incr first $spare_tie_fanout} {
-        set name ${prefix}_tie_[expr {$first / $spare_tie_fanout}]
-        set tie [odb::dbInst_create $block [lib_master TIELOx1_ASAP7_75t_$spare_flavour] $name]
-        set net [odb::dbNet_create $block $name]
+        set index [expr {$first / $spare_tie_fanout}]
+        set tie [odb::dbInst_create $block [lib_master TIELOx1_ASAP7_75t_$spare_flavour] ${prefix}_tie_$index]
+        set net [odb::dbNet_create $block ${prefix}_tie_net_$index]
         [$tie findITerm L] connect $net
         foreach iterm [lrange $tied $first [expr {$first + $spare_tie_fanout - 1}]] {
             $iterm connect $net
