@@ -107,7 +107,7 @@ LATE_VARS = $(FLOW_VARS) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES) $(RCX_RULES)
 $(HASHES)/synth: FORCE
 	$(call hash_inputs,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT),$(FLOW_VARS) $(SYNTH_DONT_USE))
 $(HASHES)/floorplan: FORCE | $(RESULTS)/1_synth.v
-	$(call hash_inputs,$(RESULTS)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl,$(FLOW_VARS))
+	$(call hash_inputs,$(RESULTS)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_frozen.tcl flow/power.tcl flow/scan_swap.tcl,$(FLOW_VARS))
 $(HASHES)/place_global: FORCE | $(RESULTS)/2_floorplan.odb
 	$(call hash_inputs,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/place_global.tcl flow/spares.tcl,$(FLOW_VARS))
 $(HASHES)/scan: FORCE | $(RESULTS)/3_place_global.odb
@@ -199,7 +199,13 @@ equivalence: $(RESULTS)/4_scan.v
 # The release's netlist, the base with the change, against the changed RTL
 .PHONY: equivalence_release
 equivalence_release: $(FINAL)/$(DESIGN).v $(RESULTS)/1_synth.v
-	$(call run_equivalence,$(FINAL)/$(DESIGN).v)
+	$(call run_equivalence,$(FINAL)/$(DESIGN).v,$(RESULTS)/10_eco_registers.txt,$(BASE_DIR)/results)
+
+# Frozen pins, from the abstract of release 1.0
+.PHONY: pins_frozen
+pins_frozen:
+	git show 1.0:views/$(DESIGN).lef > $(BUILD_DIR)/release_1.0.lef
+	python3 flow/freeze_pins.py $(BUILD_DIR)/release_1.0.lef "release 1.0 (commit cf0a70a)" > flow/pins_frozen.tcl
 
 # Views and checks
 # The picture and the floorplan check run in OpenROAD, from the DEF.

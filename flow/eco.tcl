@@ -297,4 +297,10 @@ foreach name [lsort [dict keys $used]] {
 close $stream
 puts "eco: [dict size $used] cells joined anew, [dict size $changed] nets changed"
 
+# Spare flops that now hold registers of the RTL, for the equivalence job
+set stream [open $results/10_eco_registers.txt w]
+puts $stream "[$stall_seen getName] u_regs.stall_seen\$_DFF_P_"
+puts $stream "[$output_stalled getName] u_regs.output_stalled\$_DFFE_PP_"
+close $stream
+
 write_def $results/10_eco_edit.def

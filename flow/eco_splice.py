@@ -26,6 +26,30 @@ def net_blocks(lines):
     raise SystemExit("eco splice: no END NETS")
 
 
+def supply_pins_last(lines):
+    """Move the supply pins to the end of PINS.
+
+    The DEF lists them first, but the base's database holds them after the
+    signal pins, and the abstract lists pins in database order. Read back in
+    this order, the release's abstract matches the base's line for line.
+    """
+    start = next(number for number, line in enumerate(lines) if line.startswith("PINS "))
+    end = next(number for number in range(start, len(lines)) if lines[number].startswith("END PINS"))
+    entries = []
+    for number in range(start + 1, end):
+        if lines[number].startswith("    - "):
+            entries.append([])
+        if not entries:
+            raise SystemExit(f"eco splice: unexpected line {number + 1} in PINS")
+        entries[-1].append(lines[number])
+    supply = [entry for entry in entries if "+ SPECIAL" in entry[0]]
+    signal = [entry for entry in entries if "+ SPECIAL" not in entry[0]]
+    if len(supply) != 2:
+        raise SystemExit(f"eco splice: {len(supply)} supply pins, VDD and VSS expected")
+    body = [line for entry in signal + supply for line in entry]
+    return lines[:start + 1] + body + lines[end:]
+
+
 def main():
     edited_path, routed_path, nets_path, out_path = sys.argv[1:5]
     with open(nets_path) as stream:
@@ -54,6 +78,7 @@ def main():
         out.extend(routed[name])
         position = last + 1
     out.extend(lines[position:])
+    out = supply_pins_last(out)
     with open(out_path, "w") as stream:
         stream.writelines(out)
     print(f"eco splice: {len(spans)} nets spliced into {out_path}")

@@ -41,6 +41,10 @@ source flow/macros.tcl
 source flow/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# Since release 1.1 every signal pin stands where release 1.0's abstract has
+# it, so a new base leaves the top's wiring to the block as it was.
+source flow/pins_frozen.tcl
+
 # Row pieces narrower than row_min_width (the pin channels and any strip beside
 # the macro row) are dropped. They would get no taps, and no M9 strap is sure
 # to cross them to feed their rails.

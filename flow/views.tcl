@@ -15,7 +15,9 @@ write_verilog $views/$design.v
 # The abstract lists its pins by name. They are put in the order of the
 # module's ports, each bus from bit 0 up, with the supply pins last.
 set stream [open $results/1_synth.v]
-regexp {module\s+\S+\s*\(([^)]*)\)} [read $stream] -> port_list
+if {![regexp "module\\s+$design\\s*\\((\[^)\]*)\\)" [read $stream] -> port_list]} {
+    error "views: no module $design in 1_synth.v"
+}
 close $stream
 set stream [open $views/$design.lef]
 set lines [split [read $stream] \n]
