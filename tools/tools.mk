@@ -54,10 +54,6 @@ define run_gds_merge
 endef
 
 # Equivalence of netlist $(1) with the RTL
-# $(2), if given, names spare flops that a change put to use and the RTL
-# registers they implement; the netlist's copy takes the RTL names, so that
-# the checker pairs them. $(3) is the synthesis whose stages guide the search
-# (by default this build's).
 # The checker refuses symbolic links and inputs in its own folder, so it runs
 # in the resolved build folder with its inputs one level down. Scan outputs go
 # from both sides and scan_en is held at 0; with two clocks the glitch and
@@ -72,8 +68,7 @@ define run_equivalence
 	  -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(LOGS)/equivalence_ref.log 2>&1 \
 	  || { tail -20 $(LOGS)/equivalence_ref.log; exit 1; }
 	tools/remove_port.py $(1) $(DESIGN) scan_out $(EQUIV_DIR)/inputs/netlist.v
-	$(if $(2),tools/rename_instances.py $(EQUIV_DIR)/inputs/netlist.v $(2))
-	cp -r $(or $(3),$(RESULTS))/stages $(EQUIV_DIR)/inputs/stages
+	cp -r $(RESULTS)/stages $(EQUIV_DIR)/inputs/stages
 	@{ echo "input_paths:"; \
 	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
 	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
