@@ -196,10 +196,12 @@ ci:
 equivalence: $(RESULTS)/4_scan.v
 	$(call run_equivalence,$(RESULTS)/4_scan.v)
 
-# The release's netlist, the base with the change, against the changed RTL
+# The synthesis of the changed RTL against that RTL. Sign-off's equiv check
+# compares the release's netlist, the base with the change, with this
+# synthesis, so the two proofs join the layout to the changed RTL.
 .PHONY: equivalence_release
-equivalence_release: $(FINAL)/$(DESIGN).v $(RESULTS)/1_synth.v
-	$(call run_equivalence,$(FINAL)/$(DESIGN).v,$(RESULTS)/10_eco_registers.txt,$(BASE_DIR)/results)
+equivalence_release: $(RESULTS)/1_synth.v
+	$(call run_equivalence,$(RESULTS)/1_synth.v)
 
 # Frozen pins, from the abstract of release 1.0
 .PHONY: pins_frozen

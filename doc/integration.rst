@@ -17,6 +17,35 @@ move with the layout.
 
 .. include:: integration/source.rst
 
+Release 1.1
+-----------
+
+Release 1.1 changes three things that a driver sees and nothing that the
+top's wiring sees (specification, section Change record):
+
+- ``irq_done`` is IRQ_ENABLE and (DONE or CONFIG_ERROR), so a START with a
+  refused shape raises the interrupt, and a W1C of CONFIG_ERROR drops it.
+- STATUS bit 3, OUTPUT_STALLED (W1C), records that a layer's output waited
+  on ``act_out_ready``.
+- The version field of CAPABILITY reads 2, so software can tell the releases
+  apart.
+
+The abstract of release 1.1 is the same file as release 1.0's, byte for
+byte: the pins stand where release 1.0 put them and the obstructions cover
+the same layers, so the top keeps its floorplan and its wiring to the block.
+The GDS, the netlist, the parasitics and the timing models are new.
+
+The change was made in the block's metal alone, on spare cells that the base
+layout of release 1.1 carries: 32 clusters of 30 cells (inverters, NAND,
+NOR, AND-OR and OR-AND gates, XOR, two buffer strengths and two scan flops)
+spread over the logic band, beside each interface's ports and beside the
+register block, and a pair of tie cells for each version bit. The spare
+flops are clocked and in the scan chains. A later fix of the same kind
+changes only the block's wires and vias on V1 to M7, which the abstract's
+obstructions already cover, so it leaves the abstract as it is, and the top
+needs only the new GDS and timing views. The version field says which metal
+revision a part carries.
+
 Hand-off
 --------
 

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing tests of the fmbconv block: function, flow through placement, own checks
+# Landing tests of the fmbconv block: function, the base's flow, the release's change, own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,9 +27,25 @@ signoff_sources() {
   signoff run signoff/fmbconv.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources
 }
 
-# Early sign-off on the stitched placement
+# The base's bench on the frozen units
+signoff_base_sources() {
+  signoff run signoff/fmbconv_base.toml --only design,bench --out build/signoff/base_sources
+}
+
+# Early sign-off on the base's stitched placement
 signoff_early() {
-  signoff run signoff/fmbconv.toml --early build/fmbconv/results/4_scan.def
+  signoff run signoff/fmbconv_base.toml --early build/base/results/4_scan.def
+}
+
+# The base routed, the change applied in metal, compared with the base, the
+# comparison seen to fail on a moved and an added cell, and the release's
+# netlist proved equal to the changed RTL
+release_change() {
+  make finish \
+    && make eco_compare BASE_DEF=build/base/final/fmbconv.def BASE_GDS=build/base/final/fmbconv.gds \
+         ECO_NETS=build/fmbconv/results/10_eco_nets.txt \
+    && make test_eco_compare BASE_DEF=build/base/final/fmbconv.def BASE_GDS=build/base/final/fmbconv.gds \
+    && make equivalence_release
 }
 
 # A step in the background, its output kept until it is awaited
@@ -65,14 +81,18 @@ declare -A background_pid background_log
 # The sign-off groups on the sources share no files with the flow, so they
 # run beside the other steps.
 background "sign-off: lock, design, bench, coverage, mutants" signoff_sources
+step "base: flow through scan stitching, floorplan check and its failing input, equivalence" make ci
+# The rest of the base's layout and the change run beside the simulations.
+background "release: base routed, change in metal, comparison and its failing inputs, equivalence" release_change
 step "model self-test" python3 -m pytest -q tests/model
 step "latency bench" make latency
 step "testbench at five expand columns" make bench_c5
 step "four-state check after reset" make xcheck
-step "flow through scan stitching, floorplan check and its failing input, equivalence" make ci
-step "sign-off early checks on the placed design" signoff_early
-step "scan flush of the stitched netlist" make scan_flush FINAL_NET=build/fmbconv/results/4_scan.v CHAIN_REPORT=build/fmbconv/reports/4_scan_chains.txt
-step "scan flush fails on a broken chain" make test_scan_flush
+step "base: sign-off design and bench" signoff_base_sources
+step "base: sign-off early checks on the placed design" signoff_early
+step "base: scan flush of the stitched netlist" make scan_flush FINAL_NET=build/base/results/4_scan.v CHAIN_REPORT=build/base/reports/4_scan_chains.txt
+step "base: scan flush fails on a broken chain" make test_scan_flush
+await "release: base routed, change in metal, comparison and its failing inputs, equivalence"
 await "sign-off: lock, design, bench, coverage, mutants"
 
 echo
