@@ -212,7 +212,7 @@ pins_frozen:
 # Views and checks
 # The picture and the floorplan check run in OpenROAD, from the DEF.
 OPENROAD_VIEW = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD_DIR))/xdg openroad -no_splash -exit
-picture: $(REPORTS)/5_place.png $(REPORTS)/final.png doc/images/routed.png
+picture: $(REPORTS)/final.png doc/images/routed.png doc/images/spares.png
 $(REPORTS)/5_place.png: $(RESULTS)/5_place.def flow/picture.tcl
 	@mkdir -p -m 700 $(BUILD_DIR)/xdg
 	PICTURE_DEF=$< PICTURE_FILE=$@ $(OPENROAD_VIEW) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
@@ -221,9 +221,14 @@ $(REPORTS)/final.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 	@mkdir -p -m 700 $(BUILD_DIR)/xdg
 	PICTURE_DEF=$< PICTURE_FILE=$@ $(OPENROAD_VIEW) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture_final.log; exit 1; }
-# The committed picture of the routed block, made small
+# The committed pictures of the routed block, made small: as routed, and
+# with the spare clusters (white) and revision ties (orange) marked
 doc/images/routed.png: $(REPORTS)/final.png
 	convert $< -resize 900x -colors 64 -strip $@
+$(REPORTS)/final_spares.png: $(REPORTS)/final.png $(FINAL)/$(DESIGN).def flow/picture_marks.py
+	python3 flow/picture_marks.py $(FINAL)/$(DESIGN).def $< $@
+doc/images/spares.png: $(REPORTS)/final_spares.png
+	convert $< -resize 1200x -colors 64 -strip $@
 PLACED_DEF ?= $(STAGE_RESULTS)/5_place.def
 check_floorplan: $(STAGE_RESULTS)/2_floorplan.def $(PLACED_DEF)
 	@CHECK_STAGE=floorplan CHECK_DEF=$(STAGE_RESULTS)/2_floorplan.def openroad -no_splash -exit flow/check_floorplan.tcl \

@@ -13,9 +13,8 @@ foreach control {Layers/M8 Layers/M9 Layers/V8 Layers/V2 Layers/V3 Layers/V4 Lay
     lappend hidden -display_option [list $control false]
 }
 
-# Spare clusters and revision ties, marked
-if {[info exists ::env(PICTURE_SPARES)]} {
-    select -type Inst -name spare_c* -highlight 0
-    select -type Inst -name revision_bit* -highlight 1
-}
-save_image -width 1600 {*}$hidden $::env(PICTURE_FILE)
+# The die with 4 um around it, so that marks can be drawn from DEF places
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [list -4 -4 [expr {[$die xMax] / double($dbu) + 4}] [expr {[$die yMax] / double($dbu) + 4}]]
+save_image -width 1600 -area $area {*}$hidden $::env(PICTURE_FILE)
