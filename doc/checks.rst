@@ -245,9 +245,25 @@ stopped with "fmbconv.def is not the DEF that the sign-off report judged".
 Metal-only ECO
 --------------
 
-Release 1.1 is made as a metal-only ECO on the routed layout of release 1.0.
-The spare and tie cells that the base already holds are connected by new
-routing, and no cell is added, removed, moved, resized, swapped or turned.
+``make eco_checks`` runs this comparison on the release against its base,
+with the list of changed nets that the ECO stage writes, and the
+equivalence of the changed RTL's synthesis with that RTL. The release's
+netlist is joined to the changed RTL by two proofs: sign-off's equiv check
+compares it with that synthesis (``files.synth``) register by register, and
+the equivalence job proves the synthesis equal to the RTL (43 s). The job
+found no proof for the release's netlist against the RTL itself. With the
+hints of either synthesis or of both it used up its 30 minutes without a
+relation between the registers, and so it did with the two spare flops
+renamed after the registers they hold. With the search kept to moved
+registers it ended with no proof, and with registers paired one to one it
+refused the 62 unused spare flops, which have no partner. Sign-off's rtl check also
+compares the release's netlist with the changed RTL, as for every layout.
+
+
+Release 1.1 is made as a metal-only ECO on the routed base layout, which
+keeps release 1.0's function and adds spare cells and revision ties (flow
+document, section Spare cells). The spare and tie cells that the base already
+holds are connected by new routing, and no cell is added, removed, moved, resized, swapped or turned.
 Fill, decap and tap cells stay as they are. ``checks/eco_compare.py``
 compares the ECO'd layout with the base and fails on any change below the
 router's layers. It runs in Python with the klayout module (``$PYTHON_EXE``)
@@ -261,7 +277,7 @@ and 0.6 GB:
 =============== ===========================================================
 Variable        Contents
 =============== ===========================================================
-``BASE_DEF``    routed DEF of the base (release 1.0)
+``BASE_DEF``    routed DEF of the base (``build/base/final``)
 ``BASE_GDS``    GDS of the base
 ``ECO_DEF``     ECO'd DEF, by default ``build/fmbconv/final/fmbconv.def``
 ``ECO_GDS``     ECO'd GDS, by default ``build/fmbconv/final/fmbconv.gds``
