@@ -1,4 +1,4 @@
-"""Bit-exact reference model of the Fused-MBConv layer."""
+"""Bit-exact reference model of the Fused-MBConv layer and of its register block."""
 
 from dataclasses import dataclass, field
 
@@ -256,3 +256,161 @@ def layer_from_image(image, width, height, cin, cexp, cout, residual, features):
             bias=signed24(word), mult=(word >> 24) & 0xFFFF, shift=(word >> 40) & 0x3F))
     return Layer(width, height, cin, cexp, cout, residual, taps, project,
                  expand_params, project_params, features)
+
+
+# Register block
+RELEASES = ("base", "1.1")
+VERSIONS = {"base": 1, "1.1": 2}
+
+CAPABILITY = 0x00
+CONTROL = 0x04
+STATUS = 0x08
+WIDTH = 0x0C
+HEIGHT = 0x10
+CHANNELS = 0x14
+MODE = 0x18
+
+START = 0x1
+IRQ_ENABLE = 0x2
+BUSY = 0x1
+DONE = 0x2
+CONFIG_ERROR = 0x4
+OUTPUT_STALLED = 0x8
+
+
+class Registers:
+    """CONTROL, STATUS, the shape registers and irq_done, one clk edge at a time.
+
+    edge() takes what the block sees at one rising edge of clk: the access
+    performed there, the end of a layer (the edge after its last beat is
+    taken) and a stall (act_out_valid high and act_out_ready low). What a
+    read performed at the next edge returns is read(). The release selects
+    the 1.1 behaviour or the base, which keeps that of 1.0.
+    """
+
+    def __init__(self, release="1.1", columns=4):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
+        self.columns = columns
+        self.reset()
+
+    def reset(self):
+        self.busy = False
+        self.done = False
+        self.config_error = False
+        self.irq_enable = False
+        self.irq_done = False
+        self.stall_seen = False
+        self.output_stalled = False
+        self.width = self.height = self.cin = self.cexp = self.cout = self.residual = 0
+
+    def shape_legal(self):
+        return shape_is_legal(self.width, self.height, self.cin, self.cexp, self.cout, self.residual)
+
+    def status(self):
+        value = self.busy * BUSY | self.done * DONE | self.config_error * CONFIG_ERROR
+        if self.release == "1.1":
+            value |= self.output_stalled * OUTPUT_STALLED
+        return value
+
+    def read(self, address):
+        values = {
+            CAPABILITY: self.columns | STRIP_PIXELS << 8 | VERSIONS[self.release] << 16,
+            CONTROL: self.irq_enable * IRQ_ENABLE,
+            STATUS: self.status(),
+            WIDTH: self.width,
+            HEIGHT: self.height,
+            CHANNELS: self.cin | self.cexp << 8 | self.cout << 16,
+            MODE: self.residual,
+        }
+        return values.get(address, 0)
+
+    def edge(self, write=None, layer_done=False, stall=False):
+        address, data = write if write is not None else (None, 0)
+
+        def cleared(bit):
+            return address == STATUS and data & bit != 0
+
+        start_request = address == CONTROL and data & START != 0 and not self.busy
+        layer_start = start_request and self.shape_legal()
+        if self.release == "1.1":
+            irq_done = self.irq_enable and (self.done or self.config_error)
+        else:
+            irq_done = self.irq_enable and self.done
+
+        # A stall is registered first, so OUTPUT_STALLED sets one edge after
+        # it and wins over a clear made at that edge.
+        if self.release == "1.1":
+            if self.stall_seen:
+                self.output_stalled = True
+            elif cleared(OUTPUT_STALLED):
+                self.output_stalled = False
+            self.stall_seen = stall
+
+        if layer_done:
+            self.done = True
+        elif cleared(DONE):
+            self.done = False
+        if layer_start:
+            self.busy = True
+        elif layer_done:
+            self.busy = False
+        if start_request and not layer_start:
+            self.config_error = True
+        elif cleared(CONFIG_ERROR):
+            self.config_error = False
+        if address == CONTROL:
+            self.irq_enable = data & IRQ_ENABLE != 0
+        self.irq_done = irq_done
+
+        if address == WIDTH:
+            self.width = data & 0xFF
+        elif address == HEIGHT:
+            self.height = data & 0xFFFF
+        elif address == CHANNELS:
+            self.cin, self.cexp, self.cout = data & 0xFF, data >> 8 & 0xFF, data >> 16 & 0xFF
+        elif address == MODE:
+            self.residual = data & 1
+
+
+# Writes swept across the end of a layer whose last beat is held
+SWEEP_CLEAR = 0
+SWEEP_START = 1
+SWEEP_BEAT = 12
+
+
+def held_beat_sweep(release, scenario, offset):
+    """One step of a sweep, as the testbench makes it, on the model.
+
+    A layer runs with DONE left set and the interrupt enabled. Its last beat
+    is held (a stall at every edge from its first offer) until it is taken at
+    edge SWEEP_BEAT, and DONE sets at the edge after. A write is performed at
+    SWEEP_BEAT + offset: for SWEEP_CLEAR, STATUS with DONE, CONFIG_ERROR and
+    OUTPUT_STALLED set, CONFIG_ERROR being set too; for SWEEP_START, CONTROL
+    with START alone, over a refused shape. Gives the edges, counted from the
+    beat, after which irq_done falls and rises (None where it does not), and
+    STATUS at the end.
+    """
+    registers = Registers(release)
+    registers.width, registers.height, registers.cin, registers.cexp, registers.cout = 1, 1, 16, 1, 8
+    registers.busy = registers.done = registers.irq_enable = registers.irq_done = True
+    if scenario == SWEEP_CLEAR:
+        registers.config_error = True
+        write = (STATUS, DONE | CONFIG_ERROR | OUTPUT_STALLED)
+    else:
+        registers.width = 0
+        write = (CONTROL, START)
+
+    fall = rise = None
+    first_offer = 4
+    for edge in range(2 * SWEEP_BEAT):
+        before = registers.irq_done
+        registers.edge(write if edge == SWEEP_BEAT + offset else None,
+                       layer_done=edge == SWEEP_BEAT + 1,
+                       stall=first_offer <= edge < SWEEP_BEAT)
+        if before and not registers.irq_done and fall is None:
+            fall = edge - SWEEP_BEAT
+        if registers.irq_done and not before and rise is None:
+            rise = edge - SWEEP_BEAT
+    return fall, rise, registers.status()

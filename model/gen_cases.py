@@ -276,15 +276,44 @@ def write_bounds(root):
           f"saturated outputs {saturated:.1%}")
 
 
+STATUS_OFFSETS = range(-4, 6)
+
+
+def signed_byte(value):
+    return 0x80 if value is None else value & 0xFF
+
+
+def write_status(root):
+    """The model's outcome of each step of the two sweeps of the bench run
+    status, for each release and each edge of the write from the held beat."""
+    entries = []
+    for scenario in (model.SWEEP_CLEAR, model.SWEEP_START):
+        for index, release in enumerate(model.RELEASES):
+            for offset in STATUS_OFFSETS:
+                fall, rise, status = model.held_beat_sweep(release, scenario, offset)
+                entries.append(scenario << 40 | index << 32 | signed_byte(offset) << 24
+                               | signed_byte(fall) << 16 | signed_byte(rise) << 8 | status)
+    folder = root / "status"
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder / "sweep.hex",
+              "count, then per step: scenario (0 clear, 1 start), release (0 base, 1 1.1), write edge, "
+              "irq_done fall and rise edges (80 for none), all from the beat, and STATUS after",
+              [len(entries)] + entries, 12)
+    print(f"{'status':14s} {len(entries)} sweep steps")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
-    parser.add_argument("cases", nargs="*", default=list(CASES) + ["bounds"])
+    parser.add_argument("cases", nargs="*", default=list(CASES) + ["bounds", "status"])
     args = parser.parse_args()
     root = Path(args.out)
     for name in args.cases:
         if name == "bounds":
             write_bounds(root)
+            continue
+        if name == "status":
+            write_status(root)
             continue
         layer, saturated = write_case(name, root)
         t4, g4 = model.schedule(layer.cin, layer.cexp, layer.cout, 4)
