@@ -19,6 +19,7 @@ module fmbconv_tb;
   localparam logic [31:0] BUSY = 32'h1;
   localparam logic [31:0] DONE = 32'h2;
   localparam logic [31:0] CONFIG_ERROR = 32'h4;
+  localparam logic [31:0] OUTPUT_STALLED = 32'h8;
 
   localparam int MAX_WORDS = 4096;
   localparam int MAX_BEATS = 8192;
@@ -151,6 +152,19 @@ module fmbconv_tb;
     $finish;
   endtask
 
+  // Release under test: 1.1, or with +release=base the base, which keeps the
+  // register behaviour of 1.0 (version 1, no OUTPUT_STALLED, interrupt on DONE alone)
+  string release_name = "1.1";
+  bit base_release = 1'b0;
+  logic [7:0] version = 8'd2;
+
+  initial begin
+    void'($value$plusargs("release=%s", release_name));
+    base_release = release_name == "base";
+    version = base_release ? 8'd1 : 8'd2;
+    if (!base_release && release_name != "1.1") fail($sformatf("unknown release %s", release_name));
+  end
+
   always @(posedge clk) begin
     if (cycle == watchdog_cycles) begin
       $display("BENCH FAIL: watchdog, test %s still running after %0d cycles", test_name, cycle);
@@ -262,8 +276,9 @@ module fmbconv_tb;
   bit start_in_doubt = 1'b0;
   bit stream_checks = 1'b0;
 
-  // Set while DONE is left set on purpose, so that irq_done stays high in a layer
+  // Set while DONE or CONFIG_ERROR is left set on purpose, so that irq_done may stay high in a layer
   bit done_left_set = 1'b0;
+  bit error_left_set = 1'b0;
 
   // Output port: every beat against the model, in order
   logic out_waiting = 1'b0;
@@ -322,7 +337,7 @@ module fmbconv_tb;
       if (layer_state == IDLE && !start_in_doubt && core_run_cycles > IDLE_SETTLE_CYCLES && !wload_ready) begin
         fail("wload_ready low with the core out of reset and no layer running");
       end
-      if (layer_state == RUNNING && irq_done && !done_left_set) begin
+      if (layer_state == RUNNING && irq_done && !done_left_set && !(error_left_set && !base_release)) begin
         fail("irq_done high while a layer runs after DONE was cleared");
       end
     end
@@ -412,6 +427,7 @@ module fmbconv_tb;
   bit reg_port_busy = 1'b0;
   bit reg_acked = 1'b0;
   longint reg_request_cycle = 0;
+  longint reg_ack_cycle = 0;
   realtime reg_ack_time = 0;
 
   // A four-phase access. The bench drops the request when the register
@@ -438,7 +454,9 @@ module fmbconv_tb;
       if (reg_ack) begin
         reg_acked = 1'b1;
         reg_ack_time = $realtime;
+        reg_ack_cycle = cycle;
         read_data = reg_rdata;
+        if (write && address == STATUS && data[3]) stall_cleared();
         break;
       end
       waited++;
@@ -462,6 +480,64 @@ module fmbconv_tb;
     reg_port_busy = 1'b0;
   endtask
 
+  // OUTPUT_STALLED as the ports show it. A stall is act_out_valid high and
+  // act_out_ready low at an edge, and the bit sets at the next edge. The
+  // bench does not see the edge at which an access is performed, so a clear
+  // that meets a stall leaves the bit in doubt until the next stall after it.
+  longint stall_first = -1;
+  longint stall_last = -1;
+  longint stall_doubt_until = -1;
+  bit stall_doubt = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n && core_reset_cycles >= RESET_SETTLE_CYCLES) begin
+      stall_first = -1;
+      stall_doubt = 1'b0;
+    end else if (rst_n && core_reset_cycles == 0 && act_out_valid && !act_out_ready) begin
+      stall_last = cycle;
+      if (stall_doubt && cycle > stall_doubt_until) begin
+        stall_doubt = 1'b0;
+        stall_first = cycle;
+      end else if (!stall_doubt && stall_first < 0) begin
+        stall_first = cycle;
+      end
+    end
+  end
+
+  // A STATUS write with bit 3 set, just acknowledged
+  function automatic void stall_cleared();
+    if (stall_last >= reg_request_cycle - 1) begin
+      stall_doubt = 1'b1;
+      stall_doubt_until = cycle;
+    end else begin
+      stall_first = -1;
+      stall_doubt = 1'b0;
+    end
+  endfunction
+
+  // OUTPUT_STALLED due in the access just made: 1, 0, or -1 where either is allowed
+  function automatic int stalled_due();
+    if (base_release) return 0;
+    if (stall_doubt) return -1;
+    if (stall_first < 0) return 0;
+    if (stall_first < reg_request_cycle - 1) return 1;
+    return -1;
+  endfunction
+
+  // STATUS from the access just made, against bits 2:0 as given and bit 3 as due
+  function automatic bit status_is(logic [31:0] data, logic [31:0] expected);
+    int stalled = stalled_due();
+    expected[3] = stalled == 1;
+    if (stalled < 0) data[3] = 1'b0;
+    return data === expected;
+  endfunction
+
+  function automatic string status_text(logic [31:0] expected);
+    int stalled = stalled_due();
+    expected[3] = stalled == 1;
+    return stalled < 0 ? $sformatf("%h with OUTPUT_STALLED either", expected) : $sformatf("%h", expected);
+  endfunction
+
   task automatic reg_write(logic [7:0] address, logic [31:0] data);
     logic [31:0] ignored;
     reg_access(1'b1, address, data, ignored);
@@ -471,10 +547,15 @@ module fmbconv_tb;
     reg_access(1'b0, address, '0, data);
   endtask
 
+  // STATUS is compared with OUTPUT_STALLED as the port monitor gives it.
   task automatic reg_expect(logic [7:0] address, logic [31:0] expected, string what);
     logic [31:0] data;
     reg_read(address, data);
-    if (data !== expected) fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+    if (address == STATUS) begin
+      if (!status_is(data, expected)) fail($sformatf("%s: STATUS reads %h, expected %s", what, data, status_text(expected)));
+    end else if (data !== expected) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+    end
   endtask
 
   // Shape and schedule
@@ -514,6 +595,11 @@ module fmbconv_tb;
     reg_write(MODE, shape.residual);
   endtask
 
+  // CAPABILITY above EXPAND_COLUMNS: the version and STRIP_PIXELS
+  function automatic logic [23:0] capability_high();
+    return {8'h00, version, 8'h08};
+  endfunction
+
   task automatic read_capability(bit print_figure);
     logic [31:0] capability;
     int built_columns;
@@ -523,7 +609,7 @@ module fmbconv_tb;
     if ($value$plusargs("columns=%d", built_columns) && columns != built_columns) begin
       fail($sformatf("CAPABILITY EXPAND_COLUMNS is %0d, the build has %0d", columns, built_columns));
     end
-    if (capability[31:8] !== 24'h01_08) fail($sformatf("CAPABILITY reads %h", capability));
+    if (capability[31:8] !== capability_high()) fail($sformatf("CAPABILITY reads %h", capability));
 
     // The schedule arithmetic divides by the column count, so a run that
     // has already failed on it goes on with the built value.
@@ -693,20 +779,25 @@ module fmbconv_tb;
     end
   endtask
 
-  // After the last beat: DONE, BUSY, the interrupt, PIXELS_OUT and SCHEDULE, then DONE is cleared.
+  // After the last beat: DONE, BUSY, the interrupt, PIXELS_OUT and SCHEDULE,
+  // then DONE and OUTPUT_STALLED are cleared.
   task automatic finish_layer();
     logic [31:0] status;
+    logic [31:0] error = error_left_set ? CONFIG_ERROR : 0;
     repeat (10) @(posedge clk);
     reg_read(STATUS, status);
-    if (status !== DONE) fail($sformatf("layer %s: STATUS reads %h after the last beat, expected DONE", checked_name, status));
+    if (!status_is(status, DONE | error)) begin
+      fail($sformatf("layer %s: STATUS reads %h after the last beat, expected %s", checked_name, status,
+                     status_text(DONE | error)));
+    end
     reg_expect(PIXELS_OUT, checked_shape.width * checked_shape.height, "PIXELS_OUT after the layer");
     reg_expect(SCHEDULE, schedule_word(checked_shape), "SCHEDULE of the layer");
     if (irq_on && !irq_done) fail($sformatf("layer %s: irq_done low with DONE and IRQ_ENABLE set", checked_name));
     if (!irq_on && irq_done) fail($sformatf("layer %s: irq_done high with IRQ_ENABLE clear", checked_name));
-    reg_write(STATUS, DONE);
+    reg_write(STATUS, DONE | OUTPUT_STALLED);
     repeat (8) @(posedge clk);
-    if (irq_done) fail("irq_done still high after DONE was cleared");
-    reg_expect(STATUS, 0, "STATUS after DONE is cleared");
+    if (irq_done && !(irq_on && error_left_set && !base_release)) fail("irq_done still high after DONE was cleared");
+    reg_expect(STATUS, error, "STATUS after DONE is cleared");
     layer_state = IDLE;
     $display("layer %s: %0d beats checked, last beat %0d cycles after START", checked_name, outputs_taken,
              last_beat_cycle - start_request_cycle);
@@ -929,7 +1020,7 @@ module fmbconv_tb;
       end
     join
     if (reg_acked && reg_ack_time < reset_time + flag_seen_rclk * RCLK_PERIOD_NS) begin
-      if (data[31:8] !== 24'h01_08) fail($sformatf("access completed at core reset returned %h", data));
+      if (data[31:8] !== capability_high()) fail($sformatf("access completed at core reset returned %h", data));
     end else begin
       if (!reg_acked || reg_ack_time < release_time) fail("access pending at core reset not answered after it");
       if (data !== 0) fail($sformatf("access pending at core reset returned %h, expected zero", data));
@@ -953,7 +1044,7 @@ module fmbconv_tb;
       end
     join
     if (!reg_acked || reg_ack_time < release_time) fail("access made during core reset not answered after it");
-    if (data[31:8] !== 24'h01_08) fail($sformatf("access made during core reset read CAPABILITY as %h", data));
+    if (data[31:8] !== capability_high()) fail($sformatf("access made during core reset read CAPABILITY as %h", data));
     configure(shape);
     wait (!loading);
     start_layer("reset_c", shape);
@@ -1144,7 +1235,7 @@ module fmbconv_tb;
 
       done_set = outcome == CLEARED_BEFORE || outcome == CLEARED_TOGETHER;
       reg_read(STATUS, status);
-      if (status !== (done_set ? DONE : 0)) begin
+      if (!status_is(status, done_set ? DONE : 0)) begin
         fail($sformatf("STATUS reads %h after a clear %0.2f ns into the write, outcome %s", status, offset, outcome.name()));
       end
       if (irq_done !== done_set) fail($sformatf("irq_done is %b with DONE %b", irq_done, done_set));
@@ -1221,7 +1312,7 @@ module fmbconv_tb;
     rrst_n = 1'b1;
     repeat (3) @(posedge rclk);
     reg_access(1'b0, STATUS, '0, data, 200, 1'b1);
-    if (data !== BUSY) fail($sformatf("STATUS reads %h in the first cycle after a register-port reset", data));
+    if (!status_is(data, BUSY)) fail($sformatf("STATUS reads %h in the first cycle after a register-port reset", data));
     reg_expect(SCHEDULE, schedule_word(shape), "SCHEDULE after a register-port reset");
     wait_outputs();
     finish_layer();
@@ -1241,7 +1332,7 @@ module fmbconv_tb;
     configure(shape);
     reg_write(CONTROL, START);
     reg_read(STATUS, status);
-    if (status !== CONFIG_ERROR) begin
+    if (!status_is(status, CONFIG_ERROR)) begin
       fail($sformatf("shape %0d x %0d, %0d-%0d-%0d, residual %0d: STATUS reads %h, expected CONFIG_ERROR",
                      width, height, cin, cexp, cout, residual, status));
     end
@@ -1283,7 +1374,7 @@ module fmbconv_tb;
     reg_expect(CONTROL, 0, "CONTROL cleared");
     reg_write(CAPABILITY, 32'h0);
     reg_read(CAPABILITY, data);
-    if (data[7:0] != columns[7:0] || data[31:8] !== 24'h01_08) fail("CAPABILITY changed by a write");
+    if (data[7:0] != columns[7:0] || data[31:8] !== capability_high()) fail("CAPABILITY changed by a write");
     reg_write(SCHEDULE, 32'hFFFF_FFFF);
     reg_expect(SCHEDULE, 0, "SCHEDULE is read-only");
     reg_write(PIXELS_OUT, 32'hFFFF_FFFF);
@@ -1486,8 +1577,11 @@ module fmbconv_tb;
         reg_expect(WIDTH, shape.width & 'hFF, "WIDTH after a refused start");
         reg_expect(HEIGHT, shape.height & 'hFFFF, "HEIGHT after a refused start");
         reg_expect(CHANNELS, channels_word(shape), "CHANNELS after a refused start");
-        if (irq_done) fail("irq_done high after a refused start");
+        if (base_release && irq_done) fail("irq_done high after a refused start");
+        if (!base_release && !irq_done) fail("irq_done low after a start refused with IRQ_ENABLE set");
         reg_write(STATUS, CONFIG_ERROR);
+        repeat (8) @(posedge clk);
+        if (irq_done) fail("irq_done high after CONFIG_ERROR was cleared");
         refused_count++;
         continue;
       end
