@@ -30,6 +30,12 @@ define run_layout
 	@cat $(LOGS)/$(1).time
 endef
 
+# A test script $(1) of the layout's own checks, with its log in $(2)
+define run_layout_test
+	laypnr -threads 1 -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || { tail -20 $(2); exit 1; }
+	@grep -h 'as expected\|PASS' $(2)
+endef
+
 # Timing view of corner $(1) in mode $(2), in a session of its own, from the
 # constraints without their driving cells
 define run_view_corner
