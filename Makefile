@@ -1,9 +1,26 @@
 # Build of the fmbconv block: synthesis to GDS, the hand-off views and sign-off
 
 DESIGN      := fmbconv
-RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
-SDC_FILE    := constraints/fmbconv.sdc
 BUILD_DIR   ?= build/$(DESIGN)
+
+# Release 1.1: base and change
+# The base is the whole flow on the frozen copies of the two units that the
+# change touches (rtl/base), with the spares and revision ties, in its own
+# folder. The release is that routed base with the change applied as a
+# metal-only ECO. LAYOUT is full for the base's folder and eco for the
+# release's, and each folder takes its own RTL.
+BASE_DIR       := build/base
+BASE_RTL_FILES := $(filter-out rtl/fmb_regs.sv rtl/fmbconv.sv,$(sort $(wildcard rtl/*.sv))) rtl/base/fmb_regs.sv rtl/base/fmbconv.sv
+# These are set here and not taken from the environment, because a make
+# for one folder exports them to the make it calls for the other.
+ifeq ($(BUILD_DIR),$(BASE_DIR))
+RTL_FILES   := $(BASE_RTL_FILES)
+LAYOUT      := full
+else
+RTL_FILES   := $(sort $(wildcard rtl/*.sv))
+LAYOUT      := eco
+endif
+SDC_FILE    := constraints/fmbconv.sdc
 RESULTS     := $(BUILD_DIR)/results
 REPORTS     := $(BUILD_DIR)/reports
 LOGS        := $(BUILD_DIR)/logs
@@ -53,16 +70,8 @@ export VIEWS_DIR := $(VIEWS)
 
 FLOW_COMMON := flow/load.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILE)
 
-# Release 1.1: base and change
-# The base is the whole flow on the frozen copies of the two units that the
-# change touches (rtl/base), with the spares and revision ties. The release is
-# that routed base with the change applied as a metal-only ECO. LAYOUT is full
-# for the base's build folder and eco for the release's.
-BASE_DIR       := build/base
-BASE_RTL_FILES := $(filter-out rtl/fmb_regs.sv rtl/fmbconv.sv,$(sort $(wildcard rtl/*.sv))) rtl/base/fmb_regs.sv rtl/base/fmbconv.sv
-LAYOUT         ?= eco
 export BASE_RESULTS := $(BASE_DIR)/results
-BASE_MAKE      := $(MAKE) LAYOUT=full BUILD_DIR=$(BASE_DIR) RTL_FILES='$(BASE_RTL_FILES)'
+BASE_MAKE      := $(MAKE) BUILD_DIR=$(BASE_DIR)
 # Stage results that the own checks read: the release's floorplan, placement
 # and chains are the base's.
 ifeq ($(LAYOUT),full)
@@ -122,7 +131,7 @@ $(HASHES)/route_global: FORCE | $(RESULTS)/6_cts.odb
 $(HASHES)/route: FORCE | $(RESULTS)/7_route_global.odb
 	$(call hash_inputs,$(RESULTS)/7_route_global.odb $(FLOW_COMMON) flow/route_detail.tcl,$(LATE_VARS))
 $(HASHES)/finish: FORCE | $(RESULTS)/8_route.odb
-	$(call hash_inputs,$(RESULTS)/8_route.odb $(FLOW_COMMON) flow/finish.tcl flow/hold_buffers.tcl flow/finish_gds.py,$(LATE_VARS) $(KLAYOUT_TECH) $(CELL_GDS))
+	$(call hash_inputs,$(RESULTS)/8_route.odb $(FLOW_COMMON) flow/finish.tcl flow/hold_buffers.tcl flow/spares_check.tcl flow/finish_gds.py,$(LATE_VARS) $(KLAYOUT_TECH) $(CELL_GDS))
 $(HASHES)/views: FORCE | $(RESULTS)/9_final.odb
 	$(call hash_inputs,$(RESULTS)/9_final.odb $(FLOW_COMMON) flow/views.tcl flow/views_corner.tcl,$(LATE_VARS))
 

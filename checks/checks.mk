@@ -50,3 +50,9 @@ test_scan_flush: $(STAGE_RESULTS)/4_scan.v $(STAGE_REPORTS)/4_scan_chains.txt
 .PHONY: latency
 latency:
 	LATENCY_BUILD=$(BUILD_DIR)/latency THREADS=4 tests/latency/run.sh
+
+# Spare check on the base's final database, and on a swapped and a used spare
+.PHONY: test_spares_check
+test_spares_check: $(STAGE_RESULTS)/9_final.odb
+	@mkdir -p $(CHECKS)
+	SPARES_DB=$< SPARES_TEST_DIR=$(CHECKS)/spares_test $(call run_layout_test,tests/spares/broken_spare.tcl,$(CHECKS)/spares_test.log)

@@ -297,9 +297,10 @@ and ``irq_done``) and one at the mean position of the register block's cells
 outside the rclk front end. Then, while any cell is more than 50 um
 (Manhattan) from every centre, a cluster is added at the farthest such cell;
 these fill the pin channels between the SRAMs and the strip along the north
-edge. The base has 33 clusters, 990 spare cells (1.6% of the 62,363 synthesized
-cells) and 165 tie cells. ``reports/3_spares.txt`` lists each cluster with its
-place and purpose, and the farthest cell from any centre (47.0 um in the base).
+edge. The base has 32 clusters, 960 spare cells (1.5% of the 62,363
+synthesized cells) and 160 tie cells. ``reports/3_spares.txt`` lists each
+cluster with its place and purpose, and the farthest cell from any centre
+(49.4 um in the base).
 
 Every input of a combinational spare is tied low, 16 pins to a ``TIELOx1``
 of its own cluster, and every output is left open. The cells of a cluster
@@ -312,9 +313,11 @@ the scan reorder skips them too.
 The spare flops take the core clock, ``scan_en`` and a tied ``D``, and stand
 in the scan chains like every other flop. Their clock pins therefore hang on
 a nearby leaf of the tree, which the tree builder chooses, so a fix that takes
-one finds it clocked, scanned and timed. They come under dont_touch only after
-the tree and the chain reorder, because the tree builder refuses to connect a
-flop under dont_touch. Tying their clocks instead would have left the chains
+one finds it clocked, scanned and timed. They are under dont_touch like the
+other spares, but the chain stitching and the tree lift it while they connect
+them, because the tree builder refuses to connect a flop under dont_touch.
+A first base left them free until the tree, and the repair of the scan
+enable's tree swapped one of them to SLVT. Tying their clocks instead would have left the chains
 broken at every spare and every fix would have had to route a clock.
 
 Names tell the cells apart: ``spare_cNN_<cell>_<i>`` for a spare of cluster

@@ -23,6 +23,15 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Spare flops
+# The tree builder refuses to connect a flop under dont_touch, so the spare
+# flops leave it until the tree and the chains have taken them.
+foreach inst [$block getInsts] {
+    if {[string match spare_c*_sdfh* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 # Tree
 # The layout tool's hooks, where given, bound the tree's skew and slew.
 set tree_options {}
@@ -117,11 +126,9 @@ if {[llength [info procs balance_clock_tree]]} {
 # Register copies
 source flow/clock_copies.tcl
 
-# Spare flops
-# They stay free until the tree and the chains have taken them, because the
-# tree builder refuses to connect a flop under dont_touch.
+# Spare flops under dont_touch again
 foreach inst [$block getInsts] {
-    if {[string match spare_c* [$inst getName]]} {
+    if {[string match spare_c*_sdfh* [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }

@@ -34,6 +34,10 @@ if {$free_sites > 0} {
     error "fill: $free_sites sites are left empty"
 }
 
+# Spares as planned
+source flow/spares_check.tcl
+check_spares $reports/9_spares.txt
+
 # Hold buffers by endpoint class
 source flow/hold_buffers.tcl
 report_hold_buffers $reports/9_hold_buffers.txt

@@ -79,6 +79,8 @@ for {set i 0} {$i < $scan_chains} {incr i} {
         $scan_in connect $net
     }
     foreach inst $chain {
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         [$inst findITerm SI] connect $net
         set qn [$inst findITerm QN]
         set net [$qn getNet]
@@ -86,6 +88,7 @@ for {set i 0} {$i < $scan_chains} {incr i} {
             set net [odb::dbNet_create $block "scan_chain_${i}_[llength [$block getNets]]"]
             $qn connect $net
         }
+        $inst setDoNotTouch $held
     }
 
     set scan_out [$block findBTerm "scan_out\[$i\]"]

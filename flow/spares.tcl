@@ -228,9 +228,7 @@ for {set c 0} {$c < [llength $centres]} {incr c} {
                 lappend tied $iterm
             }
         }
-        if {!$flop} {
-            lappend untouched $inst
-        }
+        lappend untouched $inst
     }
     for {set first 0} {$first < [llength $tied]} {incr first $spare_tie_fanout} {
         set index [expr {$first / $spare_tie_fanout}]
@@ -261,8 +259,8 @@ for {set c 0} {$c < [llength $centres]} {incr c} {
 }
 global_connect
 
-# No repair may size, move, buffer or remove these. Flops join them after the
-# tree, which refuses to connect a flop under dont_touch.
+# No repair may size, swap, move, buffer or remove these. The chain stitching
+# and the tree lift it from the spare flops while they connect them.
 foreach object $untouched {
     $object setDoNotTouch 1
 }
