@@ -356,7 +356,8 @@ The patch, with the register names of the RTL:
 Register input                     Function                                                   Cells
 ================================== ========================================================== ===============
 ``irq_done`` D                     not rst and IRQ_ENABLE and (DONE or CONFIG_ERROR)          AOI21, AND2
-``stall_seen`` D (spare flop)      not rst and ``act_out_valid`` and not ``act_out_ready``    NOR2, AND2
+``stall_seen`` D (spare flop)      not rst and ``act_out_valid`` and not ``act_out_ready``    NOR2, AND2,
+                                                                                              BUFx2 x2
 ``output_stalled`` D (spare flop)  not rst and (stall_seen or (output_stalled and not         NAND3 x3, NOR3
                                    clear)), where clear is perform and access_write and       x2, INV, OAI21,
                                    data bit 3 at address 0x08                                 AND2
@@ -370,7 +371,12 @@ OR without undoing any of it. ``stall_seen`` takes a spare flop beside the
 output port, because ``act_out_ready`` arrives late in the cycle; its value
 crosses the die to the register block through two spare ``BUFx4``, one at the
 flop and one half way, since the flop alone gave 534 ps of slew at the far
-end, over the 320 ps limit.
+end, over the 320 ps limit. The path from ``act_out_ready`` to that register
+is short and the port's budget lets it change right after the edge, so it
+missed hold at FF by 4.5 ps. Two spare ``BUFx2`` before the register's input
+give it 14.6 ps. ``flow/eco_finish.tcl`` stops on any setup miss, on hold
+under the route stage's floor of 8.4 ps and on any broken slew, capacitance
+or fanout limit.
 
 The router moves neighbouring wires, and even clock trunks, when it routes a
 few nets on a full database, whatever their wire type. So the changed nets

@@ -184,6 +184,14 @@ set gate [take NOR2x1 $stall_x $stall_y "stall_seen: valid and not ready"]
 set stall [join_pins $gate [list A $valid_n B [nearest_copy $ready_root $stall_x $stall_y]] Y]
 set gate [take AND2x2 $stall_x $stall_y "stall_seen: reset"]
 set stall_next [join_pins $gate [list A $stall B [nearest_copy $reset_root $stall_x $stall_y]] Y]
+
+# act_out_ready may change right after the edge (its input budget starts at
+# 0), and the path from the port is two gates long, which missed hold at FF by
+# 4.5 ps. Two spare buffers delay it.
+foreach step {1 2} {
+    set gate [take BUFx2 $stall_x $stall_y "stall_seen: hold delay $step"]
+    set stall_next [join_pins $gate [list A $stall_next] Y]
+}
 set stall_seen [take SDFHx1 $stall_x $stall_y "stall_seen register"]
 join_pins $stall_seen [list D $stall_next] ""
 set stall_seen_n [[$stall_seen findITerm QN] getNet]

@@ -102,6 +102,20 @@ foreach corner $corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_eco_limits.txt
 
+# Gate
+# The change must leave setup met and hold at the route stage's floor.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_slack < 0 || $hold_slack < $route_hold_floor} {
+    error [format "eco: worst setup %.1f ps and hold %.1f ps after the change (hold floor %s)" \
+        $setup_slack $hold_slack $route_hold_floor]
+}
+set limits [open $reports/10_eco_limits.txt]
+if {[regexp {VIOLATED} [read $limits]]} {
+    error "eco: slew, capacitance or fanout limits broken, see 10_eco_limits.txt"
+}
+close $limits
+
 # Results
 write_db $results/9_final.odb
 write_def $final/$::env(DESIGN).def
