@@ -230,6 +230,8 @@ $(REPORTS)/final.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 	@mkdir -p -m 700 $(BUILD_DIR)/xdg
 	PICTURE_DEF=$< PICTURE_FILE=$@ $(OPENROAD_VIEW) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture_final.log; exit 1; }
+	@# On a loaded machine the offscreen drawing can end before the cells are drawn.
+	@test $$(stat -c %s $@) -gt 500000 || { echo "picture: $@ holds no cells"; rm -f $@; exit 1; }
 # The committed pictures of the routed block, made small: as routed, and
 # with the spare clusters (white) and revision ties (orange) marked
 doc/images/routed.png: $(REPORTS)/final.png
