@@ -164,7 +164,7 @@ else
 # wires spliced into the edited layout, then its checks, timing and record.
 .PHONY: base_layout
 base_layout:
-	$(BASE_MAKE) $(BASE_DIR)/results/9_final.odb
+	$(BASE_MAKE) finish
 $(HASHES)/eco: FORCE base_layout
 	$(call hash_inputs,$(BASE_DIR)/results/9_final.odb $(FLOW_COMMON) flow/eco.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl,$(LATE_VARS))
 $(RESULTS)/9_final.odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v &: $(HASHES)/eco

@@ -161,9 +161,14 @@ most 80 ps, both at SS. ``rclk`` gets a small tree of its own for its 81
 flops.
 
 The tree is built from SLVT buffers (``BUFx16f`` at the root, ``BUFx12f``
-below), with a skew bound of 40 ps for the tree builder and a slew aim of 75
+below), with a skew bound of 40 ps for the tree builder and a slew aim of 62
 ps at the clock pins at SS. Sign-off limits the clock-pin slew to 60 ps at
-the typical corner. Clock wires are estimated as M5
+the typical corner. Until release 1.0 the aim was 75 ps, and the worst pin
+read 52.3 ps at sign-off. The first base of release 1.1 met 75 ps at SS in
+the flow (70.7 ps, with 56.6 ps at TT) on a gated leaf of 46 flops, and
+sign-off read 64.1 ps at TT there, 13% above the flow's extraction. At TT the
+slew is about 0.8 of that at SS, so an aim of 62 ps at SS keeps sign-off's
+reading under 60 ps with that margin. Clock wires are estimated as M5
 (19 ohm/um), where the platform's default clock estimate assumes 51 ohm/um;
 with the default the tree builder sees far slower wires than the router gives
 it. In a first build with LVT buffers the registers lay between 280 and 340

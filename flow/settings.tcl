@@ -67,7 +67,9 @@ set register_scan_chain 15
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 40
-set clock_max_slew 75
+# Sign-off reads clock slew at TT (at most 60 ps) about 13% above the flow's
+# extraction, and TT is 0.8 of SS here, so the tree is bounded at 62 ps at SS.
+set clock_max_slew 62
 set hold_margin 8.5
 set copy_min_bits 32
 set copy_max_buffers 4

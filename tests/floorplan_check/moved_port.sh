@@ -1,6 +1,7 @@
 #!/bin/bash
 # The floorplan check must reject a placed DEF in which one west port has
-# been moved into the die, and must accept the DEF as the flow wrote it.
+# been moved into the die, and must accept the DEF as the flow wrote it. The
+# port may be placed or, once frozen, fixed.
 # Usage: moved_port.sh PLACED_DEF (the views come from the Makefile's environment)
 set -u
 placed=$1
@@ -8,7 +9,7 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
 awk '/^    - feat_in_data\[0\] / { moving = 1 }
-     moving && /\+ PLACED/ { sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( 150000 70000 )"); moving = 0 }
+     moving && /\+ (PLACED|FIXED)/ { sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( 150000 70000 )"); moving = 0 }
      { print }' "$placed" > "$work/moved_port.def"
 if cmp -s "$placed" "$work/moved_port.def"; then
     echo "moved_port: feat_in_data[0] was not found in $placed"
