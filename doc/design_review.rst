@@ -8,7 +8,8 @@ in the specification, and the test or run that covers it. Later changes to
 the architecture are reviewed the same way and added at the end (A rows).
 Gaps in verification found after the RTL freeze follow them (V rows). Since
 the RTL is frozen, their fix is a stated rule or a test. Faults of method in
-the layout found after the first sign-off come last (P rows).
+the layout found after the first sign-off follow (P rows), and the change
+request of release 1.1 comes last (C rows).
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +208,32 @@ the layout found after the first sign-off come last (P rows).
      - Synthesis counts the 20 SRAMs among its 62,616 instances; sign-off
        counts the 62,596 standard cells. The README quotes both so.
      - README, targets table
+   * - C1
+     - A START with a refused shape set CONFIG_ERROR but raised no
+       interrupt, so a host that enabled it and waited for it waited
+       forever.
+     - high
+     - ``irq_done`` is IRQ_ENABLE and (DONE or CONFIG_ERROR); a W1C of
+       CONFIG_ERROR drops it (interface specification, Registers).
+     - bench run bounds (every refused shape with the interrupt enabled);
+       the base's bench checks the 1.0 rule
+   * - C2
+     - The host could not tell whether a layer was held up by the
+       activation buffer.
+     - medium
+     - STATUS bit 3 OUTPUT_STALLED (W1C), set one edge after a stall.
+     - every bench run with a layer (STATUS compared with the flag as the
+       stalls seen at the ports predict it, then cleared by W1C); run
+       stalls holds ``act_out_ready`` low
+   * - C3
+     - Software could not tell the releases apart.
+     - low
+     - CAPABILITY version 2, from revision ties that a metal change rejoins.
+     - bench run registers (version 2, or 1 on the base); runs/013
+   * - C4
+     - A fix after the base layers would have cost every mask, since the
+       block had no spare cells and a synthesized version field.
+     - medium
+     - 32 clusters of spares and revision ties in the base; the change made
+       in metal alone.
+     - runs/012 (base), runs/013 (change, comparison), runs/014 and 015

@@ -152,9 +152,10 @@ stated.
 ======= ============ ====== ==========================================================
 Address Name         Access Fields
 ======= ============ ====== ==========================================================
-0x00    CAPABILITY   RO     7:0 EXPAND_COLUMNS (4), 15:8 STRIP_PIXELS (8), 23:16 version (1)
+0x00    CAPABILITY   RO     7:0 EXPAND_COLUMNS (4), 15:8 STRIP_PIXELS (8), 23:16 version (2)
 0x04    CONTROL      RW     0 START (write 1, reads 0), 1 IRQ_ENABLE
-0x08    STATUS       RO/W1C 0 BUSY (RO), 1 DONE (W1C), 2 CONFIG_ERROR (W1C)
+0x08    STATUS       RO/W1C 0 BUSY (RO), 1 DONE (W1C), 2 CONFIG_ERROR (W1C),
+                            3 OUTPUT_STALLED (W1C)
 0x0C    WIDTH        RW     7:0 W
 0x10    HEIGHT       RW     15:0 H
 0x14    CHANNELS     RW     7:0 Cin, 15:8 Cexp, 23:16 Cout
@@ -187,7 +188,9 @@ PIXELS_OUT         cleared                              unchanged
 ``feat_in_ready``  as in section Streams                low, no beat is taken
 ``act_out_valid``  the layer's beats                    low
 ``wload_ready``    low until done                       high
-DONE, irq_done     unchanged until the layer ends       unchanged
+DONE               unchanged until the layer ends       unchanged
+``irq_done``       unchanged until the layer ends       high from the edge after CONFIG_ERROR
+                                                        sets, if IRQ_ENABLE is set
 ================== ==================================== ====================================
 
 A refused shape therefore leaves the engine idle, and the host can correct
@@ -196,10 +199,14 @@ the shape. Writing the shape registers while BUSY is allowed and affects only
 the next layer.
 
 Done. BUSY clears and DONE sets at the rising edge of clk after the one at
-which the last output beat of the layer is taken. ``irq_done`` is DONE and
-IRQ_ENABLE, from a register, so it follows DONE one edge later and follows a
-write of IRQ_ENABLE by a few cycles. Writing STATUS with bit 1 set clears DONE
-and drops ``irq_done``.
+which the last output beat of the layer is taken. ``irq_done`` is IRQ_ENABLE
+and (DONE or CONFIG_ERROR), from a register, so it follows DONE or
+CONFIG_ERROR one edge later and follows a write of IRQ_ENABLE by a few
+cycles. A refused START therefore raises the interrupt too, and a host that
+waits for it after every START is never left waiting. Writing STATUS with bit
+1 set clears DONE, and with bit 2 set clears CONFIG_ERROR; ``irq_done`` drops
+at the edge after the last of the two is cleared. Release 1.0 raised the
+interrupt on DONE alone and read version 1.
 
 A write that clears DONE can meet the end of a layer. The end of the layer
 wins, so the host never loses it to a clear made at the same time:
@@ -217,6 +224,32 @@ A host that clears DONE while a layer may be ending cannot tell which edge
 the write met, so it reads STATUS afterwards: BUSY clear says that the layer
 has ended, even where DONE reads clear.
 
+CONFIG_ERROR sets at the edge at which a refused START is performed, and a
+clear of it is a STATUS write, which is a register access of its own. The
+two are never performed at the same edge, so the order of the accesses
+decides:
+
+=========================================== ======================= ===================================================
+Clear performed                             CONFIG_ERROR afterwards ``irq_done``, with IRQ_ENABLE set and DONE clear
+=========================================== ======================= ===================================================
+before the refused START                    set                     high from the edge after the START
+after the refused START                     clear                   low from the edge after the clear
+after the START, with DONE still set        clear                   stays high (DONE)
+=========================================== ======================= ===================================================
+
+Output stall. OUTPUT_STALLED records that the layer's output waited on the
+activation buffer. A stall is an edge of clk at which ``act_out_valid`` is
+high and ``act_out_ready`` low. Because ``act_out_ready`` arrives late in the
+cycle, the stall is first taken into a register, and OUTPUT_STALLED sets at
+the next edge, one edge after the stall. The last output beat is taken at an
+edge after its last stall, and DONE sets at the edge after that, so
+OUTPUT_STALLED is set at least one edge before DONE and always holds every
+stall of the layer once DONE reads set. A START clears neither OUTPUT_STALLED
+nor CONFIG_ERROR; writing STATUS with bit 3 set clears OUTPUT_STALLED. A clear
+performed at the edge at which a stall would set the flag loses: the flag
+stays set, as DONE does against the end of a layer. OUTPUT_STALLED raises no
+interrupt.
+
 Requests that meet
 ------------------
 
@@ -227,7 +260,8 @@ weight word offered while a layer runs          waits, ready is low until done
 START written while BUSY                        ignored
 shape register written while BUSY                takes effect at the next start
 DONE cleared at the edge at which DONE sets     DONE stays set, ``irq_done`` stays high
-START with a shape out of range                 refused with CONFIG_ERROR, nothing else changes
+OUTPUT_STALLED cleared as a stall sets it       OUTPUT_STALLED stays set
+START with a shape out of range                 refused with CONFIG_ERROR, ``irq_done`` if enabled
 feature beat offered before START               waits
 output not taken (act_out_ready low)            the engine holds at pass boundaries, nothing is lost
 core reset during a layer                       the layer ends, all core registers clear

@@ -458,3 +458,30 @@ die          368.874 x 167.670 um      61,849 um2
 ============ ========================= ==========
 
 and a starting utilization of 51.95%.
+
+Change record
+-------------
+
+Release 1.1 changes the register block only, as a change request on top of
+the frozen RTL. Each change, its reason and where it is stated:
+
+============================ ================================================== =====================================
+Change                       Reason                                             Stated in
+============================ ================================================== =====================================
+``irq_done`` is IRQ_ENABLE   A START with a refused shape set CONFIG_ERROR and  interface specification, sections
+and (DONE or CONFIG_ERROR);  left BUSY clear but raised no interrupt, so a host Registers (Start, Done) and Requests
+a W1C of CONFIG_ERROR drops  that enabled the interrupt and waited for it       that meet
+it as one of DONE does       waited forever.
+STATUS bit 3 OUTPUT_STALLED  The host could not tell whether a layer was held   interface specification, section
+(W1C), set one edge after a  up by the activation buffer.                       Registers (Output stall)
+stall at the output port
+CAPABILITY version 2         Software must tell the two releases apart.         interface specification, section
+                                                                                Registers
+============================ ================================================== =====================================
+
+The RTL of every other unit is unchanged. Release 1.1 is laid out as release
+1.0's function with spare cells (the base, built from copies of the two
+units the change touches in ``rtl/base``), and the change is then made in the
+metal layers alone (flow document, sections Spare cells and Metal-only
+change). The version field comes from tie cells that a metal change can
+rejoin, in both.
