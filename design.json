@@ -72,7 +72,8 @@
    "+test=registers",
    "+test=wload_busy",
    "+test=done_clear",
-   "+test=bounds"
+   "+test=bounds",
+   "+test=status"
   ]
  },
  "spec": "doc/specification.rst",

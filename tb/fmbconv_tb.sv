@@ -701,7 +701,8 @@ module fmbconv_tb;
 
   // Output ready patterns: 0 always, 1 random, 2 long random stalls,
   // 3 a stall of one strip time after every short burst of ready, 4 every
-  // beat at once but the layer's last, which waits for release_last_beat
+  // beat at once but the layer's last, which waits for release_last_beat,
+  // 5 never
   int ready_mode = 0;
   int stall_scale = 256;
   int stall_left = 0;
@@ -728,6 +729,7 @@ module fmbconv_tb;
         if (act_out_valid && act_out_ready) held_layer_taken++;
         act_out_ready <= release_last_beat || held_layer_taken < checked_shape.output_beats - 1;
       end
+      5: act_out_ready <= 1'b0;
       default: begin
         if (stall_left > 0) begin
           stall_left <= stall_left - 1;
@@ -1639,6 +1641,331 @@ module fmbconv_tb;
     run_layer("busy_b", 1'b0);
   endtask
 
+  // Release 1.1 in the register block: the interrupt on CONFIG_ERROR, the
+  // OUTPUT_STALLED bit and its collisions, checked against the base's rules
+  // with +release=base. Each sweep holds the last beat of a layer and moves
+  // its release across a write; irq_done shows the edge of the write, and the
+  // model gives STATUS for that edge (tests/cases/status).
+  localparam int SWEEP_STEPS = 24;
+  localparam real SWEEP_FIRST_NS = 3.0;
+  localparam real SWEEP_STEP_NS = 0.25;
+  localparam int SWEEP_CLEAR = 0;
+  localparam int SWEEP_START = 1;
+  localparam int MAX_SWEEP_ENTRIES = 64;
+  localparam logic [7:0] NO_EDGE = 8'h80;
+  localparam int NO_OFFSET = -100;
+
+  logic [47:0] sweep_words [0:MAX_SWEEP_ENTRIES];
+  int sweep_entries = 0;
+  longint watched_request_cycle = 0;
+
+  // +stall_set_offset=N makes the bench expect OUTPUT_STALLED N edges later
+  // than the model does, so that the edge check can be seen to fail.
+  int stall_set_offset = 0;
+
+  // The write edge of the model's step whose irq_done edges match the ones seen
+  function automatic int sweep_offset(int scenario, logic [7:0] fall, logic [7:0] rise);
+    for (int i = 1; i <= sweep_entries; i++) begin
+      if (sweep_words[i][47:40] == scenario && sweep_words[i][39:32] == (base_release ? 0 : 1)
+          && sweep_words[i][23:16] == fall && sweep_words[i][15:8] == rise) begin
+        return int'($signed(sweep_words[i][31:24]));
+      end
+    end
+    return NO_OFFSET;
+  endfunction
+
+  function automatic int sweep_status(int scenario, int offset);
+    for (int i = 1; i <= sweep_entries; i++) begin
+      if (sweep_words[i][47:40] == scenario && sweep_words[i][39:32] == (base_release ? 0 : 1)
+          && $signed(sweep_words[i][31:24]) == offset) begin
+        return int'(sweep_words[i][7:0]);
+      end
+    end
+    return -1;
+  endfunction
+
+  // A write with irq_done watched until 8 cycles after it
+  task automatic write_watched(logic [7:0] address, logic [31:0] data);
+    irq_fall_cycle = -1;
+    irq_rise_cycle = -1;
+    irq_changes = 0;
+    ack_cycle = -1;
+    done_watch = 1'b1;
+    reg_write(address, data);
+    watched_request_cycle = reg_request_cycle;
+    repeat (8) @(posedge clk);
+    done_watch = 1'b0;
+  endtask
+
+  // irq_done after write_watched: 1 rises once, -1 falls once, 0 holds. A
+  // change comes at the edge after the one at which the write is performed.
+  task automatic expect_irq(string what, int change);
+    longint seen = change > 0 ? irq_rise_cycle : irq_fall_cycle;
+    if (change == 0 && irq_changes != 0) begin
+      fail($sformatf("%s: irq_done changed %0d times, expected to hold", what, irq_changes));
+    end else if (change != 0 && (irq_changes != 1 || seen < 0)) begin
+      fail($sformatf("%s: irq_done changed %0d times, expected to %s once", what, irq_changes,
+                     change > 0 ? "rise" : "fall"));
+    end else if (change != 0 && (seen - 2 <= watched_request_cycle || seen - 2 >= ack_cycle)) begin
+      fail($sformatf("%s: irq_done changed at %0d, outside the write (request %0d, acknowledge %0d)", what, seen,
+                     watched_request_cycle, ack_cycle));
+    end
+  endtask
+
+  // STATUS exactly; bit 3 stands for OUTPUT_STALLED in 1.1 and must read 0 in the base.
+  task automatic expect_status(logic [31:0] expected, string what);
+    logic [31:0] data;
+    if (base_release) expected[3] = 1'b0;
+    reg_read(STATUS, data);
+    if (data !== expected) fail($sformatf("%s: STATUS reads %h, expected %h", what, data, expected));
+  endtask
+
+  // A refused START, from a width of 0, and the width put back
+  task automatic refused_start(logic [31:0] control);
+    reg_write(WIDTH, 0);
+    write_watched(CONTROL, control);
+    reg_write(WIDTH, checked_shape.width);
+  endtask
+
+  // The tiny layer, its single beat held until release_last_beat
+  task automatic start_held_layer(shape_t shape);
+    read_features("tiny");
+    start_feeding();
+    held_layer_taken = 0;
+    release_last_beat = 1'b0;
+    ready_mode = 4;
+    start_layer("tiny", shape);
+    wait (act_out_valid && outputs_left == 1);
+    repeat (4) @(posedge clk);
+  endtask
+
+  // One step of a sweep. The write is requested at an rclk edge and the beat
+  // released a given time after it. Gives the write's edge from the beat.
+  task automatic sweep_step(int scenario, realtime release_ns, logic [7:0] address, logic [31:0] data,
+                            output int offset);
+    longint beat;
+    logic [7:0] fall;
+    logic [7:0] rise;
+    logic [31:0] status;
+    int expected;
+    int stalled;
+    irq_fall_cycle = -1;
+    irq_rise_cycle = -1;
+    irq_changes = 0;
+    ack_cycle = -1;
+    done_watch = 1'b1;
+    fork
+      begin
+        reg_write(address, data);
+        watched_request_cycle = reg_request_cycle;
+      end
+      begin
+        @(posedge rclk);
+        #(release_ns);
+        release_last_beat = 1'b1;
+      end
+    join
+    wait (outputs_left == 0);
+    repeat (12) @(posedge clk);
+    done_watch = 1'b0;
+    release_last_beat = 1'b0;
+    beat = last_beat_cycle;
+    layer_state = IDLE;
+
+    if (stall_last != beat - 1) fail($sformatf("last stall at cycle %0d, the held beat was taken at %0d", stall_last, beat));
+    fall = irq_fall_cycle < 0 ? NO_EDGE : 8'(irq_fall_cycle - 1 - beat);
+    rise = irq_rise_cycle < 0 ? NO_EDGE : 8'(irq_rise_cycle - 1 - beat);
+    offset = sweep_offset(scenario, fall, rise);
+    reg_read(STATUS, status);
+    if (offset == NO_OFFSET) begin
+      fail($sformatf("sweep %0d, release %0.2f ns: irq_done fell at %0d and rose at %0d from the beat, %s", scenario,
+                     release_ns, $signed(fall), $signed(rise), "which no write edge gives in the model"));
+      return;
+    end
+    if (beat + offset <= watched_request_cycle || beat + offset >= ack_cycle) begin
+      fail($sformatf("write performed at cycle %0d, outside its access (request %0d, acknowledge %0d)", beat + offset,
+                     watched_request_cycle, ack_cycle));
+    end
+
+    expected = sweep_status(scenario, offset);
+    stalled = sweep_status(scenario, offset - stall_set_offset);
+    if (expected >= 0 && stalled >= 0) expected[3] = stalled[3];
+    if (expected < 0 || status !== 32'(expected)) begin
+      fail($sformatf("sweep %0d, write %0d edges from the beat: STATUS reads %h, the model gives %h", scenario, offset,
+                     status, expected));
+    end
+    $display("sweep %0d: release %0.2f ns, beat at cycle %0d, write at %0d, STATUS %h", scenario, release_ns, beat,
+             offset, status);
+  endtask
+
+  task automatic test_status();
+    shape_t shape;
+    int offset;
+    int seen [2][-4:5];
+    bit done_set;
+    watchdog_cycles = 120000;
+    reset_both();
+    read_capability(1'b0);
+    for (int i = 0; i <= MAX_SWEEP_ENTRIES; i++) sweep_words[i] = '0;
+    $readmemh(case_file("status", "sweep.hex"), sweep_words);
+    sweep_entries = int'(sweep_words[0]);
+    if (sweep_entries < 1 || sweep_entries > MAX_SWEEP_ENTRIES) begin
+      fail($sformatf("case status: %0d entries in sweep.hex", sweep_entries));
+      end_run();
+    end
+    void'($value$plusargs("stall_set_offset=%d", stall_set_offset));
+    read_shape("tiny", shape);
+    checked_shape = shape;
+    load_weights("tiny");
+    configure(shape);
+
+    // A refused START, first with the interrupt off
+    refused_start(START);
+    expect_irq("START refused with IRQ_ENABLE clear", 0);
+    expect_status(CONFIG_ERROR, "a refused START");
+    write_watched(CONTROL, IRQ_ENABLE);
+    expect_irq("IRQ_ENABLE set with CONFIG_ERROR set", base_release ? 0 : 1);
+    write_watched(STATUS, CONFIG_ERROR);
+    expect_irq("CONFIG_ERROR cleared", base_release ? 0 : -1);
+    expect_status(0, "CONFIG_ERROR cleared");
+    refused_start(START | IRQ_ENABLE);
+    expect_irq("START refused with IRQ_ENABLE set", base_release ? 0 : 1);
+    expect_status(CONFIG_ERROR, "BUSY after a refused START");
+
+    // A layer runs with CONFIG_ERROR and the interrupt on; neither its START nor its end clears the error.
+    error_left_set = 1'b1;
+    irq_on = 1'b1;
+    ready_mode = 0;
+    read_features("tiny");
+    start_feeding();
+    start_layer("tiny", shape);
+    expect_status(BUSY | CONFIG_ERROR, "a START keeps CONFIG_ERROR");
+    if (irq_done === base_release) fail($sformatf("irq_done is %b in a layer started with CONFIG_ERROR set", irq_done));
+    wait_outputs();
+    repeat (10) @(posedge clk);
+    layer_state = IDLE;
+    expect_status(DONE | CONFIG_ERROR, "the layer ended with CONFIG_ERROR set");
+    if (!irq_done) fail("irq_done low with DONE, CONFIG_ERROR and IRQ_ENABLE set");
+
+    // Each bit clears alone, and irq_done holds while the other is set.
+    write_watched(STATUS, CONFIG_ERROR);
+    expect_irq("CONFIG_ERROR cleared with DONE set", 0);
+    expect_status(DONE, "CONFIG_ERROR cleared with DONE set");
+    refused_start(START | IRQ_ENABLE);
+    expect_irq("START refused with DONE and IRQ_ENABLE set", 0);
+    expect_status(DONE | CONFIG_ERROR, "a refused START with DONE set");
+    write_watched(STATUS, DONE);
+    expect_irq("DONE cleared with CONFIG_ERROR set", base_release ? -1 : 0);
+    expect_status(CONFIG_ERROR, "DONE cleared with CONFIG_ERROR set");
+    write_watched(STATUS, CONFIG_ERROR);
+    expect_irq("CONFIG_ERROR cleared with DONE clear", base_release ? 0 : -1);
+    expect_status(0, "both cleared");
+    error_left_set = 1'b0;
+
+    // No beat is offered, so act_out_ready held low is no stall.
+    ready_mode = 5;
+    repeat (64) @(posedge clk);
+    expect_status(0, "act_out_ready low with no beat offered");
+
+    // A held beat sets OUTPUT_STALLED. A clear of DONE, a refused START and the
+    // next layer's START leave it; a clear of bit 3 alone clears it.
+    start_held_layer(shape);
+    release_last_beat = 1'b1;
+    wait_outputs();
+    repeat (10) @(posedge clk);
+    release_last_beat = 1'b0;
+    layer_state = IDLE;
+    expect_status(DONE | OUTPUT_STALLED, "a layer whose beat was held");
+    write_watched(STATUS, DONE);
+    expect_irq("DONE cleared with OUTPUT_STALLED set", -1);
+    expect_status(OUTPUT_STALLED, "DONE cleared with OUTPUT_STALLED set");
+    refused_start(START);
+    expect_status(CONFIG_ERROR | OUTPUT_STALLED, "a refused START with OUTPUT_STALLED set");
+    reg_write(STATUS, CONFIG_ERROR);
+    ready_mode = 0;
+    read_features("tiny");
+    start_feeding();
+    start_layer("tiny", shape);
+    expect_status(BUSY | OUTPUT_STALLED, "a START keeps OUTPUT_STALLED");
+    wait_outputs();
+    repeat (10) @(posedge clk);
+    layer_state = IDLE;
+    write_watched(STATUS, OUTPUT_STALLED);
+    expect_irq("OUTPUT_STALLED cleared with DONE set", 0);
+    expect_status(DONE, "OUTPUT_STALLED cleared alone");
+    done_left_set = 1'b1;
+
+    // Sweep of a clear of DONE, CONFIG_ERROR and OUTPUT_STALLED, with all three set, across the held beat
+    foreach (seen[i, j]) seen[i][j] = 0;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      if (!done_left_set) begin
+        layer_leaving_done("tiny", shape);
+        done_left_set = 1'b1;
+      end
+      refused_start(START | IRQ_ENABLE);
+      reg_write(STATUS, OUTPUT_STALLED);
+      expect_status(DONE | CONFIG_ERROR, "before a step of the clear sweep");
+      error_left_set = 1'b1;
+      start_held_layer(shape);
+      sweep_step(SWEEP_CLEAR, SWEEP_FIRST_NS + SWEEP_STEP_NS * step, STATUS, DONE | CONFIG_ERROR | OUTPUT_STALLED,
+                 offset);
+      error_left_set = 1'b0;
+      if (offset != NO_OFFSET) begin
+        if (offset >= -4 && offset <= 5) seen[SWEEP_CLEAR][offset]++;
+        done_set = offset <= 1;
+        if (irq_done !== done_set) fail($sformatf("irq_done is %b after the clear sweep step, DONE %b", irq_done, done_set));
+      end
+      done_left_set = offset != NO_OFFSET ? done_set : irq_done;
+      reg_write(STATUS, OUTPUT_STALLED);
+    end
+
+    // Sweep of a START over a refused shape, with DONE set, across the held beat
+    if (!done_left_set) begin
+      layer_leaving_done("tiny", shape);
+      done_left_set = 1'b1;
+    end
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      start_held_layer(shape);
+      reg_write(WIDTH, 0);
+      sweep_step(SWEEP_START, SWEEP_FIRST_NS + SWEEP_STEP_NS * step, CONTROL, START, offset);
+      if (offset >= -4 && offset <= 5) seen[SWEEP_START][offset]++;
+      if (irq_done) fail("irq_done high after a START written with IRQ_ENABLE clear");
+      reg_write(STATUS, CONFIG_ERROR | OUTPUT_STALLED);
+      reg_write(WIDTH, shape.width);
+    end
+
+    // The edges that decide: the stall's last edge against the clear of bit 3
+    // and DONE's edge against the clear, and the end of BUSY against START.
+    if (seen[SWEEP_CLEAR][0] == 0 || seen[SWEEP_CLEAR][1] == 0 || seen[SWEEP_CLEAR][2] == 0) begin
+      fail($sformatf("the clear sweep met the write %0d, %0d and %0d times at 0, 1 and 2 edges from the beat",
+                     seen[SWEEP_CLEAR][0], seen[SWEEP_CLEAR][1], seen[SWEEP_CLEAR][2]));
+    end
+    if (seen[SWEEP_START][1] == 0 || seen[SWEEP_START][2] == 0) begin
+      fail($sformatf("the START sweep met the write %0d and %0d times at 1 and 2 edges from the beat",
+                     seen[SWEEP_START][1], seen[SWEEP_START][2]));
+    end
+
+    // A core reset clears CONFIG_ERROR, OUTPUT_STALLED and the interrupt.
+    layer_leaving_done("tiny", shape);
+    start_held_layer(shape);
+    refused_start(START | IRQ_ENABLE);
+    expect_status(BUSY | DONE | OUTPUT_STALLED, "START while BUSY");
+    release_last_beat = 1'b1;
+    wait_outputs();
+    release_last_beat = 1'b0;
+    reg_write(WIDTH, 0);
+    reg_write(CONTROL, START | IRQ_ENABLE);
+    expect_status(DONE | CONFIG_ERROR | OUTPUT_STALLED, "before a core reset");
+    if (!irq_done) fail("irq_done low before a core reset");
+    core_reset_begin();
+    repeat (8) @(posedge clk);
+    core_reset_end();
+    done_left_set = 1'b0;
+    expect_cleared_registers("after a core reset");
+    if (irq_done) fail("irq_done high after a core reset");
+    read_capability(1'b0);
+  endtask
+
   //--------------------------------------------------------------------------
 
   int seed = 1;
@@ -1659,6 +1986,7 @@ module fmbconv_tb;
       "wload_busy": test_wload_busy();
       "done_clear": test_done_clear();
       "bounds": test_bounds();
+      "status": test_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();

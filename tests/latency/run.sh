@@ -62,5 +62,7 @@ run wrong_weight_latency 0 "LATENCY FAIL: weight latency of tap" +test=wload_bus
 run wrong_row_gate 0 "ROW GATE FAIL" +test=shapes +row_busy_offset=-1
 run wrong_row_slots 0 "feat_in_ready low before beat" +test=stalls +seed=3 +row_slots=5
 run wrong_done_rule 0 "irq_done stayed high, expected CLEAR_WON" +test=done_clear +clear_wins
+run wrong_stall_edge 0 "the model gives" +test=status +stall_set_offset=1
+run wrong_release 0 "CAPABILITY reads" +test=workload +release=base
 
 [ "$failures" -eq 0 ]
