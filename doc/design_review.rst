@@ -215,8 +215,10 @@ request of release 1.1 comes last (C rows).
      - high
      - ``irq_done`` is IRQ_ENABLE and (DONE or CONFIG_ERROR); a W1C of
        CONFIG_ERROR drops it (interface specification, Registers).
-     - bench run bounds (every refused shape with the interrupt enabled);
-       the base's bench checks the 1.0 rule
+     - bench runs bounds (every refused shape with the interrupt enabled)
+       and status (IRQ_ENABLE on and off, CONFIG_ERROR cleared alone, a
+       START over a refused shape swept across a held last beat); the
+       base's bench checks the 1.0 rule
    * - C2
      - The host could not tell whether a layer was held up by the
        activation buffer.
@@ -224,7 +226,8 @@ request of release 1.1 comes last (C rows).
      - STATUS bit 3 OUTPUT_STALLED (W1C), set one edge after a stall.
      - every bench run with a layer (STATUS compared with the flag as the
        stalls seen at the ports predict it, then cleared by W1C); run
-       stalls holds ``act_out_ready`` low
+       status (each bit cleared alone, START keeping the flag, a clear of
+       bits 1 to 3 swept across a held last beat)
    * - C3
      - Software could not tell the releases apart.
      - low
