@@ -8,8 +8,8 @@ in the specification, and the test or run that covers it. Later changes to
 the architecture are reviewed the same way and added at the end (A rows).
 Gaps in verification found after the RTL freeze follow them (V rows). Since
 the RTL is frozen, their fix is a stated rule or a test. Faults of method in
-the layout found after the first sign-off follow (P rows), and the change
-request of release 1.1 comes last (C rows).
+the layout found after the first sign-off follow (P rows), and the items of
+release 1.1 come last (C rows).
 
 .. list-table::
    :header-rows: 1
@@ -209,34 +209,59 @@ request of release 1.1 comes last (C rows).
        counts the 62,596 standard cells. The README quotes both so.
      - README, targets table
    * - C1
-     - A START with a refused shape set CONFIG_ERROR but raised no
-       interrupt, so a host that enabled it and waited for it waited
-       forever.
+     - A host that enables the interrupt and starts a refused shape waits
+       forever, because a refused START sets CONFIG_ERROR and never DONE.
      - high
-     - ``irq_done`` is IRQ_ENABLE and (DONE or CONFIG_ERROR); a W1C of
-       CONFIG_ERROR drops it (interface specification, Registers).
-     - bench runs bounds (every refused shape with the interrupt enabled)
-       and status (IRQ_ENABLE on and off, CONFIG_ERROR cleared alone, a
-       START over a refused shape swept across a held last beat); the
-       base's bench checks the 1.0 rule
+     - ``irq_done`` is IRQ_ENABLE and (DONE or CONFIG_ERROR). A clear of
+       either bit drops it only when the other is clear.
+     - bench run ``status`` (a refused START with the interrupt off and on,
+       IRQ_ENABLE written over CONFIG_ERROR, each bit cleared alone, every
+       change of ``irq_done`` inside its write); bench run ``bounds`` (37
+       refused shapes with IRQ_ENABLE set)
    * - C2
-     - The host could not tell whether a layer was held up by the
-       activation buffer.
+     - The host cannot tell whether a layer was held up by the activation
+       buffer.
      - medium
-     - STATUS bit 3 OUTPUT_STALLED (W1C), set one edge after a stall.
-     - every bench run with a layer (STATUS compared with the flag as the
-       stalls seen at the ports predict it, then cleared by W1C); run
-       status (each bit cleared alone, START keeping the flag, a clear of
-       bits 1 to 3 swept across a held last beat)
+     - STATUS bit 3, OUTPUT_STALLED, sets one edge after a stall. A clear at
+       that edge loses, a START leaves the bit, a core reset clears it. A
+       host that sees DONE sees every stall of the layer.
+     - bench run ``status``, clear sweep of 24 steps from 2 edges before to 4
+       after the held beat, each against the model's table, with the
+       deciding edges met (the clear loses at the beat, and at DONE's edge
+       clears bit 3 but not DONE); every run's STATUS reads against the stalls
+       seen at the ports; latency bench run ``wrong_stall_edge``
    * - C3
-     - Software could not tell the releases apart.
+     - Software cannot tell the register behaviour of release 1.1 from that
+       of 1.0.
      - low
-     - CAPABILITY version 2, from revision ties that a metal change rejoins.
-     - bench run registers (version 2, or 1 on the base); runs/013
+     - CAPABILITY reads version 2, and 1 in the base build.
+     - every bench run, at its first access; latency bench run
+       ``wrong_release``
    * - C4
-     - A fix after the base layers would have cost every mask, since the
-       block had no spare cells and a synthesized version field.
+     - A START written as a layer ends is ignored when it meets the edge at
+       which BUSY clears. The interrupt that follows then comes from the end
+       of the last layer, and the host may take it for the new layer's end or
+       for a refusal.
+     - low
+     - A START is ignored at every edge at which BUSY is still set, including
+       that one. The interface gives the table, and the host reads STATUS
+       after such a START.
+     - bench run ``status``, START sweep of 24 steps over a refused shape,
+       ignored at DONE's edge and refused at the next
+   * - C5
+     - The base build must keep the register behaviour of release 1.0.
      - medium
-     - 32 clusters of spares and revision ties in the base; the change made
-       in metal alone.
-     - runs/012 (base), runs/013 (change, comparison), runs/014 and 015
+     - Frozen copies of the register block and the top. The testbench checks
+       the 1.0 rules under ``+release=base``.
+     - the twelve runs of the base's design description, each with
+       ``+release=base``; latency bench run ``wrong_release`` (the base's
+       rules fail on the RTL of release 1.1)
+   * - C6
+     - A fix found after the base layers are made would cost every mask,
+       since release 1.0 had no spare cells and a synthesized version field.
+     - medium
+     - 32 clusters of 30 spare cells and a pair of revision ties for each
+       version bit in the base; the change of release 1.1 made in metal
+       alone (flow document, sections Spare cells and Metal-only change).
+     - runs/012 (base), runs/013 (the change and its comparison with the
+       base), runs/014 and runs/015 (release 1.1)

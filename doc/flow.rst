@@ -345,7 +345,7 @@ version is then a change of the wires between the pair and the net.
 Metal-only change
 -----------------
 
-Release 1.1 (specification, section Change record) reaches the layout as a
+Release 1.1 (specification, section Release 1.1) reaches the layout as a
 change of metal on the routed base. ``flow/eco.tcl`` reads the base's final
 database and joins spare cells and revision ties anew, and nothing else: no
 cell is added, removed, moved, resized or turned, and fill, decap and taps

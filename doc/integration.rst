@@ -21,7 +21,7 @@ Release 1.1
 -----------
 
 Release 1.1 changes three things that a driver sees and nothing that the
-top's wiring sees (specification, section Change record):
+top's wiring sees (specification, section Release 1.1):
 
 - ``irq_done`` is IRQ_ENABLE and (DONE or CONFIG_ERROR), so a START with a
   refused shape raises the interrupt, and a W1C of CONFIG_ERROR drops it.

@@ -35,7 +35,7 @@ north      reg_addr          in    8     byte address
 north      reg_wdata         in    32    write data
 north      reg_ack           out   1     acknowledge level
 north      reg_rdata         out   32    read data, valid while reg_ack is high
-north      irq_done          out   1     layer done interrupt, level
+north      irq_done          out   1     interrupt on a layer's end or a refused start, level
 north      scan_en           in    1     scan shift enable and clock-gate test enable
 north      scan_in           in    16    scan chain inputs
 north      scan_out          out   16    scan chain outputs
@@ -149,27 +149,27 @@ Registers are 32 bits at word-aligned byte addresses. An address not listed
 not listed read zero. Every register resets to zero on a core reset unless
 stated.
 
-======= ============ ====== ==========================================================
+======= ============ ====== ==========================================================================
 Address Name         Access Fields
-======= ============ ====== ==========================================================
+======= ============ ====== ==========================================================================
 0x00    CAPABILITY   RO     7:0 EXPAND_COLUMNS (4), 15:8 STRIP_PIXELS (8), 23:16 version (2)
 0x04    CONTROL      RW     0 START (write 1, reads 0), 1 IRQ_ENABLE
-0x08    STATUS       RO/W1C 0 BUSY (RO), 1 DONE (W1C), 2 CONFIG_ERROR (W1C),
-                            3 OUTPUT_STALLED (W1C)
+0x08    STATUS       RO/W1C 0 BUSY (RO), 1 DONE (W1C), 2 CONFIG_ERROR (W1C), 3 OUTPUT_STALLED (W1C)
 0x0C    WIDTH        RW     7:0 W
 0x10    HEIGHT       RW     15:0 H
 0x14    CHANNELS     RW     7:0 Cin, 15:8 Cexp, 23:16 Cout
 0x18    MODE         RW     0 RESIDUAL
 0x1C    SCHEDULE     RO     7:0 T, 15:8 G, of the last layer started
 0x20    PIXELS_OUT   RO     23:0 output pixels fully sent in the running or last layer
-======= ============ ====== ==========================================================
+======= ============ ====== ==========================================================================
 
 A register access is performed at one rising edge of clk, after ``reg_req``
 rises and before ``reg_ack`` rises.
 
 Start. Writing CONTROL with bit 0 set starts a layer if none runs. Every
 write of CONTROL also sets IRQ_ENABLE from bit 1, so a start with the
-interrupt enabled writes 0x3. A start clears neither DONE nor CONFIG_ERROR.
+interrupt enabled writes 0x3. A start clears none of DONE, CONFIG_ERROR and
+OUTPUT_STALLED.
 The shape registers are checked first, against the legal values of the
 specification (section Layer shape). The shape registers hold any value that
 fits their fields, but a shape with any field out of range is refused as a
@@ -189,27 +189,48 @@ PIXELS_OUT         cleared                              unchanged
 ``act_out_valid``  the layer's beats                    low
 ``wload_ready``    low until done                       high
 DONE               unchanged until the layer ends       unchanged
-``irq_done``       unchanged until the layer ends       high from the edge after CONFIG_ERROR
-                                                        sets, if IRQ_ENABLE is set
+``irq_done``       unchanged until the layer ends       high from the edge after the write, if
+                                                        IRQ_ENABLE is set
 ================== ==================================== ====================================
 
 A refused shape therefore leaves the engine idle, and the host can correct
-the registers and write START again. A START while BUSY is ignored, whatever
-the shape. Writing the shape registers while BUSY is allowed and affects only
-the next layer.
+the registers and write START again. A host that waits for the interrupt
+learns of the refusal at once. A START while BUSY is ignored, whatever the
+shape. Writing the shape registers while BUSY is allowed and affects only the
+next layer.
 
 Done. BUSY clears and DONE sets at the rising edge of clk after the one at
-which the last output beat of the layer is taken. ``irq_done`` is IRQ_ENABLE
-and (DONE or CONFIG_ERROR), from a register, so it follows DONE or
-CONFIG_ERROR one edge later and follows a write of IRQ_ENABLE by a few
-cycles. A refused START therefore raises the interrupt too, and a host that
-waits for it after every START is never left waiting. Writing STATUS with bit
-1 set clears DONE, and with bit 2 set clears CONFIG_ERROR; ``irq_done`` drops
-at the edge after the last of the two is cleared. Release 1.0 raised the
-interrupt on DONE alone and read version 1.
+which the last output beat of the layer is taken.
+
+Interrupt. ``irq_done`` is IRQ_ENABLE and (DONE or CONFIG_ERROR), from a
+register, so it rises one edge after either bit sets and follows a write of
+IRQ_ENABLE by a few cycles. Writing STATUS with bit 1 set clears DONE, and
+with bit 2 set clears CONFIG_ERROR. ``irq_done`` drops at the edge after the
+write only if neither bit is left set. A host that clears DONE while
+CONFIG_ERROR is set, for example, keeps the interrupt until it clears
+CONFIG_ERROR as well.
+
+Output stall. STATUS bit 3, OUTPUT_STALLED, tells the host that the
+activation buffer held the output up. A stall is a rising edge of clk at
+which ``act_out_valid`` is high and ``act_out_ready`` is low. Because
+``act_out_ready`` arrives late in the cycle, the stall is first taken into a
+register, and OUTPUT_STALLED sets at the following edge. Writing STATUS with
+bit 3 set clears it. A START clears neither OUTPUT_STALLED nor CONFIG_ERROR,
+a core reset clears both, and OUTPUT_STALLED never raises the interrupt.
+
+A layer's last stall comes at the latest at the edge before its last beat is
+taken, so OUTPUT_STALLED sets at the latest at the edge at which that beat is
+taken, one edge before DONE. A host that sees DONE therefore sees every stall
+of the layer in bit 3. For example, a last beat offered at edge n with
+``act_out_ready`` low and taken at n + 1 sets OUTPUT_STALLED at n + 1, and
+DONE sets at n + 2.
+
+Writes that meet the end of a layer or a stall
+----------------------------------------------
 
 A write that clears DONE can meet the end of a layer. The end of the layer
-wins, so the host never loses it to a clear made at the same time:
+wins, so the host never loses it to a clear made at the same time. With
+CONFIG_ERROR clear:
 
 =========================================== ==================== ===================================================
 Edge at which the clear is performed        DONE afterwards      ``irq_done``, with DONE and IRQ_ENABLE set before
@@ -224,31 +245,58 @@ A host that clears DONE while a layer may be ending cannot tell which edge
 the write met, so it reads STATUS afterwards: BUSY clear says that the layer
 has ended, even where DONE reads clear.
 
-CONFIG_ERROR sets at the edge at which a refused START is performed, and a
-clear of it is a STATUS write, which is a register access of its own. The
-two are never performed at the same edge, so the order of the accesses
-decides:
+CONFIG_ERROR is set only by a START and cleared only by a STATUS write, and
+accesses are performed one at a time, so a set and a clear of CONFIG_ERROR
+never meet. A START can meet the end of a layer, though. It is ignored at
+every edge at which BUSY is still set, and that includes the edge at which
+BUSY clears. For a START over a refused shape:
 
-=========================================== ======================= ===================================================
-Clear performed                             CONFIG_ERROR afterwards ``irq_done``, with IRQ_ENABLE set and DONE clear
-=========================================== ======================= ===================================================
-before the refused START                    set                     high from the edge after the START
-after the refused START                     clear                   low from the edge after the clear
-after the START, with DONE still set        clear                   stays high (DONE)
-=========================================== ======================= ===================================================
+=========================================== ===================================================
+Edge at which the START is performed        Outcome
+=========================================== ===================================================
+before the edge at which BUSY clears        ignored, CONFIG_ERROR stays clear
+the edge at which BUSY clears               ignored, CONFIG_ERROR stays clear
+after the edge at which BUSY clears         refused, CONFIG_ERROR sets at that edge
+=========================================== ===================================================
 
-Output stall. OUTPUT_STALLED records that the layer's output waited on the
-activation buffer. A stall is an edge of clk at which ``act_out_valid`` is
-high and ``act_out_ready`` low. Because ``act_out_ready`` arrives late in the
-cycle, the stall is first taken into a register, and OUTPUT_STALLED sets at
-the next edge, one edge after the stall. The last output beat is taken at an
-edge after its last stall, and DONE sets at the edge after that, so
-OUTPUT_STALLED is set at least one edge before DONE and always holds every
-stall of the layer once DONE reads set. A START clears neither OUTPUT_STALLED
-nor CONFIG_ERROR; writing STATUS with bit 3 set clears OUTPUT_STALLED. A clear
-performed at the edge at which a stall would set the flag loses: the flag
-stays set, as DONE does against the end of a layer. OUTPUT_STALLED raises no
-interrupt.
+A legal shape is taken or ignored at the same edges. A host that writes
+START while the last layer may be ending therefore reads STATUS afterwards.
+BUSY set says the layer started and CONFIG_ERROR set says the shape was
+refused. Neither says that the START met the end of the last layer and must
+be written again.
+
+A stall wins over a clear of OUTPUT_STALLED performed at the edge at which
+the stall sets it, as the end of a layer does for DONE. With the last stall
+at edge n:
+
+=========================================== ==========================
+Edge at which the clear is performed        OUTPUT_STALLED afterwards
+=========================================== ==========================
+n or before                                 set
+n + 1, the edge at which the stall sets it  set
+n + 2 or later                              clear
+=========================================== ==========================
+
+Taken together for a layer whose last beat waits at the head of the queue
+until edge n + 1, a write that clears DONE, CONFIG_ERROR and OUTPUT_STALLED
+at once (0xE), with all three and IRQ_ENABLE set before, gives:
+
+======================================== ===== ============ ============== ===================================
+Edge at which the clear is performed     DONE  CONFIG_ERROR OUTPUT_STALLED ``irq_done``
+======================================== ===== ============ ============== ===================================
+n + 1 or before                          set   clear        set            low from the edge after the clear
+                                                                           until the edge after DONE sets
+n + 2, the edge at which DONE sets       set   clear        clear          stays high
+n + 3 or later                           clear clear        clear          low from the edge after the clear
+======================================== ===== ============ ============== ===================================
+
+Release 1.1 and the base
+------------------------
+
+This document describes release 1.1. The base build keeps the register
+behaviour of release 1.0. CAPABILITY reads version 1, STATUS bit 3 reads zero
+and ignores writes, and ``irq_done`` is DONE and IRQ_ENABLE alone. The
+specification gives the reasons for the change (section Release 1.1).
 
 Requests that meet
 ------------------
@@ -258,10 +306,13 @@ Case                                            Outcome
 =============================================== ====================================================
 weight word offered while a layer runs          waits, ready is low until done
 START written while BUSY                        ignored
+START at the edge at which BUSY clears          ignored
 shape register written while BUSY                takes effect at the next start
 DONE cleared at the edge at which DONE sets     DONE stays set, ``irq_done`` stays high
+DONE cleared with CONFIG_ERROR set              ``irq_done`` stays high if IRQ_ENABLE is set
+START with a shape out of range                 refused with CONFIG_ERROR and the interrupt if
+                                                IRQ_ENABLE is set, nothing else changes
 OUTPUT_STALLED cleared as a stall sets it       OUTPUT_STALLED stays set
-START with a shape out of range                 refused with CONFIG_ERROR, ``irq_done`` if enabled
 feature beat offered before START               waits
 output not taken (act_out_ready low)            the engine holds at pass boundaries, nothing is lost
 core reset during a layer                       the layer ends, all core registers clear

@@ -459,29 +459,36 @@ die          368.874 x 167.670 um      61,849 um2
 
 and a starting utilization of 51.95%.
 
-Change record
--------------
+Release 1.1
+-----------
 
-Release 1.1 changes the register block only, as a change request on top of
-the frozen RTL. Each change, its reason and where it is stated:
+Release 1.1 changes the register block, and the top only to bring the output
+handshake to it. Each item answers a problem that host software met with
+release 1.0. The interface specification gives the exact rules (sections
+Registers and Writes that meet the end of a layer or a stall).
 
-============================ ================================================== =====================================
-Change                       Reason                                             Stated in
-============================ ================================================== =====================================
-``irq_done`` is IRQ_ENABLE   A START with a refused shape set CONFIG_ERROR and  interface specification, sections
-and (DONE or CONFIG_ERROR);  left BUSY clear but raised no interrupt, so a host Registers (Start, Done) and Requests
-a W1C of CONFIG_ERROR drops  that enabled the interrupt and waited for it       that meet
-it as one of DONE does       waited forever.
-STATUS bit 3 OUTPUT_STALLED  The host could not tell whether a layer was held   interface specification, section
-(W1C), set one edge after a  up by the activation buffer.                       Registers (Output stall)
-stall at the output port
-CAPABILITY version 2         Software must tell the two releases apart.         interface specification, section
-                                                                                Registers
-============================ ================================================== =====================================
+==== ========================================================= =========================================================
+Item Change                                                    Reason
+==== ========================================================= =========================================================
+1    ``irq_done`` is IRQ_ENABLE and (DONE or CONFIG_ERROR),    A refused START sets CONFIG_ERROR and never DONE, so a
+     from a register, one edge after either bit sets. A clear  host that enabled the interrupt and started a refused
+     of CONFIG_ERROR drops it as a clear of DONE does.         shape waited forever.
+2    STATUS bit 3, OUTPUT_STALLED, write 1 to clear. It sets   The host could not tell whether a layer was held up by
+     one edge after a stall and wins over a clear at that      the activation buffer. A layer that the buffer held up
+     edge. A START clears neither it nor CONFIG_ERROR, and a   only took longer.
+     core reset clears both.
+3    CAPABILITY bits 23:16 read 2 (were 1).                    Software reads the version to know whether item 1 and
+                                                               bit 3 are there.
+==== ========================================================= =========================================================
 
-The RTL of every other unit is unchanged. Release 1.1 is laid out as release
-1.0's function with spare cells (the base, built from copies of the two
-units the change touches in ``rtl/base``), and the change is then made in the
-metal layers alone (flow document, sections Spare cells and Metal-only
-change). The version field comes from tie cells that a metal change can
-rejoin, in both.
+A stall is taken into a register before it sets OUTPUT_STALLED because
+``act_out_ready`` arrives late in the cycle (interface specification, section
+Timing at the ports). The version comes from a module of its own,
+``fmb_revision``, which synthesis keeps apart, so that each bit of it is a
+tie cell and a later revision needs a change of metal only.
+
+The base build keeps the function of release 1.0 with version 1. It is made
+from frozen copies of the register block and the top, which have no stall
+input, and shares every other unit with release 1.1. Its testbench runs carry
+``+release=base``, under which the testbench holds the block to the rules of
+release 1.0.

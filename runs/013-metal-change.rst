@@ -1,7 +1,7 @@
 Run 013: release 1.1 as a metal-only change of the base
 =======================================================
 
-The change request of release 1.1 (specification, section Change record) was
+The change request of release 1.1 (specification, section Release 1.1) was
 applied to the routed base of run 012 by ``flow/eco.tcl``,
 ``flow/eco_route.tcl``, ``flow/eco_splice.py`` and ``flow/eco_finish.tcl``
 (flow document, section Metal-only change). The stage takes about a minute,
