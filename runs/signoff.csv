@@ -2,16 +2,16 @@ name,figure,value
 fmbconv,bench_expand_columns,4
 fmbconv,bench_pixel_cycles,512
 fmbconv,bench_tile_cycles,33215
-fmbconv,cell_area_um2,13434.9
+fmbconv,cell_area_um2,13540.4
 fmbconv,core_area_um2,59549.9
 fmbconv,die_area_um2,61849.1
 fmbconv,excepted_endpoints,292
 fmbconv,exceptions,8
-fmbconv,hold_slack_ns,0.010592
+fmbconv,hold_slack_ns,0.004757
 fmbconv,max_delays_ns,0.909
 fmbconv,period_ns,0.909
-fmbconv,power_mw,138.461
-fmbconv,setup_slack_ns,0.085087
-fmbconv,synth_cells,62596
-fmbconv,timed_endpoints,93526
-fmbconv,wire_length_um,716556
+fmbconv,power_mw,138.894
+fmbconv,setup_slack_ns,0.069546
+fmbconv,synth_cells,61864
+fmbconv,timed_endpoints,93658
+fmbconv,wire_length_um,740754
