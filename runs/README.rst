@@ -29,6 +29,9 @@ Run    Stage reached            WNS   TNS Hold  Overflow DRC Area, um2
 010    detailed route           +73.7 0   +10.7 0        0   33,639
 010    whole sign-off           +85.1 0   +10.6 0        0   33,639
 011    release sign-off         +85.1 0   +10.6 0        0   33,639
+012    base, detailed route     +65.2 0   +9.2  0        0   .
+013    change in metal          +65.2 0   +9.2  .        0   .
+014    whole sign-off, 1.1      +69.5 0   +4.8  0        0   33,632
 ====== ======================== ===== === ===== ======== === =========
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
@@ -41,5 +44,10 @@ flow with sign-off; their letters name the flow runs of the records. Run
 the flow's reading on route estimates, before the extraction was read back
 (runs/010).
 
-``signoff.csv`` holds the figures of run 010 as the sign-off command wrote
+Runs 012 to 015 make release 1.1: the base with spares (012), the change in
+metal on it (013), and the release's recorded (014) and release (015)
+sign-off. Run 013's figures are the flow's after the change; the base's own
+sign-off is run 012's record.
+
+``signoff.csv`` holds the figures of run 014 as the sign-off command wrote
 them with ``--record``; every later run is held to them within 2%.
