@@ -809,6 +809,7 @@ def main():
     parser.add_argument("--limits", default="signoff/fmbconv.limits.toml")
     parser.add_argument("--rtl", default="rtl/fmbconv.sv")
     parser.add_argument("--committed", default="views")
+    parser.add_argument("--chain-reports", help="reports folder with the scan chains, if not the build's")
     parser.add_argument("--design", default="fmbconv")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--tech-lef", default=os.environ.get("TECH_LEF"))
@@ -875,7 +876,7 @@ def generate(args):
                 raise InputFault(f"{clock} has a period of {entry['period']:g} ps in the views' {mode} constraints "
                                  f"and {period:g} ps in the limits")
     instances, drivers = read_netlist(views / f"{design}.v", design)
-    chain_report, chains, leaf_changes = read_chains(build / "reports")
+    chain_report, chains, leaf_changes = read_chains(Path(args.chain_reports) if args.chain_reports else build / "reports")
     check_chains(chains, instances, drivers)
 
     # Port order against the RTL
