@@ -577,6 +577,11 @@ def read_netlist(path, design):
                 drivers[pins[pin]] = (name, pin)
     if not instances:
         raise InputFault(f"{path}: no instance")
+    # A port whose net has another name is joined to it by an assign, as in a
+    # netlist written from a database that was read from a DEF.
+    for port, net in re.findall(r"^ assign (\S+) = (\S+);$", text, re.M):
+        if net in drivers:
+            drivers[port] = drivers[net]
     return instances, drivers
 
 
