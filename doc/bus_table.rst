@@ -1,7 +1,7 @@
 Bus table
 =========
 
-Every bus that crosses the block, on the routed layout of run 010 (runs/),
+Every bus that crosses the block, on the routed layout of run 014 (runs/),
 as ``make bus_table`` measured it (checks/bus_table.tcl). Lengths are from
 the detailed routes. Slack is the worst setup slack at the slow corner of any
 path through a bus driver, with extracted parasitics. "Longest" is the
@@ -12,10 +12,10 @@ memories, not a distance. Stations are the register stages of the RTL.
 ===================== ===== =========== ============ ====================== ========= ======== ==========
 Bus                   Width Length (um) Longest (um) Layers                 Repeaters Stations Slack (ps)
 ===================== ===== =========== ============ ====================== ========= ======== ==========
-tap weights           144   14606       160.8        M2, M3, M4, M5, M6     544       2        568.3
-line buffer to window 384   11069       75.9         M2, M3, M4, M5, M7     384       1        654.5
-expand to project     19    498         158.6        M2, M3, M4, M5, M6     9         1        142.2
-residual              64    1855        39.8         M2, M3, M4, M5         129       2        645.7
-output                64    11574       213.9        M2, M3, M4, M6         281       2        166.0
-weight load           140   82616       843.9        M2, M3, M4, M5, M6, M7 2152      2        176.6
+tap weights           144   10929       128.8        M2, M3, M4, M5, M6     399       2        614.1
+line buffer to window 384   11279       76.5         M2, M3, M4, M5, M7     385       1        652.5
+expand to project     19    311         116.2        M2, M3, M4, M5, M6     5         1        143.0
+residual              64    2698        74.2         M2, M3, M4, M5         130       2        256.8
+output                64    2976        238.6        M2, M3, M4, M6         204       2        271.6
+weight load           140   82698       857.6        M2, M3, M4, M5, M6, M7 2128      2        191.9
 ===================== ===== =========== ============ ====================== ========= ======== ==========

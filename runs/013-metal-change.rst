@@ -62,7 +62,7 @@ with 344 V1, 310 V2, 255 V3, 294 V4, 107 V5 and 28 V6 cuts. No wire lies on
 M1, M8 or M9. The router's last iteration left no marker.
 
 The own comparison (``make eco_checks``) found no component added, removed,
-moved, remastered or turned among 182,336, no difference on a base layer of
+moved, remastered or turned among 180,054, no difference on a base layer of
 the GDS, and exactly the 55 listed nets changed; the layers that changed are
 V1 to M7. The abstract is byte for byte the base's, which is release 1.0's.
 
