@@ -30,6 +30,7 @@ Run    Stage reached            WNS   TNS Hold  Overflow DRC Area, um2
 010    whole sign-off           +85.1 0   +10.6 0        0   33,639
 011    release sign-off         +85.1 0   +10.6 0        0   33,639
 012    base, detailed route     +65.2 0   +9.2  0        0   .
+012    base sign-off, stopped   .     .   .     .        .   .
 013    change in metal          +65.2 0   +9.2  .        0   .
 014    whole sign-off, 1.1      +69.5 0   +4.8  0        0   33,632
 ====== ======================== ===== === ===== ======== === =========
