@@ -33,6 +33,7 @@ Run    Stage reached            WNS   TNS Hold  Overflow DRC Area, um2
 012    base sign-off, stopped   .     .   .     .        .   .
 013    change in metal          +65.2 0   +9.2  .        0   .
 014    whole sign-off, 1.1      +69.5 0   +4.8  0        0   33,632
+015    release sign-off, 1.1    +69.5 0   +4.8  0        0   33,632
 ====== ======================== ===== === ===== ======== === =========
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
