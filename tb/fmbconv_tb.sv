@@ -427,7 +427,6 @@ module fmbconv_tb;
   bit reg_port_busy = 1'b0;
   bit reg_acked = 1'b0;
   longint reg_request_cycle = 0;
-  longint reg_ack_cycle = 0;
   realtime reg_ack_time = 0;
 
   // A four-phase access. The bench drops the request when the register
@@ -454,7 +453,6 @@ module fmbconv_tb;
       if (reg_ack) begin
         reg_acked = 1'b1;
         reg_ack_time = $realtime;
-        reg_ack_cycle = cycle;
         read_data = reg_rdata;
         if (write && address == STATUS && data[3]) stall_cleared();
         break;
@@ -1945,23 +1943,19 @@ module fmbconv_tb;
                      seen[SWEEP_START][1], seen[SWEEP_START][2]));
     end
 
-    // A core reset clears CONFIG_ERROR, OUTPUT_STALLED and the interrupt.
-    layer_leaving_done("tiny", shape);
-    start_held_layer(shape);
+    // A core reset in a stall clears CONFIG_ERROR, OUTPUT_STALLED and the
+    // interrupt. The stall goes on until the reset takes effect.
     refused_start(START | IRQ_ENABLE);
-    expect_status(BUSY | DONE | OUTPUT_STALLED, "START while BUSY");
-    release_last_beat = 1'b1;
-    wait_outputs();
-    release_last_beat = 1'b0;
-    reg_write(WIDTH, 0);
-    reg_write(CONTROL, START | IRQ_ENABLE);
-    expect_status(DONE | CONFIG_ERROR | OUTPUT_STALLED, "before a core reset");
+    error_left_set = 1'b1;
+    start_held_layer(shape);
+    expect_status(BUSY | DONE | CONFIG_ERROR | OUTPUT_STALLED, "a stall with every bit set");
     if (!irq_done) fail("irq_done low before a core reset");
     core_reset_begin();
     repeat (8) @(posedge clk);
     core_reset_end();
     done_left_set = 1'b0;
-    expect_cleared_registers("after a core reset");
+    error_left_set = 1'b0;
+    expect_cleared_registers("after a core reset in a stall");
     if (irq_done) fail("irq_done high after a core reset");
     read_capability(1'b0);
   endtask
