@@ -228,8 +228,9 @@ release 1.1 come last (C rows).
      - bench run ``status``, clear sweep of 24 steps from 2 edges before to 4
        after the held beat, each against the model's table, with the
        deciding edges met (the clear loses at the beat, and at DONE's edge
-       clears bit 3 but not DONE); every run's STATUS reads against the stalls
-       seen at the ports; latency bench run ``wrong_stall_edge``
+       clears bit 3 but not DONE), and a core reset during a stall; every
+       run's STATUS reads against the stalls seen at the ports; latency bench
+       run ``wrong_stall_edge``
    * - C3
      - Software cannot tell the register behaviour of release 1.1 from that
        of 1.0.
