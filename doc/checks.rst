@@ -177,6 +177,40 @@ run ends with ``ROW GATE PASS`` or ``ROW GATE FAIL`` and the counts. With
 ``+row_busy_offset=N`` the check expects the work of a row to end N cycles
 later.
 
+Interrupt and output stall edges
+--------------------------------
+
+``tests/latency/fmb_interrupt_check.sv`` is bound into ``fmb_regs`` in the
+latency bench. At every edge outside core reset it compares ``irq_done``
+after the edge with IRQ_ENABLE and (DONE or CONFIG_ERROR) as they stood
+before it, and it requires OUTPUT_STALLED to set at an edge if and only if
+the edge before was a stall. A stall at an edge in core reset sets nothing.
+The testbench cannot place the edge at which a refused START sets
+CONFIG_ERROR, because nothing else changes at the ports, so this check is the
+only one that sees it. Each run names the events that the check must see
+(``+interrupt_events``, from ``error``, ``done`` and ``stall``, all three by
+default), and a missing event fails the check. A rise of ``irq_done`` is put
+down to the bit that set one edge before it, and a START written as 0x3
+counts as IRQ_ENABLE. With ``+irq_edge_offset=N`` or ``+stall_edge_offset=N``
+the check expects the edge N edges later. In the runs that must see all
+three events it printed ``INTERRUPT PASS`` with these counts:
+
+====== ====== =================== ========== ================ ======================== ============
+Run    Edges  Rises after         Rises      Rises after      OUTPUT_STALLED set       Stall edges
+              CONFIG_ERROR        after DONE IRQ_ENABLE
+====== ====== =================== ========== ================ ======================== ============
+status 26,055 1                   23         25               50                       1,748
+bounds 44,297 37                  15         0                4                        11
+====== ====== =================== ========== ================ ======================== ============
+
+The check was seen to fail on a wrong expectation and on a hand mutant of
+``fmb_regs`` (section How each check was seen to fail). The mutant takes
+CONFIG_ERROR into ``irq_done`` as a refused START sets it, so the interrupt
+rises at the same edge as the bit. On the latency bench's model of it, all
+twelve testbench runs printed BENCH PASS. With DONE taken the same way as
+well, the clear sweep of the ``status`` run failed the mutant ("irq_done fell
+at 0 and rose at 1 from the beat, which no write edge gives in the model").
+
 Mutants that sign-off leaves alive
 ----------------------------------
 
@@ -426,6 +460,19 @@ expected reason.
      - ``+clear_wins`` on the ``done_clear`` run
      - "irq_done stayed high, expected CLEAR_WON" at the two steps that meet
        the end of the layer, 5.75 and 6.25 ns
+   * - ``tests/latency/run.sh``, runs ``wrong_irq_edge`` and
+       ``wrong_stalled_edge``
+     - ``+irq_edge_offset=1`` and ``+stall_edge_offset=1`` on the ``status``
+       run
+     - "INTERRUPT FAIL" at 97 and 53 edges, the first "irq_done is 1 after
+       the edge, expected 0 from IRQ_ENABLE 0, DONE 0, CONFIG_ERROR 1" and
+       "OUTPUT_STALLED set with no stall 2 edges before", with BENCH PASS
+   * - ``tests/latency/run.sh``, runs ``mutant_status`` and ``mutant_bounds``
+     - a copy of the RTL in the build folder with ``fmb_regs``'s
+       ``irq_done`` line changed by sed to take ``start_request &&
+       !shape_legal`` as CONFIG_ERROR
+     - "irq_done is 1 after the edge, expected 0 from IRQ_ENABLE 1, DONE 0,
+       CONFIG_ERROR 0" at 2 and 37 edges, with BENCH PASS
    * - ``tests/c5/run.sh``
      - 415 as the expected ``pixel_cycles`` of the workload, and
        ``+columns=4`` on the ``shapes`` run

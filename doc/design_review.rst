@@ -217,7 +217,10 @@ release 1.1 come last (C rows).
      - bench run ``status`` (a refused START with the interrupt off and on,
        IRQ_ENABLE written over CONFIG_ERROR, each bit cleared alone, every
        change of ``irq_done`` inside its write); bench run ``bounds`` (37
-       refused shapes with IRQ_ENABLE set)
+       refused shapes with IRQ_ENABLE set); latency bench, interrupt check on
+       every edge of the ``status`` and ``bounds`` runs (``irq_done`` one edge
+       after CONFIG_ERROR or DONE sets), runs ``wrong_irq_edge``,
+       ``mutant_status`` and ``mutant_bounds``
    * - C2
      - The host cannot tell whether a layer was held up by the activation
        buffer.
@@ -230,7 +233,8 @@ release 1.1 come last (C rows).
        deciding edges met (the clear loses at the beat, and at DONE's edge
        clears bit 3 but not DONE), and a core reset during a stall; every
        run's STATUS reads against the stalls seen at the ports; latency bench
-       run ``wrong_stall_edge``
+       run ``wrong_stall_edge``; latency bench, interrupt check of the edge at
+       which OUTPUT_STALLED sets in every run, run ``wrong_stalled_edge``
    * - C3
      - Software cannot tell the register behaviour of release 1.1 from that
        of 1.0.

@@ -1,5 +1,5 @@
 // Latency probes on the signals that the specification names for them, and the
-// check of the project rows' clock gates
+// checks of the project rows' clock gates and of the interrupt and stall bits
 
 bind fmb_tap_weights fmb_weight_probe #(
   .EXPAND_COLUMNS(EXPAND_COLUMNS)
@@ -35,6 +35,18 @@ bind fmb_project_array fmb_row_gate_check #(
   .rst(rst),
   .cfg_cout(cfg_cout),
   .operand_load(operand_load)
+);
+
+bind fmb_regs fmb_interrupt_check interrupt_check (
+  .clk(clk),
+  .rst(rst),
+  .irq_enable(irq_enable),
+  .done(done),
+  .config_error(config_error),
+  .irq_done(irq_done),
+  .act_out_valid(act_out_valid),
+  .act_out_ready(act_out_ready),
+  .output_stalled(output_stalled)
 );
 
 bind fmbconv fmb_latency_report latency_report (
