@@ -205,9 +205,10 @@ ci:
 equivalence: $(RESULTS)/4_scan.v
 	$(call run_equivalence,$(RESULTS)/4_scan.v)
 
-# The synthesis of the changed RTL against that RTL. Sign-off's equiv check
-# compares the release's netlist, the base with the change, with this
-# synthesis, so the two proofs join the layout to the changed RTL.
+# A folder's synthesis against its own RTL. Sign-off's equiv check compares
+# the final netlist with this synthesis, so the two proofs join the layout to
+# the RTL: for the release, the base with the change against the changed RTL,
+# and for the base, where sign-off's rtl check does not finish (signoff/pending).
 .PHONY: equivalence_release
 equivalence_release: $(RESULTS)/1_synth.v
 	$(call run_equivalence,$(RESULTS)/1_synth.v)
@@ -255,7 +256,7 @@ test_floorplan_check: $(PLACED_DEF)
 # The build from the RTL to the GDS and the views, then the sign-off command
 # and the project's own checks. Both always run, and the target fails if
 # either does. signoff signs off release 1.1 (the base with the change);
-# signoff_base signs off the base alone.
+# signoff_base signs off the base alone, with the equivalence of its synthesis.
 .PHONY: signoff signoff_base base
 signoff:
 	$(MAKE) synth finish views
@@ -267,7 +268,7 @@ base:
 signoff_base: base
 	@mkdir -p $(BASE_DIR)/logs
 	signoff run signoff/$(DESIGN)_base.toml $(SIGNOFF_ARGS) > $(BASE_DIR)/logs/signoff.log 2>&1; verdict=$$?; \
-	  tail -60 $(BASE_DIR)/logs/signoff.log; $(BASE_MAKE) own_checks; checks=$$?; exit $$((verdict || checks))
+	  tail -60 $(BASE_DIR)/logs/signoff.log; $(BASE_MAKE) own_checks equivalence_release; checks=$$?; exit $$((verdict || checks))
 
 clean:
 	rm -rf $(BUILD_DIR)

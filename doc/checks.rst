@@ -293,6 +293,18 @@ registers it ended with no proof, and with registers paired one to one it
 refused the 62 unused spare flops, which have no partner. Sign-off's rtl check also
 compares the release's netlist with the changed RTL, as for every layout.
 
+On the base, sign-off's rtl check does not come to an end. The products and
+tree sums are listed as retimed, and the check then needs its random cycles
+to move some register that they feed, but those are partial sums that only
+change while a layer runs, and random inputs on the register port seldom
+start one. It stopped with the same error in both whole runs of the base
+(runs/016). In its place, ``make signoff_base`` runs the same two proofs as
+for the release: sign-off's equiv check from the final netlist to the
+base's synthesis, and the equivalence job from that synthesis to the base's
+RTL (EQUIVALENT in 67 s). Given the base's synthesis and release 1.1's RTL,
+the job did not pass: it stopped as INCONCLUSIVE when its 1,536 s search
+budget ran out, without naming the difference.
+
 
 Release 1.1 is made as a metal-only ECO on the routed base layout, which
 keeps release 1.0's function and adds spare cells and revision ties (flow
