@@ -50,7 +50,7 @@ check with 0 faults, clock insertion 289.4 ps and skew 62.2 ps, SLVT share
 and the spare check (every spare as planned, in the finish stage) with its
 test failing on a swapped and on a used spare.
 
-Open: a complete whole sign-off run of the base at the final commit, with
-its record row. Tries 1 and 2 ran alone and completed; try 3 was run beside
-the release's runs to save time, and the memory of the machine (48 GB) does
-not hold two whole runs of this block at once.
+Tries 1 and 2 ran alone and completed; try 3 was run beside the release's
+runs to save time, and the memory of the machine (48 GB) does not hold two
+whole runs of this block at once. The base's whole sign-off at the final
+commit then ran alone, twice, in run 016.

@@ -34,6 +34,8 @@ Run    Stage reached            WNS   TNS Hold  Overflow DRC Area, um2
 013    change in metal          +65.2 0   +9.2  .        0   .
 014    whole sign-off, 1.1      +69.5 0   +4.8  0        0   33,632
 015    release sign-off, 1.1    +69.5 0   +4.8  0        0   33,632
+016 A  base whole sign-off      +69.5 0   +4.8  0        0   33,632
+016 B  base whole sign-off      +69.5 0   +4.8  0        0   33,632
 ====== ======================== ===== === ===== ======== === =========
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
@@ -48,8 +50,10 @@ the flow's reading on route estimates, before the extraction was read back
 
 Runs 012 to 015 make release 1.1: the base with spares (012), the change in
 metal on it (013), and the release's recorded (014) and release (015)
-sign-off. Run 013's figures are the flow's after the change; the base's own
-sign-off is run 012's record.
+sign-off. Run 013's figures are the flow's after the change. The base's own
+whole sign-off ran alone in run 016 (two tries); both ended with the rtl
+check's error on its random cycles, which stands as a pending row (runs/016).
 
-``signoff.csv`` holds the figures of run 014 as the sign-off command wrote
-them with ``--record``; every later run is held to them within 2%.
+``signoff.csv`` holds the figures of run 014 for the release and of run
+016 A for the base, as the sign-off command wrote them with ``--record``;
+every later run is held to them within 2%.
