@@ -36,6 +36,7 @@ Run    Stage reached            WNS   TNS Hold  Overflow DRC Area, um2
 015    release sign-off, 1.1    +69.5 0   +4.8  0        0   33,632
 016 A  base whole sign-off      +69.5 0   +4.8  0        0   33,632
 016 B  base whole sign-off      +69.5 0   +4.8  0        0   33,632
+017    release sign-off, 1.1    +69.5 0   +4.8  0        0   33,632
 ====== ======================== ===== === ===== ======== === =========
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
@@ -53,6 +54,7 @@ metal on it (013), and the release's recorded (014) and release (015)
 sign-off. Run 013's figures are the flow's after the change. The base's own
 whole sign-off ran alone in run 016 (two tries); both ended with the rtl
 check's error on its random cycles, which stands as a pending row (runs/016).
+Run 017 signed the release off again with the final testbench.
 
 ``signoff.csv`` holds the figures of run 014 for the release and of run
 016 A for the base, as the sign-off command wrote them with ``--record``;
