@@ -78,20 +78,22 @@ await() {
 
 declare -A background_pid background_log
 
-# The sign-off groups on the sources share no files with the flow, so they
-# run beside the other steps.
+# The sign-off groups on the sources and the latency bench share no files
+# with the flow, so they run beside the other steps.
 background "sign-off: lock, design, bench, coverage, mutants" signoff_sources
+background "base: sign-off design and bench" signoff_base_sources
+background "latency bench" make latency
 step "base: flow through scan stitching, floorplan check and its failing input, equivalence" make ci
 # The rest of the base's layout and the change run beside the simulations.
 background "release: base routed, change in metal, comparison and its failing inputs, equivalence" release_change
 step "model self-test" python3 -m pytest -q tests/model
-step "latency bench" make latency
 step "testbench at five expand columns" make bench_c5
 step "four-state check after reset" make xcheck
-step "base: sign-off design and bench" signoff_base_sources
 step "base: sign-off early checks on the placed design" signoff_early
 step "base: scan flush of the stitched netlist" make scan_flush FINAL_NET=build/base/results/4_scan.v CHAIN_REPORT=build/base/reports/4_scan_chains.txt
 step "base: scan flush fails on a broken chain" make test_scan_flush
+await "latency bench"
+await "base: sign-off design and bench"
 await "release: base routed, change in metal, comparison and its failing inputs, equivalence"
 await "sign-off: lock, design, bench, coverage, mutants"
 
