@@ -301,9 +301,9 @@ start one. It stopped with the same error in both whole runs of the base
 (runs/016). In its place, ``make signoff_base`` runs the same two proofs as
 for the release: sign-off's equiv check from the final netlist to the
 base's synthesis, and the equivalence job from that synthesis to the base's
-RTL (EQUIVALENT in 67 s). Given the base's synthesis and release 1.1's RTL,
-the job did not pass: it stopped as INCONCLUSIVE when its 1,536 s search
-budget ran out, without naming the difference.
+RTL (proved equal in 67 s). Given the base's synthesis and release 1.1's
+RTL, the job did not pass: it ended without a verdict when its 1,536 s
+search budget ran out, and did not name the difference.
 
 
 Release 1.1 is made as a metal-only ECO on the routed base layout, which

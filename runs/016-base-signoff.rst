@@ -60,14 +60,13 @@ steps. Sign-off's equiv check passed in both tries and proves the final
 netlist equal to the base's synthesis (22,193 registers, 101 outputs, 2,118
 macro inputs). The equivalence job (``make BUILD_DIR=build/base
 equivalence_release``, now part of ``make signoff_base``) proves that
-synthesis equal to the base's RTL::
-
-    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
-    stage eqcheck --config job.yaml: 66.73 s elapsed, 1517324 KiB peak
+synthesis equal to the base's RTL, with ``scan_en`` held at 0, in 67 s and
+1.5 GB (the log lines are in the tool notes, tools/README.rst, section
+Equivalence).
 
 The same job was given the base's synthesis against the changed RTL of
-release 1.1 as a wrong pair, and it did not pass it: it stopped with
-INCONCLUSIVE (exit 2) when its 1,536 s search budget ran out. So the job
+release 1.1 as a wrong pair, and it did not pass it: it ended without a
+verdict, exit status 2, when its 1,536 s search budget ran out. So the job
 fails on that input, but through its budget and not by showing the
 difference. That is too slow for CI, so we did not add it to the tests.
 

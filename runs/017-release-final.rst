@@ -38,7 +38,7 @@ Lines of the report::
 The own checks passed on this build (floorplan check, SLVT share 10.09%,
 clock insertion 289.4 ps and skew 62.2 ps, bus table, scan flush of 16
 chains, four-state check), as did the comparison with the base and the
-equivalence of the changed RTL's synthesis with that RTL (EQUIVALENT in
+equivalence of the changed RTL's synthesis with that RTL (proved equal in
 52 s).
 
 Figures (``runs/figures.py`` on the run's ``report.json``): setup +69.5 ps
