@@ -2,6 +2,7 @@
 # Synthesis: gatesyn. Layout: laypnr. Equivalence: eqcheck.
 
 SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_NAMES  := tools/register_names.py
 # The layout tool's own options and steps, which the flow's scripts call
 # where they are defined
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
@@ -19,6 +20,13 @@ define run_synth
 	  || { tail -30 $(LOGS)/1_synth.log; exit 1; }
 	@grep -h 'FLOW-040\|FLOW-041\|FLOW-042\|PROOF-001' $(LOGS)/1_synth.log | tee $(REPORTS)/synth_excerpt.txt
 	@cat $(LOGS)/1_synth.time
+	REGISTER_NAMES=$(RESULTS)/1_synth_rtl_names.tsv DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(STAGE_TIMER) \
+	  -o $(LOGS)/1_synth_names.time gatesyn $(SYNTH_SCRIPT) > $(LOGS)/1_synth_names.log 2>&1 \
+	  || { tail -30 $(LOGS)/1_synth_names.log; exit 1; }
+	python3 $(SYNTH_NAMES) $(RESULTS)/1_synth_registers.tsv $(RESULTS)/1_synth_rtl_names.tsv \
+	  $(RESULTS)/1_synth.v $(RESULTS)/stages/ladder.txt > $(LOGS)/1_synth_rename.log
+	@cat $(LOGS)/1_synth_rename.log | tee -a $(REPORTS)/synth_excerpt.txt
+	@cat $(LOGS)/1_synth_names.time
 endef
 
 # Layout stage $(1), from flow/$(1).tcl
@@ -69,7 +77,7 @@ endef
 EQUIV_DIR = $(abspath $(realpath $(BUILD_DIR)))/equivalence
 define run_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
-	gatesyn ref --top $(DESIGN) $(foreach lib,$(LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) \
+	gatesyn ref --top $(DESIGN) --names slang $(foreach lib,$(LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/inputs/findings.txt \
 	  -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(LOGS)/equivalence_ref.log 2>&1 \
 	  || { tail -20 $(LOGS)/equivalence_ref.log; exit 1; }
