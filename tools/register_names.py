@@ -8,7 +8,8 @@ synthesis that built NETLIST; NAMES_RECORD is that of the second run of
 tools/synth.tcl, which reads the RTL with the bits of unpacked arrays named
 as sign-off's reader names them. Both name each bit of the RTL by element,
 so a bit's two instance names pair through it. Every register instance of
-NETLIST whose name differs is renamed, in NETLIST, in the stage ladder that
+NETLIST that holds a bit of an array of two or more unpacked dimensions, and
+whose name differs, is renamed, in NETLIST, in the stage ladder that
 guides the equivalence check (LADDER, third column) and in BUILT_RECORD, all
 in place.
 
@@ -62,6 +63,13 @@ def main():
             sys.exit(f'bit {bit} is kept without an instance')
         if old in renames:
             sys.exit(f'instance {old} holds two bits')
+        # Only bits of arrays of two or more unpacked dimensions: the bit's
+        # name by element then has three indexes or more (product[0][1][1][14]).
+        # The other differences of the second run (rows of one-dimensional
+        # arrays joined, the name of a wire that copies a register) are not
+        # the RTL reader's, which names those as the first run does.
+        if len(re.findall(r'\[\d+\]', bit.rsplit('.', 1)[-1])) < 3:
+            new = old
         renames[old] = new
     if len(set(renames.values())) != len(renames):
         sys.exit('two registers would get one name')

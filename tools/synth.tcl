@@ -31,11 +31,9 @@ set_keep_hierarchy -ports fmb_revision
 # counted over the rest (product[0][286]), and joins rows that only constant
 # indexes reach. A second run of this script with REGISTER_NAMES set reads
 # the RTL that way (-arrays bits), builds quickly and writes only its register
-# record; tools/register_names.py then gives every register of the netlist
-# the name that the second run gave the same bit of the RTL. Reading the RTL
-# that way for the whole synthesis renames the same registers, but takes the
-# products as memory rows and built slower logic (doc/flow.rst, section
-# Synthesis).
+# record; tools/register_names.py then gives each register of the netlist
+# that holds a bit of an array of two or more unpacked dimensions the name
+# that the second run gave the same bit (doc/flow.rst, section Synthesis).
 set names_only [expr {[info exists ::env(REGISTER_NAMES)] && $::env(REGISTER_NAMES) ne ""}]
 if {$names_only} {
     read_rtl -top $::env(DESIGN) -arrays bits {*}$::env(RTL_FILES)
