@@ -114,7 +114,7 @@ FLOW_VARS = $(DESIGN) $(THREADS) $(LIB_FILES) $(MACRO_LIB_FILES) $(TECH_LEF) $(S
 LATE_VARS = $(FLOW_VARS) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES) $(RCX_RULES)
 
 $(HASHES)/synth: FORCE
-	$(call hash_inputs,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT),$(FLOW_VARS) $(SYNTH_DONT_USE))
+	$(call hash_inputs,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SYNTH_NAMES),$(FLOW_VARS) $(SYNTH_DONT_USE))
 $(HASHES)/floorplan: FORCE | $(RESULTS)/1_synth.v
 	$(call hash_inputs,$(RESULTS)/1_synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_frozen.tcl flow/power.tcl flow/scan_swap.tcl,$(FLOW_VARS))
 $(HASHES)/place_global: FORCE | $(RESULTS)/2_floorplan.odb
@@ -131,7 +131,7 @@ $(HASHES)/route_global: FORCE | $(RESULTS)/6_cts.odb
 $(HASHES)/route: FORCE | $(RESULTS)/7_route_global.odb
 	$(call hash_inputs,$(RESULTS)/7_route_global.odb $(FLOW_COMMON) flow/route_detail.tcl,$(LATE_VARS))
 $(HASHES)/finish: FORCE | $(RESULTS)/8_route.odb
-	$(call hash_inputs,$(RESULTS)/8_route.odb $(FLOW_COMMON) flow/finish.tcl flow/hold_buffers.tcl flow/spares_check.tcl flow/finish_gds.py,$(LATE_VARS) $(KLAYOUT_TECH) $(CELL_GDS))
+	$(call hash_inputs,$(RESULTS)/8_route.odb $(FLOW_COMMON) flow/finish.tcl flow/hold_buffers.tcl flow/sram_hold.tcl flow/spares_check.tcl flow/finish_gds.py,$(LATE_VARS) $(KLAYOUT_TECH) $(CELL_GDS))
 $(HASHES)/views: FORCE | $(RESULTS)/9_final.odb
 	$(call hash_inputs,$(RESULTS)/9_final.odb $(FLOW_COMMON) flow/views.tcl flow/views_corner.tcl,$(LATE_VARS))
 
@@ -166,7 +166,7 @@ else
 base_layout:
 	$(BASE_MAKE) finish
 $(HASHES)/eco: FORCE base_layout
-	$(call hash_inputs,$(BASE_DIR)/results/9_final.odb $(FLOW_COMMON) flow/eco.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl,$(LATE_VARS))
+	$(call hash_inputs,$(BASE_DIR)/results/9_final.odb $(FLOW_COMMON) flow/eco.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl flow/sram_hold.tcl,$(LATE_VARS))
 $(RESULTS)/9_final.odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v &: $(HASHES)/eco
 	@mkdir -p $(FINAL)
 	$(call run_layout,eco)
@@ -212,6 +212,13 @@ equivalence: $(RESULTS)/4_scan.v
 .PHONY: equivalence_release
 equivalence_release: $(RESULTS)/1_synth.v
 	$(call run_equivalence,$(RESULTS)/1_synth.v)
+
+# The folder's final netlist against its own RTL, directly: for the release,
+# the base with the change against the changed RTL. A wrong pair (the base's
+# final netlist against the changed RTL) must fail: test_equivalence_final.
+.PHONY: equivalence_final test_equivalence_final
+equivalence_final: $(FINAL)/$(DESIGN).v
+	$(call run_equivalence,$(FINAL)/$(DESIGN).v)
 
 # Frozen pins, from the abstract of release 1.0
 .PHONY: pins_frozen

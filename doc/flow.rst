@@ -190,6 +190,16 @@ Once the tree stands, the constraints are read again with
 arrival (see Constraints), and setup and hold are repaired with the slow and
 the fast corner loaded together.
 
+Setup is repaired to a margin of 70 ps (``setup_margin``), after the tree
+and again at global route. Without a margin the repair acts only on paths
+with negative slack, so the slack a layout ends with follows from how far
+its paths happened to fall below zero at each stage: release 1.0's global
+route started with misses and its repair resized 5,969 cells, the base of
+release 1.1 resized 4,874, and a base with new register names but the same
+netlist met the clock at global route by chance, resized none and read
++29.9 ps there against +63.8 ps. With the margin the same base read +89.5 ps
+at global route.
+
 The constraints carry sign-off's derates: 5% on-chip variation on every cell
 and wire, early and late, and 10% on the SRAMs, whose timing views are typical
 only. The flow reads the same file, so its repairs see each path with the
@@ -207,11 +217,42 @@ bank 0, and sign-off read +6.8 ps at the same endpoint, the worst of the
 block. The flow therefore still reads hold up to 2.4 ps optimistic there
 (sign-off's extraction sets the cut layers' resistance itself, 17.2 ohm a
 cut on V1, and with the same setting the flow's extractor stopped on one net
-with too many resistors in a row, so the flow keeps the platform's setting). We want at least 6 ps at
-sign-off, because flat timing at the NPU top reads hold inside a block a few
-picoseconds worse than the block alone (a different slew at the clock port,
-and the top's own derate on the common clock path). The margin is the sum,
-6 + 2.4, rounded up to 8.5 ps, and holds at every endpoint alike.
+with too many resistors in a row, so the flow keeps the platform's setting).
+The aim is at least 6 ps at sign-off, because flat timing at the NPU top
+reads hold inside a block a few picoseconds worse than the block alone (a
+different slew at the clock port, and the top's own derate on the common
+clock path). The margin of the flip-flops is the sum, 6 + 2.4, rounded up to
+8.5 ps.
+
+The SRAM inputs are a class of their own. On the base of release 1.1 (run
+016, try B, commit 85a3e5b) the flow read +9.2 ps at the worst SRAM input,
+the write data bit 57 of line buffer bank 0, and sign-off +4.8 ps, under the
+aim. ``flow/sram_hold.tcl`` lists the flow's hold slack at every SRAM input
+pin on the last extraction of the route stage (``reports/9_sram_hold.txt``),
+and ``checks/hold_compare.py`` sets it beside sign-off's fast-corner slack
+at the same pins (the table ``timing/func/FF/sta.tsv`` in sign-off's
+folder). On that build, over the pins that sign-off read under 30 ps:
+
+=========== ===== ================ =============== ====================
+Kind        Pins  Pins under 30 ps Median flow -   Largest flow -
+                                   sign-off (ps)   sign-off (ps)
+=========== ===== ================ =============== ====================
+Write data  1,902 345              2.7             6.7
+Address     156   64               2.9             6.8
+Control     40    15               2.8             5.5
+=========== ===== ================ =============== ====================
+
+The cause of the larger difference was not isolated. The SRAM inputs
+differ from the flip-flops in that their data comes over long wires and many
+cuts to pins on the macros' west edges, and the cuts' resistance is where the
+two extractions differ. Their margin is 6 + 6.8, rounded
+up to 13 ps (``sram_hold_margin`` in ``flow/settings.tcl``). OpenROAD's hold
+repair takes one margin for all endpoints, so once the tree stands the flow
+puts the difference, 4.5 ps, on the SRAMs' clock pins as hold uncertainty in
+its own reading of the constraints (``read_constraints`` in
+``flow/load.tcl``): 14.5 ps there against the constraints' 10 ps. Repair,
+the route stage's floor of 8.4 ps and the reports all see it; sign-off and
+the timing views read the constraints as they are.
 
 Register copies. Several wide registers are copied whole from one clock
 gate's group into another's with no logic between: the window's five fill
@@ -306,6 +347,27 @@ edge. The base has 32 clusters, 960 spare cells (1.5% of the 62,363
 synthesized cells) and 160 tie cells. ``reports/3_spares.txt`` lists each
 cluster with its place and purpose, and the farthest cell from any centre
 (49.4 um in the base).
+
+The clusters cost setup on the multiplier paths. On the base of release
+1.1 (commit 85a3e5b) the same first global placement, legalized once with
+the clusters and once without them, read at placement (ideal clocks, the
+worst path of each group):
+
+==================================== ============= ================ ==============
+Paths                                Release 1.0   Base, clusters   Base, none
+==================================== ============= ================ ==============
+Active weights to products           +51.7 ps      +47.6 ps         +63.8 ps
+Operand bytes to products            +58.6 ps      +55.1 ps         +76.1 ps
+Products to tree sums                +63.5 ps      +58.4 ps         +62.2 ps
+==================================== ============= ================ ==============
+
+The grid clusters stand at the mean position of the densest cells, in the
+expand array, and their legalization pushes its cells apart. Keeping each
+cluster's box free by a placement blockage through a second global placement
+was tried and did not recover it (+41.7 and +54.3 ps on the first two rows,
+from a placement that came out different elsewhere too), so the clusters
+stay as they are, and the setup margin after the tree (section Clock tree)
+takes up the loss.
 
 Every input of a combinational spare is tied low, 16 pins to a ``TIELOx1``
 of its own cluster, and every output is left open. The cells of a cluster
@@ -435,7 +497,8 @@ a hash of them for each stage in ``build/fmbconv/hashes``.
 ============== ============================ ===================================================
 Target         Script                       Result
 ============== ============================ ===================================================
-synth          ``tools/synth.tcl``          ``1_synth.v``
+synth          ``tools/synth.tcl``,         ``1_synth.v`` with the registers named as the
+               ``tools/register_names.py``  RTL reader names them (section Synthesis)
 floorplan      ``flow/floorplan.tcl``       ``2_floorplan.odb``, ``.def``: outline, macros,
                                             pins, taps, power grid, scan flops
 place_global   ``flow/place_global.tcl``    ``3_place_global.odb``
@@ -477,6 +540,49 @@ finish         ``flow/eco.tcl``             ``10_eco_edit.def``: spares and revi
 The layout stages run with eight threads, pinned to the machine's last eight
 cores, and each stage's elapsed time and peak memory go to
 ``build/fmbconv/logs/STAGE.time``.
+
+Synthesis
+---------
+
+Synthesis (``tools/synth.tcl``) keeps every register of the RTL under its
+name and polarity. Sign-off's rtl check pairs the registers of the layout's
+netlist with those of its own reading of the RTL by name, and that reader
+names the bits of an unpacked array by the first index and the bit counted
+over the rest, with rows that only constant indexes reach joined: the
+expand array's ``product[0][1][1][14]`` is ``product[0][286]`` there (the
+first element takes the highest bits), and the rows of the ring-head partial
+sums become one row. Synthesis names such bits by element. Until release
+1.1, the 1,380 products and tree sums therefore had no partner by name, the
+rtl check rested the registers they feed on random cycles, and it needed a
+``[[retimed]]`` entry on the base, where its random cycles then moved none
+of those registers (runs/016).
+
+The synthesis step now runs the synthesis tool twice. The first run builds
+the netlist and writes its register record (the instance of every bit of the
+RTL). The second reads the RTL with the bits of unpacked arrays named by the
+first index and the counted bit, builds at low effort and writes only its
+record; both runs keep the same registers under the same design rules.
+``tools/register_names.py`` pairs the two records bit by bit and renames the
+first run's registers that hold bits of arrays of two or more unpacked
+dimensions, in the netlist and in the stage list that guides the
+equivalence job: the 1,152 products and 228 tree sums, 1,380 of 22,186 bits
+on the base. It stops on any bit, fate or name that does not pair, and its
+test (``tests/register_names/run.sh``) shows it stopping on six bad inputs.
+The netlist is otherwise the first run's, cell for cell.
+
+The second run also joins the rows of one-dimensional arrays and names some
+registers after a wire that copies them. Those names are not the reader's: a
+netlist with all of the second run's names failed sign-off's rtl check, with
+the ring-head partial sums' rows (384 registers) paired with the wrong bits,
+while the products and tree sums paired by name. So only the bits of
+multi-dimensional arrays are renamed.
+
+A synthesis that reads the RTL that way from the start gives the same
+names, but its build came out slower on the base: the estimate missed the
+clock by 25 ps against 15 ps, and the route stage read +28.8 ps of setup
+against +65.2 ps, with every datapath group 40 to 65 ps worse (a scratch
+build of the base at commit 6c0be4b with only that change, before the setup
+margin of section Clock tree).
 
 Routing
 -------

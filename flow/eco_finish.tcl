@@ -101,6 +101,8 @@ foreach corner $corners {
     }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_eco_limits.txt
+source flow/sram_hold.tcl
+report_sram_hold $reports/10_eco_sram_hold.txt
 
 # Gate
 # The change must leave setup met and hold at the route stage's floor.

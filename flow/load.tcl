@@ -78,6 +78,16 @@ proc read_constraints {} {
     }
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
+        # The SRAM inputs have a hold margin of their own (doc/flow.rst,
+        # section Clock tree): the difference to the margin of the other
+        # endpoints goes on the SRAMs' clock pins as hold uncertainty, in the
+        # flow's reading only. The timing views keep the constraints as they
+        # are (SIGNOFF_MODE is set there).
+        if {![info exists ::SIGNOFF_MODE]} {
+            set memory_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+            set extra [expr {$::sram_hold_margin - $::hold_margin}]
+            set_clock_uncertainty -hold [expr {$::clock_hold_uncertainty + $extra}] $memory_clocks
+        }
     }
 }
 

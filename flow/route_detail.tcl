@@ -35,6 +35,8 @@ detailed_route -output_drc $reports/8_route_drc_first.rpt {*}$route_options
 # again. The new wires move a few other paths, so the round repeats until the
 # worst hold on the extracted wires reaches route_hold_floor.
 file delete -force $reports/8_route_drc.rpt
+# The finish stage reads the extraction of the last round.
+file delete -force {*}[glob -nocomplain $results/8_route_*.spef]
 for {set round 1} {1} {incr round} {
     extract_wires $results/8_route_$round.spef
     read_constraints

@@ -70,7 +70,18 @@ set clock_max_skew 40
 # Sign-off reads clock slew at TT (at most 60 ps) about 13% above the flow's
 # extraction, and TT is 0.8 of SS here, so the tree is bounded at 62 ps at SS.
 set clock_max_slew 62
+# Setup is repaired to a margin once the tree stands (doc/flow.rst, section
+# Clock tree): without one, repair acts only where slack is negative, and a
+# layout that happens to meet the clock keeps whatever slack it has.
+set setup_margin 70
 set hold_margin 8.5
+# The SRAM data, address and control inputs: 6 ps at sign-off plus 6.8 ps, the
+# largest amount by which the flow read such a pin's hold better than sign-off
+# on the base of release 1.1 (doc/flow.rst, section Clock tree)
+set sram_hold_margin 13
+# The hold uncertainty of both clocks in the constraints, to which the SRAM
+# margin adds on the SRAMs' clock pins
+set clock_hold_uncertainty 10
 set copy_min_bits 32
 set copy_max_buffers 4
 set copy_lead 10
@@ -91,4 +102,4 @@ set route_setup_floor 40
 # Sign-off target of 6 ps plus the 2.4 ps by which the flow reads hold
 # optimistic at the worst endpoint (doc/flow.rst, section Clock tree)
 set route_hold_floor 8.4
-set route_hold_rounds 3
+set route_hold_rounds 6
