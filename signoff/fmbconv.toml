@@ -73,17 +73,6 @@ what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no writable register field lies above bit 23; the port keeps the full 32-bit width of the NPU register bus"
 
-# Synthesis names the expand array's products and tree sums by all four
-# array indexes, where the reader of the RTL folds the inner ones into the bit
-# (product[0][1][1][14] against product[0][286]), so these 1,380 bits find no
-# partner by name. The equivalence job proves the stitched netlist equal to
-# the RTL, and the registers they feed rest on the random runs. Release 1.0
-# passed without this entry. With the 64 spare flops, which have no partner
-# either, the check asks for it.
-[[retimed]]
-registers = ["u_expand_array.product*", "u_expand_array.tree_sum*"]
-reason = "synthesis names these registers by all four array indexes; the equivalence job proves the netlist equal to the RTL"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -87,6 +87,7 @@ step "base: flow through scan stitching, floorplan check and its failing input, 
 # The rest of the base's layout and the change run beside the simulations.
 background "release: base routed, change in metal, comparison and its failing inputs, equivalence" release_change
 step "model self-test" python3 -m pytest -q tests/model
+step "register renaming of the synthesis stops on bad inputs" tests/register_names/run.sh
 step "testbench at five expand columns" make bench_c5
 step "four-state check after reset" make xcheck
 step "base: sign-off early checks on the placed design" signoff_early
