@@ -46,26 +46,41 @@ proc inverted {name} {
     return $net
 }
 
-# Net of the same value nearest to a place, along buffers only
+# Net of the same value nearest to a place, along the buffers and inverters
+# that repair put on it. A net's distance is that of its nearest pin, driver
+# or reader, since the router joins a new reader to the net's nearest wire;
+# only nets behind an even number of inverters carry the same value. (Until
+# release 1.1 only buffers were followed and only the driver's place
+# counted. On the base of release 1.2 that took a reset copy whose pins stood
+# about 155 um from the patch, and the added wire broke the slew limit at
+# its readers.)
 proc nearest_copy {net x y} {
     set best $net
     set best_distance -1
-    set queue [list $net]
+    set queue [list [list $net 0]]
+    set seen [dict create]
     while {[llength $queue]} {
-        set queue [lassign $queue current]
+        set queue [lassign $queue item]
+        lassign $item current inverted
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
         foreach iterm [$current getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isOutputSignal]} {
+            set master [[$inst getMaster] getName]
+            if {!$inverted} {
                 lassign [inst_centre $inst] ix iy
                 set distance [expr {abs($ix - $x) + abs($iy - $y)}]
                 if {$best_distance < 0 || $distance < $best_distance} {
                     set best $current
                     set best_distance $distance
                 }
-            } elseif {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            }
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend queue [$output getNet]
+                        lappend queue [list [$output getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]]
                     }
                 }
             }
