@@ -77,7 +77,7 @@ endef
 EQUIV_DIR = $(abspath $(realpath $(BUILD_DIR)))/equivalence
 define run_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
-	gatesyn ref --top $(DESIGN) --names slang $(foreach lib,$(LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) \
+	gatesyn ref --top $(DESIGN) $(foreach lib,$(LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/inputs/findings.txt \
 	  -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(LOGS)/equivalence_ref.log 2>&1 \
 	  || { tail -20 $(LOGS)/equivalence_ref.log; exit 1; }
