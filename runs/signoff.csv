@@ -18,16 +18,16 @@ fmbconv,wire_length_um,740754
 fmbconv_base,bench_expand_columns,4
 fmbconv_base,bench_pixel_cycles,512
 fmbconv_base,bench_tile_cycles,33215
-fmbconv_base,cell_area_um2,13540.4
+fmbconv_base,cell_area_um2,13692.3
 fmbconv_base,core_area_um2,59549.9
 fmbconv_base,die_area_um2,61849.1
 fmbconv_base,excepted_endpoints,292
 fmbconv_base,exceptions,8
-fmbconv_base,hold_slack_ns,0.004757
+fmbconv_base,hold_slack_ns,0.01019
 fmbconv_base,max_delays_ns,0.909
 fmbconv_base,period_ns,0.909
-fmbconv_base,power_mw,138.892
-fmbconv_base,setup_slack_ns,0.069546
+fmbconv_base,power_mw,140.611
+fmbconv_base,setup_slack_ns,0.099457
 fmbconv_base,synth_cells,62343
-fmbconv_base,timed_endpoints,93654
-fmbconv_base,wire_length_um,740020
+fmbconv_base,timed_endpoints,93674
+fmbconv_base,wire_length_um,784671
