@@ -214,9 +214,9 @@ equivalence_release: $(RESULTS)/1_synth.v
 	$(call run_equivalence,$(RESULTS)/1_synth.v)
 
 # The folder's final netlist against its own RTL, directly: for the release,
-# the base with the change against the changed RTL. A wrong pair (the base's
-# final netlist against the changed RTL) must fail: test_equivalence_final.
-.PHONY: equivalence_final test_equivalence_final
+# the base with the change against the changed RTL. It has found no verdict
+# within minutes so far, so no test runs it (README, Status).
+.PHONY: equivalence_final
 equivalence_final: $(FINAL)/$(DESIGN).v
 	$(call run_equivalence,$(FINAL)/$(DESIGN).v)
 

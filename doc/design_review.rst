@@ -9,7 +9,8 @@ the architecture are reviewed the same way and added at the end (A rows).
 Gaps in verification found after the RTL freeze follow them (V rows). Since
 the RTL is frozen, their fix is a stated rule or a test. Faults of method in
 the layout found after the first sign-off follow (P rows), and the items of
-release 1.1 come last (C rows).
+release 1.1 follow (C rows). The weak points of release 1.1's sign-off,
+read as a hand-off, come last (D rows); release 1.2 fixes them.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +271,35 @@ release 1.1 come last (C rows).
        alone (flow document, sections Spare cells and Metal-only change).
      - runs/012 (base), runs/013 (the change and its comparison with the
        base), runs/014 and runs/015 (release 1.1)
+   * - D1
+     - The rtl check's ``[[retimed]]`` entry for the expand array's products
+       and tree sums was not true: nothing moved them, synthesis only named
+       them by element where sign-off's RTL reader names them by the first
+       index and the counted bit. The check then rested 1,402 points of the
+       release on random cycles and ended in an error on the base (run 016).
+     - high
+     - Synthesis renames those 1,380 registers to the reader's names
+       (flow document, section Synthesis); both configurations lose the
+       entry, and the spare flops need none.
+     - run 018 (the base's whole sign-off, rtl check), run 019 (release
+       1.2); ``tests/register_names/run.sh``
+   * - D2
+     - Hold at FF was +4.8 ps at a line buffer's write data, under the
+       6 ps aim, because the flow read the SRAM inputs up to 6.8 ps better
+       than sign-off, against 2.4 ps at the flip-flops.
+     - medium
+     - The SRAM inputs have a hold margin of their own, 13 ps, derived from
+       that difference pin by pin (flow document, section Clock tree).
+     - runs 018 and 019, hold at FF; ``reports/9_sram_hold.txt`` with
+       ``checks/hold_compare.py``
+   * - D3
+     - Setup fell from +85.1 ps (release 1.0) to +69.5 ps (the base) with
+       the same function, and no record said why.
+     - medium
+     - The spare clusters cost the multiplier paths 16 to 21 ps at
+       placement (flow document, section Spare cells), and setup repair
+       acted only on negative slack, so the final slack was left to chance.
+       Setup is now repaired to a margin of 70 ps after the tree and at
+       global route (section Clock tree).
+     - runs 018 and 019, setup at SS; runs/018 names the worst paths of
+       release 1.0 and of both bases

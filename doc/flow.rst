@@ -343,10 +343,12 @@ and ``irq_done``) and one at the mean position of the register block's cells
 outside the rclk front end. Then, while any cell is more than 50 um
 (Manhattan) from every centre, a cluster is added at the farthest such cell;
 these fill the pin channels between the SRAMs and the strip along the north
-edge. The base has 32 clusters, 960 spare cells (1.5% of the 62,363
-synthesized cells) and 160 tie cells. ``reports/3_spares.txt`` lists each
-cluster with its place and purpose, and the farthest cell from any centre
-(49.4 um in the base).
+edge. The base of release 1.2 has 37 clusters, 1,110 spare cells (1.8% of
+the 62,343 synthesized cells) and 185 tie cells; the base of release 1.1
+had 32 clusters, 960 spares and 160 ties, since the clusters follow the
+placement. ``reports/3_spares.txt`` lists each cluster with its place and
+purpose, and the farthest cell from any centre (46.7 um in the base of
+release 1.2, 49.4 um in that of 1.1).
 
 The clusters cost setup on the multiplier paths. On the base of release
 1.1 (commit 85a3e5b) the same first global placement, legalized once with
@@ -414,8 +416,12 @@ cell is added, removed, moved, resized or turned, and fill, decap and taps
 stay. Every input of the patch is found by name, as the inverted output of a
 register (the scan flops have ``QN`` alone) or the net of a port, so the
 script holds for any rebuild of the base. Where a patch needs the core reset
-or ``act_out_ready``, it takes the copy along that net's buffers nearest to
-the patch. Each spare is the nearest unused one of its kind.
+or ``act_out_ready``, it takes the copy of that net, along its buffers and
+pairs of inverters, whose nearest pin stands nearest to the patch. Until
+release 1.1 only buffers were followed and only a copy's driver counted; on
+the base of release 1.2 that gave a reset copy whose pins stood about 155 um
+from the patch, and the new wire broke the slew limit (runs/019). Each spare
+is the nearest unused one of its kind.
 
 The patch, with the register names of the RTL:
 

@@ -17,6 +17,17 @@ move with the layout.
 
 .. include:: integration/source.rst
 
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function and ports; a driver sees nothing
+new, and the version field still reads 2. Its base layers are new, so the
+GDS, the netlist, the parasitics and the timing models are new, while the
+abstract is still release 1.0's file, byte for byte. Inside the block, hold
+at the fast corner is at least 10 ps (it was 4.8 ps at an SRAM input in
+release 1.1) and setup at the slow corner at least 99 ps; the tables below
+give the figures of the build they were made from.
+
 Release 1.1
 -----------
 
@@ -36,7 +47,7 @@ the same layers, so the top keeps its floorplan and its wiring to the block.
 The GDS, the netlist, the parasitics and the timing models are new.
 
 The change was made in the block's metal alone, on spare cells that the base
-layout of release 1.1 carries: 32 clusters of 30 cells (inverters, NAND,
+layout carries: in release 1.2, 37 clusters of 30 cells (inverters, NAND,
 NOR, AND-OR and OR-AND gates, XOR, two buffer strengths and two scan flops)
 spread over the logic band, beside each interface's ports and beside the
 register block, and a pair of tie cells for each version bit. The spare
