@@ -2,19 +2,19 @@ name,figure,value
 fmbconv,bench_expand_columns,4
 fmbconv,bench_pixel_cycles,512
 fmbconv,bench_tile_cycles,33215
-fmbconv,cell_area_um2,13540.4
+fmbconv,cell_area_um2,13692.3
 fmbconv,core_area_um2,59549.9
 fmbconv,die_area_um2,61849.1
 fmbconv,excepted_endpoints,292
 fmbconv,exceptions,8
-fmbconv,hold_slack_ns,0.004757
+fmbconv,hold_slack_ns,0.01038
 fmbconv,max_delays_ns,0.909
 fmbconv,period_ns,0.909
-fmbconv,power_mw,138.894
-fmbconv,setup_slack_ns,0.069546
+fmbconv,power_mw,140.613
+fmbconv,setup_slack_ns,0.098944
 fmbconv,synth_cells,61864
-fmbconv,timed_endpoints,93658
-fmbconv,wire_length_um,740754
+fmbconv,timed_endpoints,93678
+fmbconv,wire_length_um,785250
 fmbconv_base,bench_expand_columns,4
 fmbconv_base,bench_pixel_cycles,512
 fmbconv_base,bench_tile_cycles,33215
