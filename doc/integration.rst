@@ -25,7 +25,7 @@ new, and the version field still reads 2. Its base layers are new, so the
 GDS, the netlist, the parasitics and the timing models are new, while the
 abstract is still release 1.0's file, byte for byte. Inside the block, hold
 at the fast corner is at least 10 ps (it was 4.8 ps at an SRAM input in
-release 1.1) and setup at the slow corner at least 99 ps; the tables below
+release 1.1) and setup at the slow corner +98.9 ps; the tables below
 give the figures of the build they were made from.
 
 Release 1.1

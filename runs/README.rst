@@ -37,6 +37,10 @@ Run    Stage reached            WNS   TNS Hold  Overflow DRC Area, um2
 016 A  base whole sign-off      +69.5 0   +4.8  0        0   33,632
 016 B  base whole sign-off      +69.5 0   +4.8  0        0   33,632
 017    release sign-off, 1.1    +69.5 0   +4.8  0        0   33,632
+018    base 1.2, detailed route +92.6 0   +10.4 0        0   33,896
+018    base 1.2 whole sign-off  +99.5 0   +10.2 0        0   33,896
+019    change in metal, 1.2     +92.6 0   +10.4 .        0   .
+019    whole sign-off, 1.2      +98.9 0   +10.4 0        0   33,896
 ====== ======================== ===== === ===== ======== === =========
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
@@ -56,6 +60,12 @@ whole sign-off ran alone in run 016 (two tries); both ended with the rtl
 check's error on its random cycles, which stands as a pending row (runs/016).
 Run 017 signed the release off again with the final testbench.
 
-``signoff.csv`` holds the figures of run 014 for the release and of run
-016 A for the base, as the sign-off command wrote them with ``--record``;
+Runs 018 to 020 make release 1.2: a new base with the registers named as
+sign-off's RTL reader names them, a hold margin of its own for the SRAM
+inputs and setup repaired to a margin (018), and the change of release 1.1
+made on it in metal, signed off with ``--record`` (019) and ``--release``
+(020).
+
+``signoff.csv`` holds the figures of run 019 for the release and of run
+018 for the base, as the sign-off command wrote them with ``--record``;
 every later run is held to them within 2%.
