@@ -101,4 +101,16 @@ the changed RTL directly (``make equivalence_final``): after its 1,800 s
 budget it ended without a verdict (2,812 registers without a partner), so
 the two proofs still chain through the changed RTL's synthesis.
 
-RUN020
+Run 020 (``signoff run signoff/fmbconv.toml --release`` in the same folder,
+at commit f4f421e, which adds only the recorded figures and documents) took
+52 minutes (19:51 to 20:43 UTC)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 6 s
+    PASS  rtl          7 of 7 items passed, 3064 s
+            note: not a full proof: 1416 of 68745 compare points rest on 20000
+            random cycles (...)
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fmbconv: 31 passed; not applicable: antenna, levels, faults
+
+``report.json`` says ``"release": true``. The figures equal run 019's.

@@ -41,6 +41,7 @@ Run    Stage reached            WNS   TNS Hold  Overflow DRC Area, um2
 018    base 1.2 whole sign-off  +99.5 0   +10.2 0        0   33,896
 019    change in metal, 1.2     +92.6 0   +10.4 .        0   .
 019    whole sign-off, 1.2      +98.9 0   +10.4 0        0   33,896
+020    release sign-off, 1.2    +98.9 0   +10.4 0        0   33,896
 ====== ======================== ===== === ===== ======== === =========
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
