@@ -195,10 +195,11 @@ and again at global route. Without a margin the repair acts only on paths
 with negative slack, so the slack a layout ends with follows from how far
 its paths happened to fall below zero at each stage: release 1.0's global
 route started with misses and its repair resized 5,969 cells, the base of
-release 1.1 resized 4,874, and a base with new register names but the same
-netlist met the clock at global route by chance, resized none and read
-+29.9 ps there against +63.8 ps. With the margin the same base read +89.5 ps
-at global route.
+release 1.1 resized 4,874, and a first base of release 1.2 (the same
+netlist with new register names, and the SRAM hold margin below) met the
+clock at global route by chance, resized none and read +29.9 ps there
+against +63.8 ps. With the margin the same base read +89.5 ps at global
+route.
 
 The constraints carry sign-off's derates: 5% on-chip variation on every cell
 and wire, early and late, and 10% on the SRAMs, whose timing views are typical
