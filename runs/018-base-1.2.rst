@@ -98,8 +98,9 @@ by only 3.5 to 4.1 ps between 1.0 and the base, and the same base legalized
 without its spare clusters read 16 to 21 ps better on them (doc/flow.rst,
 section Spare cells). Setup repair then acted only on negative slack, so
 the final slack depended on how far each layout's paths happened to fall
-below zero: a base with only new register names met the clock at global
-route by chance, resized nothing and read +29.9 ps there.
+below zero: a first base of release 1.2, with new register names and the
+SRAM hold margin but no setup margin, met the clock at global route by
+chance, resized nothing and read +29.9 ps there.
 
 Fixes: setup is repaired to a margin of 70 ps after the tree and at global
 route. Keeping the clusters' boxes free through a second global placement
