@@ -145,8 +145,13 @@ sums (216), the project array's products (96), ring-head partial sums (94),
 and the requantizers' multiply stages and outputs (``low_2`` and ``high_2``
 of both, 116; ``scaled_5``, 13; ``out_value``, 8). All are multiplier and
 adder-tree cones; the names are not the cause. A full proof was the aim and
-was not reached. A synthesis that leaves out rewrites that are hard to
-prove might reach it, but needs another base and was not tried.
+was not reached. A synthesis that leaves out rewrites that are hard to prove
+(the synthesis tool's provable setting) was tried on the base's synthesized
+netlist alone, with sign-off's rtl check on a scratch configuration whose
+DEF is that netlist's floorplan (1,298 s): 1,398 of 68,705 points still
+rested on random cycles, the same multiplier and adder-tree registers. The
+netlist's form is therefore not what leaves them undecided, and no change
+of synthesis that was tried removes them.
 
 Figures (``runs/figures.py``)::
 
