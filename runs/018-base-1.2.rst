@@ -64,10 +64,10 @@ Total               2,476                 4,223
 =================== ===================== ==========
 
 The total grew by 1,747. Setup is now repaired to a margin (next section),
-which swapped 4,177 cells to SLVT and sized up 2,956 at global route, and
-faster cells shorten the short paths too: the first extraction after
-detailed routing read -11.1 ps of hold, and three rounds of repair brought it
-to +10.4 ps.
+which swapped 4,177 cells to SLVT and sized up 2,956 at global route; faster
+cells shorten the short paths too, which is the likely cause, though no run
+isolated it. The first extraction after detailed routing read -11.1 ps of
+hold, and three rounds of repair brought it to +10.4 ps.
 
 Setup (D3)
 ----------
