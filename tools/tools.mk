@@ -67,22 +67,28 @@ define run_gds_merge
 	@cat $(LOGS)/gds.time
 endef
 
-# Equivalence of netlist $(1) with the RTL
+# Equivalence of netlist $(1) with the RTL, in folder $(2) of the build folder
 # The checker refuses symbolic links and inputs in its own folder, so it runs
 # in the resolved build folder with its inputs one level down. Scan outputs go
 # from both sides and scan_en is held at 0; with two clocks the glitch and
 # crossing rule is off. Both resets are held for four cycles, which covers
 # their synchronizers, and registers without a reset (the datapath storage)
-# may power up to any value.
-EQUIV_DIR = $(abspath $(realpath $(BUILD_DIR)))/equivalence
+# may power up to any value. With $(3), the register record of the synthesis
+# that built the netlist, the job's copies of the netlist and of the stage
+# ladder name the renamed registers by element again, as the reference does,
+# and the spare flops that the change took (list $(4), if given) by the
+# registers they hold (tools/equivalence_names.py); only names change.
+EQUIV_ROOT = $(abspath $(realpath $(BUILD_DIR)))
 define run_equivalence
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+	rm -rf $(EQUIV_ROOT)/$(2) && mkdir -p $(EQUIV_ROOT)/$(2)/inputs
 	gatesyn ref --top $(DESIGN) $(foreach lib,$(LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) \
-	  --remove-port scan_out --findings $(EQUIV_DIR)/inputs/findings.txt \
-	  -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(LOGS)/equivalence_ref.log 2>&1 \
-	  || { tail -20 $(LOGS)/equivalence_ref.log; exit 1; }
-	tools/remove_port.py $(1) $(DESIGN) scan_out $(EQUIV_DIR)/inputs/netlist.v
-	cp -r $(RESULTS)/stages $(EQUIV_DIR)/inputs/stages
+	  --remove-port scan_out --findings $(EQUIV_ROOT)/$(2)/inputs/findings.txt \
+	  -o $(EQUIV_ROOT)/$(2)/inputs/reference.v $(RTL_FILES) > $(LOGS)/$(2)_ref.log 2>&1 \
+	  || { tail -20 $(LOGS)/$(2)_ref.log; exit 1; }
+	tools/remove_port.py $(1) $(DESIGN) scan_out $(EQUIV_ROOT)/$(2)/inputs/netlist.v
+	cp -r $(RESULTS)/stages $(EQUIV_ROOT)/$(2)/inputs/stages
+	$(if $(3),python3 tools/equivalence_names.py $(3) $(RESULTS)/stages/ladder.txt \
+	  $(EQUIV_ROOT)/$(2)/inputs/netlist.v $(EQUIV_ROOT)/$(2)/inputs/netlist.v $(EQUIV_ROOT)/$(2)/inputs/stages/ladder.txt $(4))
 	@{ echo "input_paths:"; \
 	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
 	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
@@ -102,8 +108,8 @@ define run_equivalence
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: equivalence.json"; \
-	  echo "log_file: equivalence.log"; } > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(STAGE_TIMER) -o equivalence.time eqcheck --config job.yaml > equivalence.out 2>&1; \
+	  echo "log_file: equivalence.log"; } > $(EQUIV_ROOT)/$(2)/job.yaml
+	cd $(EQUIV_ROOT)/$(2) && $(STAGE_TIMER) -o equivalence.time eqcheck --config job.yaml > equivalence.out 2>&1; \
 	  status=$$?; tail -5 equivalence.out; cat equivalence.time; exit $$status
 endef
 comma := ,
