@@ -203,22 +203,31 @@ ci:
 	$(BASE_MAKE) equivalence
 
 equivalence: $(RESULTS)/4_scan.v
-	$(call run_equivalence,$(RESULTS)/4_scan.v)
+	$(call run_equivalence,$(RESULTS)/4_scan.v,equivalence)
 
 # A folder's synthesis against its own RTL. Sign-off's equiv check compares
 # the final netlist with this synthesis, so the two proofs join the layout to
 # the RTL: for the release, the base with the change against the changed RTL,
-# and for the base, where sign-off's rtl check does not finish (signoff/pending).
+# and for the base, the base's layout against its RTL.
 .PHONY: equivalence_release
 equivalence_release: $(RESULTS)/1_synth.v
-	$(call run_equivalence,$(RESULTS)/1_synth.v)
+	$(call run_equivalence,$(RESULTS)/1_synth.v,equivalence)
 
 # The folder's final netlist against its own RTL, directly: for the release,
-# the base with the change against the changed RTL. It has found no verdict
-# within minutes so far, so no test runs it (README, Status).
+# the base with the change against the changed RTL. The release's netlist
+# comes from the base's synthesis and holds two of the changed RTL's
+# registers in spare flops (10_eco_registers.txt); the job's copy of it names
+# those and the renamed array bits as the reference does.
+ifeq ($(LAYOUT),eco)
+FINAL_RECORD        := $(BASE_RESULTS)/1_synth_registers.tsv
+FINAL_ECO_REGISTERS := $(RESULTS)/10_eco_registers.txt
+else
+FINAL_RECORD        := $(RESULTS)/1_synth_registers.tsv
+FINAL_ECO_REGISTERS :=
+endif
 .PHONY: equivalence_final
 equivalence_final: $(FINAL)/$(DESIGN).v
-	$(call run_equivalence,$(FINAL)/$(DESIGN).v)
+	$(call run_equivalence,$(FINAL)/$(DESIGN).v,equivalence_final,$(FINAL_RECORD),$(FINAL_ECO_REGISTERS))
 
 # Frozen pins, from the abstract of release 1.0
 .PHONY: pins_frozen
@@ -262,8 +271,9 @@ test_floorplan_check: $(PLACED_DEF)
 # Sign-off
 # The build from the RTL to the GDS and the views, then the sign-off command
 # and the project's own checks. Both always run, and the target fails if
-# either does. signoff signs off release 1.1 (the base with the change);
-# signoff_base signs off the base alone, with the equivalence of its synthesis.
+# either does. signoff signs off the release (the base with the change);
+# signoff_base signs off the base alone, with the equivalence of its synthesis
+# and of its final netlist.
 .PHONY: signoff signoff_base base
 signoff:
 	$(MAKE) synth finish views
@@ -275,7 +285,7 @@ base:
 signoff_base: base
 	@mkdir -p $(BASE_DIR)/logs
 	signoff run signoff/$(DESIGN)_base.toml $(SIGNOFF_ARGS) > $(BASE_DIR)/logs/signoff.log 2>&1; verdict=$$?; \
-	  tail -60 $(BASE_DIR)/logs/signoff.log; $(BASE_MAKE) own_checks equivalence_release; checks=$$?; exit $$((verdict || checks))
+	  tail -60 $(BASE_DIR)/logs/signoff.log; $(BASE_MAKE) own_checks equivalence_release equivalence_final; checks=$$?; exit $$((verdict || checks))
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -289,12 +299,14 @@ include checks/checks.mk
 include checks/eco.mk
 
 # The release against its base: the comparison on the DEF and GDS, and the
-# equivalence of its netlist with the changed RTL
+# equivalence of the changed RTL's synthesis and of the final netlist with
+# the changed RTL
 .PHONY: eco_checks
 eco_checks:
 	$(MAKE) eco_compare BASE_DEF=$(BASE_DIR)/final/$(DESIGN).def BASE_GDS=$(BASE_DIR)/final/$(DESIGN).gds \
 	  ECO_NETS=$(RESULTS)/10_eco_nets.txt
 	$(MAKE) equivalence_release
+	$(MAKE) equivalence_final
 include doc/doc.mk
 
 # Landing tests, as CI runs them

@@ -38,14 +38,16 @@ signoff_early() {
 }
 
 # The base routed, the change applied in metal, compared with the base, the
-# comparison seen to fail on a moved and an added cell, and the release's
-# netlist proved equal to the changed RTL
+# comparison seen to fail on a moved and an added cell, the changed RTL's
+# synthesis and the release's final netlist each proved equal to the changed
+# RTL
 release_change() {
   make finish \
     && make eco_compare BASE_DEF=build/base/final/fmbconv.def BASE_GDS=build/base/final/fmbconv.gds \
          ECO_NETS=build/fmbconv/results/10_eco_nets.txt \
     && make test_eco_compare BASE_DEF=build/base/final/fmbconv.def BASE_GDS=build/base/final/fmbconv.gds \
-    && make equivalence_release
+    && make equivalence_release \
+    && make equivalence_final
 }
 
 # A step in the background, its output kept until it is awaited
@@ -85,9 +87,10 @@ background "base: sign-off design and bench" signoff_base_sources
 background "latency bench" make latency
 step "base: flow through scan stitching, floorplan check and its failing input, equivalence" make ci
 # The rest of the base's layout and the change run beside the simulations.
-background "release: base routed, change in metal, comparison and its failing inputs, equivalence" release_change
+background "release: base routed, change in metal, comparison and its failing inputs, equivalence of synthesis and final netlist" release_change
 step "model self-test" python3 -m pytest -q tests/model
 step "register renaming of the synthesis stops on bad inputs" tests/register_names/run.sh
+step "register names of the equivalence job stop on bad inputs" tests/equivalence_names/run.sh
 step "testbench at five expand columns" make bench_c5
 step "four-state check after reset" make xcheck
 step "base: sign-off early checks on the placed design" signoff_early
@@ -95,7 +98,7 @@ step "base: scan flush of the stitched netlist" make scan_flush FINAL_NET=build/
 step "base: scan flush fails on a broken chain" make test_scan_flush
 await "latency bench"
 await "base: sign-off design and bench"
-await "release: base routed, change in metal, comparison and its failing inputs, equivalence"
+await "release: base routed, change in metal, comparison and its failing inputs, equivalence of synthesis and final netlist"
 await "sign-off: lock, design, bench, coverage, mutants"
 
 echo
