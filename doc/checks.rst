@@ -280,31 +280,29 @@ Metal-only ECO
 --------------
 
 ``make eco_checks`` runs this comparison on the release against its base,
-with the list of changed nets that the ECO stage writes, and the
-equivalence of the changed RTL's synthesis with that RTL. The release's
-netlist is joined to the changed RTL by two proofs: sign-off's equiv check
-compares it with that synthesis (``files.synth``) register by register, and
-the equivalence job proves the synthesis equal to the RTL (43 s). The job
-found no proof for the release's netlist against the RTL itself. With the
-hints of either synthesis or of both it used up its 30 minutes without a
-relation between the registers, and so it did with the two spare flops
-renamed after the registers they hold. With the search kept to moved
-registers it ended with no proof, and with registers paired one to one it
-refused the 62 unused spare flops, which have no partner. Sign-off's rtl check also
-compares the release's netlist with the changed RTL, as for every layout.
+with the list of changed nets that the ECO stage writes, and two
+equivalence proofs against the changed RTL: of the changed RTL's synthesis
+(``make equivalence_release``), which sign-off's equiv check joins to the
+release's netlist register by register, and of the release's final netlist
+itself (``make equivalence_final``, 39 s in CI). For the second, the job's
+copy of the netlist names the products and tree sums by element and the two
+spare flops that the change took by the registers they hold, as the
+reference names them (tools/README.rst, section Equivalence); without those
+names the job found no relation between the registers within 30 minutes,
+with either synthesis's hints. ``make signoff_base`` runs the same two
+proofs on the base against the base's RTL. Sign-off's rtl check also
+compares each final netlist with its RTL, with the multiplier and
+adder-tree registers on random cycles (runs/021).
 
-On the base, sign-off's rtl check does not come to an end. The products and
-tree sums are listed as retimed, and the check then needs its random cycles
-to move some register that they feed, but those are partial sums that only
-change while a layer runs, and random inputs on the register port seldom
-start one. It stopped with the same error in both whole runs of the base
-(runs/016). In its place, ``make signoff_base`` runs the same two proofs as
-for the release: sign-off's equiv check from the final netlist to the
-base's synthesis, and the equivalence job from that synthesis to the base's
-RTL (proved equal in 67 s). Given the base's synthesis and release 1.1's
-RTL, the job did not pass: it ended without a verdict when its 1,536 s
-search budget ran out, and did not name the difference.
-
+The direct proof does not fail quickly on a wrong input. The base's final
+netlist against the changed RTL ended without a verdict (exit 2) after
+1,914 s, with a diagnosis that names the output stall's registers as
+without a partner and the data inputs of ``act_out_data`` as the points
+that differ; with a 300 s budget it named nothing. The release's netlist
+with one version bit moved to its other tie gave no verdict in 1,200 s.
+Both are failures, since only exit 0 passes, but neither ends with a
+verdict of difference or within minutes, so neither is a landing test
+(runs/021).
 
 Release 1.1 is made as a metal-only ECO on the routed base layout, which
 keeps release 1.0's function and adds spare cells and revision ties (flow

@@ -280,9 +280,13 @@ read as a hand-off, come last (D rows); release 1.2 fixes them.
      - high
      - Synthesis renames those 1,380 registers to the reader's names
        (flow document, section Synthesis); both configurations lose the
-       entry, and the spare flops need none.
+       entry, and the spare flops need none. The equivalence job names them
+       by element again in its copy of a final netlist, so it proves each
+       final netlist against its RTL directly. The rtl check still rests the
+       multiplier and adder-tree registers on random cycles (open).
      - run 018 (the base's whole sign-off, rtl check), run 019 (release
-       1.2); ``tests/register_names/run.sh``
+       1.2), run 021 (direct proofs); ``tests/register_names/run.sh``,
+       ``tests/equivalence_names/run.sh``
    * - D2
      - Hold at FF was +4.8 ps at a line buffer's write data, under the
        6 ps aim, because the flow read the SRAM inputs up to 6.8 ps better

@@ -42,6 +42,7 @@ Run    Stage reached            WNS   TNS Hold  Overflow DRC Area, um2
 019    change in metal, 1.2     +92.6 0   +10.4 .        0   .
 019    whole sign-off, 1.2      +98.9 0   +10.4 0        0   33,896
 020    release sign-off, 1.2    +98.9 0   +10.4 0        0   33,896
+021    final netlist proved     .     .   .     .        .   .
 ====== ======================== ===== === ===== ======== === =========
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
@@ -65,7 +66,9 @@ Runs 018 to 020 make release 1.2: a new base with the registers named as
 sign-off's RTL reader names them, a hold margin of its own for the SRAM
 inputs and setup repaired to a margin (018), and the change of release 1.1
 made on it in metal, signed off with ``--record`` (019) and ``--release``
-(020).
+(020). Run 021 proves the release's and the base's final netlists equal to
+their RTL with the equivalence job, on an unchanged layout, and records the
+rtl check's points on random cycles by register.
 
 ``signoff.csv`` holds the figures of run 019 for the release and of run
 018 for the base, as the sign-off command wrote them with ``--record``;
