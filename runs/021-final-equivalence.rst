@@ -80,7 +80,9 @@ which is a failure (only exit 0 passes), but only at the end of its budget:
   the suspects are the data inputs of ``u_out.act_out_data[0]`` and ``[1]``
   (the output stall that the change adds holds them), and the changed RTL's
   ``u_regs.stall_seen`` and ``u_regs.output_stalled`` have no partner.
-  With a 300 s budget it ended without a verdict and named nothing.
+  With the base's stages as hints and a 900 s budget: no verdict after
+  806 s, with the same diagnosis. With a 300 s budget it ended without a
+  verdict and named nothing.
 - The release's final netlist with version bit 0 moved from its low tie to
   its high tie (a one-wire change, as the revision is meant to be made):
   no verdict after 1,200 s (stopped by a time-out of this run) and none with
