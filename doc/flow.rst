@@ -277,6 +277,12 @@ read data, and loses the same on their copies, which have no logic.
 Hold buffers are counted by the class of the pins they delay in
 ``reports/9_hold_buffers.txt``: a scan flop's SI, a flop's D, an SRAM pin or
 anything else.
+In release 1.2's base, 1,686 of the 4,223 come at global route, on that
+stage's parasitic estimates, in the hold repair inside setup repair and in
+the hold repair call after it; without that call the route stage's own
+repair on extracted wires ends with 830 fewer and the same sign-off slack
+(runs/022). The base of release 1.2 keeps the call, as its layers are
+released; the next base can leave it out.
 
 Scan
 ----

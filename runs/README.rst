@@ -7,43 +7,46 @@ unless the stage says sign-off. Area is the design area (cells and macros)
 that the flow reports; synthesis gives its own estimate. Overflow counts
 global-route edges past their free tracks, and DRC the router's markers.
 
-====== ======================== ===== === ===== ======== === =========
-Run    Stage reached            WNS   TNS Hold  Overflow DRC Area, um2
-====== ======================== ===== === ===== ======== === =========
-001    synthesis                +11   0   .     .        .   30,627
-002    clock tree               0     0   +5.4  .        .   34,476
-003    detailed route           +33.9 0   +3.7  0        4   34,882
-003    sign-off timing only     +46.8 0   -2.7  .        .   .
-004    detailed route           +33.4 0   +8.0  0        4   35,052
-004    whole sign-off           +54.0 0   +5.0  .        101 .
-005    detailed route, trial    +25.2 0   +7.8  0        0   34,954
-006    sign-off, layout only    +45.6 0   +4.5  .        0   .
-007    whole sign-off           +45.6 0   +4.5  0        0   35,023
-008 A  detailed route           +18.6 0   +5.1  0        0   .
-008 A  sign-off timing only     +40.4 0   +4.0  .        .   .
-008 F  detailed route           +30.6 0   +7.7  0        0   .
-009 X1 sign-off grid, DRC, drop .     .   .     0        0   .
-009 X2 floorplan, stopped       .     .   .     .        .   .
-010 G  sign-off timing only     +45.8 0   +6.8  .        .   .
-010 F  whole sign-off, failed   .     .   -6.0  0        0   .
-010    detailed route           +73.7 0   +10.7 0        0   33,639
-010    whole sign-off           +85.1 0   +10.6 0        0   33,639
-011    release sign-off         +85.1 0   +10.6 0        0   33,639
-012    base, detailed route     +65.2 0   +9.2  0        0   .
-012    base sign-off, stopped   .     .   .     .        .   .
-013    change in metal          +65.2 0   +9.2  .        0   .
-014    whole sign-off, 1.1      +69.5 0   +4.8  0        0   33,632
-015    release sign-off, 1.1    +69.5 0   +4.8  0        0   33,632
-016 A  base whole sign-off      +69.5 0   +4.8  0        0   33,632
-016 B  base whole sign-off      +69.5 0   +4.8  0        0   33,632
-017    release sign-off, 1.1    +69.5 0   +4.8  0        0   33,632
-018    base 1.2, detailed route +92.6 0   +10.4 0        0   33,896
-018    base 1.2 whole sign-off  +99.5 0   +10.2 0        0   33,896
-019    change in metal, 1.2     +92.6 0   +10.4 .        0   .
-019    whole sign-off, 1.2      +98.9 0   +10.4 0        0   33,896
-020    release sign-off, 1.2    +98.9 0   +10.4 0        0   33,896
-021    final netlist proved     .     .   .     .        .   .
-====== ======================== ===== === ===== ======== === =========
+====== ======================== ====== === ===== ======== === =========
+Run    Stage reached            WNS    TNS Hold  Overflow DRC Area, um2
+====== ======================== ====== === ===== ======== === =========
+001    synthesis                +11    0   .     .        .   30,627
+002    clock tree               0      0   +5.4  .        .   34,476
+003    detailed route           +33.9  0   +3.7  0        4   34,882
+003    sign-off timing only     +46.8  0   -2.7  .        .   .
+004    detailed route           +33.4  0   +8.0  0        4   35,052
+004    whole sign-off           +54.0  0   +5.0  .        101 .
+005    detailed route, trial    +25.2  0   +7.8  0        0   34,954
+006    sign-off, layout only    +45.6  0   +4.5  .        0   .
+007    whole sign-off           +45.6  0   +4.5  0        0   35,023
+008 A  detailed route           +18.6  0   +5.1  0        0   .
+008 A  sign-off timing only     +40.4  0   +4.0  .        .   .
+008 F  detailed route           +30.6  0   +7.7  0        0   .
+009 X1 sign-off grid, DRC, drop .      .   .     0        0   .
+009 X2 floorplan, stopped       .      .   .     .        .   .
+010 G  sign-off timing only     +45.8  0   +6.8  .        .   .
+010 F  whole sign-off, failed   .      .   -6.0  0        0   .
+010    detailed route           +73.7  0   +10.7 0        0   33,639
+010    whole sign-off           +85.1  0   +10.6 0        0   33,639
+011    release sign-off         +85.1  0   +10.6 0        0   33,639
+012    base, detailed route     +65.2  0   +9.2  0        0   .
+012    base sign-off, stopped   .      .   .     .        .   .
+013    change in metal          +65.2  0   +9.2  .        0   .
+014    whole sign-off, 1.1      +69.5  0   +4.8  0        0   33,632
+015    release sign-off, 1.1    +69.5  0   +4.8  0        0   33,632
+016 A  base whole sign-off      +69.5  0   +4.8  0        0   33,632
+016 B  base whole sign-off      +69.5  0   +4.8  0        0   33,632
+017    release sign-off, 1.1    +69.5  0   +4.8  0        0   33,632
+018    base 1.2, detailed route +92.6  0   +10.4 0        0   33,896
+018    base 1.2 whole sign-off  +99.5  0   +10.2 0        0   33,896
+019    change in metal, 1.2     +92.6  0   +10.4 .        0   .
+019    whole sign-off, 1.2      +98.9  0   +10.4 0        0   33,896
+020    release sign-off, 1.2    +98.9  0   +10.4 0        0   33,896
+021    final netlist proved     .      .   .     .        .   .
+022    whole sign-off, 1.2      +98.9  0   +10.4 0        0   33,896
+022 G  base, route, trial       +92.0  0   +9.6  0        0   .
+022 G  sign-off slack only      +100.3 0   +10.2 .        .   .
+====== ======================== ====== === ===== ======== === =========
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
 worst positive slack. Run 004's DRC count at sign-off is the router's 4
@@ -69,6 +72,11 @@ made on it in metal, signed off with ``--record`` (019) and ``--release``
 (020). Run 021 proves the release's and the base's final netlists equal to
 their RTL with the equivalence job, on an unchanged layout, and records the
 rtl check's points on random cycles by register.
+Run 022 is ``make signoff`` again on a clean checkout with that proof among
+the own checks, and measures where release 1.2's extra hold buffers come
+from with base builds that change one factor each; its G is the base's
+flow without the hold repair call at global route, a trial for the next
+base.
 
 ``signoff.csv`` holds the figures of run 019 for the release and of run
 018 for the base, as the sign-off command wrote them with ``--record``;
