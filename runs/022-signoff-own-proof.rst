@@ -62,6 +62,14 @@ release ``final/fmbconv.v``     3497cea36bded4445bf52aaf38bd1537522dabd2969ece07
 base ``final/fmbconv.def``      ee2ab108e88e99e5587b83ab0628f04655d63e60531e332f1b651db9aef90133
 =============================== ================================================================
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit a034da7 (this record's first commit)
+with an empty HOME, alone on the machine: 13 passed, 0 failed, 495 s
+(03:26:35 to 03:34:50 UTC). The base's and the release's final DEFs it
+built have the SHA-256 above.
+
 The wrong pair on this machine
 ------------------------------
 
