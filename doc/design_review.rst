@@ -294,8 +294,13 @@ read as a hand-off, come last (D rows); release 1.2 fixes them.
      - medium
      - The SRAM inputs have a hold margin of their own, 13 ps, derived from
        that difference pin by pin (flow document, section Clock tree).
+       Hold buffers rose from 2,476 to 4,223 with the new base; builds that
+       change one factor each put 1,460 of them on the layout that the
+       renamed registers give and under 300 on the margins, most made at
+       global route. Leaving out the hold repair call there saves 830 at
+       the same sign-off slack; it is left for the next base (open).
      - runs 018 and 019, hold at FF; ``reports/9_sram_hold.txt`` with
-       ``checks/hold_compare.py``
+       ``checks/hold_compare.py``; run 022 (hold buffers by cause)
    * - D3
      - Setup fell from +85.1 ps (release 1.0) to +69.5 ps (the base) with
        the same function, and no record said why.
