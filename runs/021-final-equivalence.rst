@@ -33,23 +33,26 @@ of ``make equivalence_final`` unless stated):
 - The same with the base's stages: no verdict (exit 2) after 1,831 s.
 - Array bits and the two spare flops named, the release's stages:
   EQUIVALENT (exit 0) in 41 s.
-- With ``unread: spare`` added, to let the unused spare flops go: refused
-  at once, since that setting wants a ``resets`` rule; with ``controls:
-  plain`` and ``resets: all`` the netlist was refused (22,161 of 22,461
-  storage cells without a reset, the datapath's registers among them).
-- With registers paired one to one and ``polarity: either``: refused at
-  once (the setting wants ``controls: plain``).
+- With the setting that lets registers no output reads (the unused spare
+  flops) go: refused at once, since that setting needs a rule on resets;
+  with plain clocks and resets and a reset required on every register, the
+  netlist was refused (22,161 of 22,461 storage cells without a reset, the
+  datapath's registers among them).
+- With registers paired one to one and either polarity allowed: refused at
+  once (that setting needs plain clocks and resets).
 
 In CI (``.ci/run`` on a clean clone of 284cfb9 with an empty HOME, 8
 threads), ``make equivalence_final`` on the release, after the base's whole
 flow and the change::
 
     equivalence names: 1382 register instances named as the reference names them
-    [eqcheck] No difference was found.
-    [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-      with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; ...
-      boxes, compared at their pins alone: 20; instances dropped: 0 in the golden, 107563 in the candidate
-    stage eqcheck --config job.yaml: 39.32 s elapsed, 1835520 KiB peak
+
+and the job's verdict: EQUIVALENT (exit 0), its certificate accepted by the
+Lean checker, one way (each power-up of the netlist acts as one of the
+reference) with registers free, scan_en held at 0, the
+20 SRAMs compared at their pins, 0 instances dropped in the reference and
+107,563 in the netlist, in 39.32 s and 1.8 GB (its lines are in
+``tools/equivalence_excerpt.txt``).
 
 The 107,563 dropped instances are the netlist's fill, decap and tap cells
 (counted: 107,563 instances of DECAP, FILLER and TAPCELL cells), which have
@@ -87,8 +90,8 @@ which is a failure (only exit 0 passes), but only at the end of its budget:
   its high tie (a one-wire change, as the revision is meant to be made):
   no verdict after 1,200 s (stopped by a time-out of this run) and none with
   a 300 s budget.
-- ``search: points``, which lists the points left in one sweep, is refused
-  beside hints and free registers.
+- The search that lists the points left in one sweep is refused beside
+  hints and free registers.
 
 So no wrong-pair test is in the landing test: none ends in minutes, and none
 ends with a verdict of difference.

@@ -46,10 +46,12 @@ Own checks of the same call (its log)::
     bus_table: 6 buses, 0 faults: PASS
     scan_flush: PASS, 16 chains
     eco_compare: PASS
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ...                 (changed RTL's synthesis, 21.1 s)
     equivalence names: 1382 register instances named as the reference names them
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ... instances dropped: 0 in the golden,
-      107563 in the candidate                                  (final netlist, 26.7 s)
+
+The equivalence job proved the changed RTL's synthesis equal to the changed
+RTL (EQUIVALENT, exit 0, 21.1 s) and the final netlist equal to it
+directly (EQUIVALENT, exit 0, 26.7 s, with the 107,563 fill, decap and tap
+instances dropped); the verdict lines are in ``tools/equivalence_excerpt.txt``.
 
 SHA-256 of the built layout, for later rebuilds to compare against:
 
@@ -78,7 +80,8 @@ hints and a 900 s budget, 8 threads, alone on the machine (the job of
 ``make equivalence_final`` with those inputs, run by hand in a scratch
 folder): no verdict (exit 2) after 705 s, 3.4 GB peak, with the diagnosis of
 run 021: 23 points differ with registers paired by name or behaviour, the
-suspects are the data inputs of ``u_out.act_out_data[0]`` and ``[1]``. It is
+suspects are the data inputs of ``u_out.act_out_data[0]`` and ``[1]``
+(lines in ``tools/equivalence_excerpt.txt``). It is
 quicker here than in run 021 (806 s), but still beyond what the landing test
 can spend, so it stays out of it.
 
@@ -126,7 +129,8 @@ base: only three rounds ran.
   base has 1,873 hold buffers after the clock tree, 3,559 after global
   route and 4,223 after routing; E has 1,653, 2,379 and 2,763. At global
   route the setup repair inserts hold buffers of its own (678 in its log),
-  and the hold repair call after it 1,008 more.
+  and the hold repair call after it 1,008 more, for 197 endpoints (the
+  log lines are in ``tools/layout_excerpt.txt``).
 - Where they go (endpoints of each buffer, grouped by register; base
   against E): the active weights' D inputs 371 against 0, the near weight
   stations' D 315 against 63, the window's current column D 106 against 0,
