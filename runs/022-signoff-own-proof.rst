@@ -82,18 +82,22 @@ folder): no verdict (exit 2) after 705 s, 3.4 GB peak, with the diagnosis of
 run 021: 23 points differ with registers paired by name or behaviour, the
 suspects are the data inputs of ``u_out.act_out_data[0]`` and ``[1]``
 (lines in ``tools/equivalence_excerpt.txt``). It is
-quicker here than in run 021 (806 s), but still beyond what the landing test
-can spend, so it stays out of it.
+quicker here than in run 021 (806 s), but it ends only at its wall-clock
+budget, and with a 300 s budget it named nothing (run 021): beside the
+landing test's other steps, which share the cores, whether it names the
+difference in time would depend on the load. It stays out of the landing
+test.
 
 Hold buffers: the cause measured
 --------------------------------
 
 The base of release 1.2 has 4,223 hold buffers where the base of release 1.1
 had 2,476 (run 018). Run 018 named the setup margin's faster cells as the
-likely cause without a run to show it. Eight base builds, each the whole
-flow from synthesis to the finish stage on one factor changed, in scratch
-folders (not committed, not signed off except where stated), 8 threads
-each, two side by side:
+likely cause without a run to show it. Eight base builds, most with one
+factor changed, in scratch folders (not committed, not signed off except
+where stated), 8 threads each, two side by side: A to F the whole flow
+from synthesis to the finish stage, G and H from global route on, on the
+base's clock-tree database:
 
 ==== ===================================== ======= ====== ====== ====== ===== ===== ========
 Run  Flow                                  Scan SI Flop D SRAM   Other  Mixed Total clk skew
