@@ -459,6 +459,53 @@ die          368.874 x 167.670 um      61,849 um2
 
 and a starting utilization of 51.95%.
 
+Power
+-----
+
+Release 1.2 takes 140.6 mW at TT on the sign-off workload (the 32-128-32
+layer on a 16 x 4 tile), and the SRAMs take 110.7 mW of it. Of those, 48.0 mW
+are the fixed per-macro estimates that sign-off adds to every SRAM whatever
+it does, and 59.1 mW is the clock pin: each fakeram view charges 1.345 pJ on
+every clock edge, whether ``ce_in`` is high or not, which is 2.96 mW a macro
+at 1.1 GHz. The address, control and data pins hardly count. The table
+splits each macro's sign-off power by pin class, with its access rate (the
+share of cycles with its chip enable) in the same run.
+
+.. include:: power/sram_pins_1.2.rst
+
+The schedule leaves most macros idle in most cycles. For the 32-128-32
+layer at C = 4 (T = 16, a group slot of 128 cycles) the rates while a layer
+runs are:
+
+================== ================================================ ========= ==========
+Memory             Reads and writes                                 Scheduled Workload
+================== ================================================ ========= ==========
+tap weights        C of the 8 cycles of every pass slot             50%       45.4%
+line buffer        window fill, five words a bank for six of the    12.5%     6.5 to 9.6%
+                   eight banks in each run of four passes, and the
+                   residual and input words
+project weights    2C cycles of each group slot of 8T cycles        6.3%      6.3%
+expand parameters  one read for each drained value, 8C a group slot 25%       22.7%
+project parameters one read for each output value, 8 Cout a strip   6.3%      5.7%
+================== ================================================ ========= ==========
+
+The workload column is the measured rate over the whole run, which also
+holds the weight load and the last drain, and whose 16-pixel rows and four
+rows leave many window positions outside the image, so that the line buffer
+reads less than in the middle of a large layer.
+
+Clocking each macro only in the cycles with its chip enable therefore saves
+the clock pin's power in the idle cycles: 41.8 mW at the scheduled rates and
+44.1 mW at the workload's, less the power of the twenty clock gates. The
+estimates stay as they are, because sign-off adds them as fixed figures. We
+expect the workload power near 97 mW, 31% under release 1.2.
+
+Holding a macro's address and data while it is idle does not pay here. The
+nets into the address, control and write-data pins of all twenty macros
+switch 0.2 mW, and sign-off counts no internal power on the bus pins (by the
+Liberty energies they would add 1.06 mW). A hold needs a register or a
+latch on each of those bits, whose clock costs more than that.
+
 Release 1.1
 -----------
 
