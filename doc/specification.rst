@@ -506,6 +506,25 @@ switch 0.2 mW, and sign-off counts no internal power on the bus pins (by the
 Liberty energies they would add 1.06 mW). A hold needs a register or a
 latch on each of those bits, whose clock costs more than that.
 
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper clocks its macro through an integrated clock gate (the
+ASAP7 ICG, as in ``fmb_clock_gate``) enabled by the macro's chip enable, which
+also drives ``ce_in`` as before. The gate opens for exactly the cycles whose
+rising edge sees the chip enable high, so the macro sees the same enabled
+edges as before and nothing else changes for it: a read still shows its word
+until the next enabled edge.
+
+* Scan shift. The test enable of these gates is tied low, so in shift the
+  gate still follows the chip enable. The macros hold no scan state, and
+  their contents after a scan test are undefined, as before.
+* Reset. The core reset leaves the gates alone. The chip enables fall with
+  the reset's first edge, so the macros see no clock while the core is held in
+  reset, and their contents are kept. Only the first edge of a reset taken
+  in the middle of a layer can still carry a read that was already
+  scheduled.
+
 Release 1.1
 -----------
 

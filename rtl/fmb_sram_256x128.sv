@@ -9,8 +9,19 @@ module fmb_sram_256x128 (
   output logic [127:0]  rdata
 );
 
+  logic macro_clk;
+
+  // The macro is clocked only in cycles with its chip enable. The gate stays
+  // closed in scan shift too, since the macro holds no scan state.
+  fmb_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

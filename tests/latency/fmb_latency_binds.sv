@@ -1,5 +1,6 @@
 // Latency probes on the signals that the specification names for them, and the
-// checks of the project rows' clock gates and of the interrupt and stall bits
+// checks of the clock gates of the project rows and the SRAM macros, and of the
+// interrupt and stall bits
 
 bind fmb_tap_weights fmb_weight_probe #(
   .EXPAND_COLUMNS(EXPAND_COLUMNS)
@@ -35,6 +36,36 @@ bind fmb_project_array fmb_row_gate_check #(
   .rst(rst),
   .cfg_cout(cfg_cout),
   .operand_load(operand_load)
+);
+
+// The wrappers have no reset port, so the core reset is taken from the top by
+// an upward name.
+bind fmb_sram_256x128 fmb_sram_gate_check sram_gate_check (
+  .clk(clk),
+  .rst(fmbconv.rst),
+  .ce(ce),
+  .macro_clk(u_macro.clk)
+);
+
+bind fmb_sram_256x64 fmb_sram_gate_check sram_gate_check (
+  .clk(clk),
+  .rst(fmbconv.rst),
+  .ce(ce),
+  .macro_clk(u_macro.clk)
+);
+
+bind fmb_sram_128x64 fmb_sram_gate_check sram_gate_check (
+  .clk(clk),
+  .rst(fmbconv.rst),
+  .ce(ce),
+  .macro_clk(u_macro.clk)
+);
+
+bind fmb_sram_32x46 fmb_sram_gate_check sram_gate_check (
+  .clk(clk),
+  .rst(fmbconv.rst),
+  .ce(ce),
+  .macro_clk(u_macro.clk)
 );
 
 bind fmb_regs fmb_interrupt_check interrupt_check (
