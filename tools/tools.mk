@@ -44,6 +44,11 @@ define run_layout_test
 	@grep -h 'as expected\|PASS' $(2)
 endef
 
+# A script $(1) of the own checks that reads a stage database, with its log in $(2)
+define run_layout_check
+	laypnr -threads 4 -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
 # Timing view of corner $(1) in mode $(2), in a session of its own, from the
 # constraints without their driving cells
 define run_view_corner
