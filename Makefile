@@ -3,23 +3,7 @@
 DESIGN      := fmbconv
 BUILD_DIR   ?= build/$(DESIGN)
 
-# Release 1.1: base and change
-# The base is the whole flow on the frozen copies of the two units that the
-# change touches (rtl/base), with the spares and revision ties, in its own
-# folder. The release is that routed base with the change applied as a
-# metal-only ECO. LAYOUT is full for the base's folder and eco for the
-# release's, and each folder takes its own RTL.
-BASE_DIR       := build/base
-BASE_RTL_FILES := $(filter-out rtl/fmb_regs.sv rtl/fmbconv.sv,$(sort $(wildcard rtl/*.sv))) rtl/base/fmb_regs.sv rtl/base/fmbconv.sv
-# These are set here and not taken from the environment, because a make
-# for one folder exports them to the make it calls for the other.
-ifeq ($(BUILD_DIR),$(BASE_DIR))
-RTL_FILES   := $(BASE_RTL_FILES)
-LAYOUT      := full
-else
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
-LAYOUT      := eco
-endif
 SDC_FILE    := constraints/fmbconv.sdc
 RESULTS     := $(BUILD_DIR)/results
 REPORTS     := $(BUILD_DIR)/reports
@@ -69,18 +53,6 @@ export FINAL_DIR := $(FINAL)
 export VIEWS_DIR := $(VIEWS)
 
 FLOW_COMMON := flow/load.tcl flow/settings.tcl flow/checks.tcl $(SDC_FILE)
-
-export BASE_RESULTS := $(BASE_DIR)/results
-BASE_MAKE      := $(MAKE) BUILD_DIR=$(BASE_DIR)
-# Stage results that the own checks read: the release's floorplan, placement
-# and chains are the base's.
-ifeq ($(LAYOUT),full)
-STAGE_RESULTS  := $(RESULTS)
-STAGE_REPORTS  := $(REPORTS)
-else
-STAGE_RESULTS  := $(BASE_DIR)/results
-STAGE_REPORTS  := $(BASE_DIR)/reports
-endif
 
 include tools/tools.mk
 include tools/sim.mk
@@ -155,26 +127,9 @@ $(RESULTS)/8_route.odb: $(HASHES)/route
 # Final layout
 # Fill, the last checks, the DEF and the netlist come from the router's
 # database; the GDS is merged from the DEF and the cells' layouts.
-ifeq ($(LAYOUT),full)
 $(RESULTS)/9_final.odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v &: $(HASHES)/finish
 	@mkdir -p $(FINAL)
 	$(call run_layout,finish)
-else
-# The change on the routed base: edits, the changed nets routed alone, their
-# wires spliced into the edited layout, then its checks, timing and record.
-.PHONY: base_layout
-base_layout:
-	$(BASE_MAKE) finish
-$(HASHES)/eco: FORCE base_layout
-	$(call hash_inputs,$(BASE_DIR)/results/9_final.odb $(FLOW_COMMON) flow/eco.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl flow/sram_hold.tcl,$(LATE_VARS))
-$(RESULTS)/9_final.odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v &: $(HASHES)/eco
-	@mkdir -p $(FINAL)
-	$(call run_layout,eco)
-	$(call run_layout,eco_route)
-	python3 flow/eco_splice.py $(RESULTS)/10_eco_edit.def $(RESULTS)/10_eco_routed.def $(RESULTS)/10_eco_nets.txt \
-	  $(RESULTS)/10_eco.def
-	$(call run_layout,eco_finish)
-endif
 $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/finish_gds.py
 	$(call run_gds_merge,$(FINAL)/$(DESIGN).def,$@)
 
@@ -197,37 +152,25 @@ $(VIEWS)/$(DESIGN).lef: $(HASHES)/views
 # stitched netlist equals the RTL.
 .PHONY: ci
 ci:
-	$(BASE_MAKE) scan
-	$(BASE_MAKE) check_floorplan PLACED_DEF=$(BASE_DIR)/results/4_scan.def
-	$(BASE_MAKE) test_floorplan_check PLACED_DEF=$(BASE_DIR)/results/4_scan.def
-	$(BASE_MAKE) equivalence
+	$(MAKE) scan
+	$(MAKE) check_floorplan PLACED_DEF=$(RESULTS)/4_scan.def
+	$(MAKE) test_floorplan_check PLACED_DEF=$(RESULTS)/4_scan.def
+	$(MAKE) equivalence
 
 equivalence: $(RESULTS)/4_scan.v
 	$(call run_equivalence,$(RESULTS)/4_scan.v,equivalence)
 
-# A folder's synthesis against its own RTL. Sign-off's equiv check compares
-# the final netlist with this synthesis, so the two proofs join the layout to
-# the RTL: for the release, the base with the change against the changed RTL,
-# and for the base, the base's layout against its RTL.
+# The synthesis against the RTL. Sign-off's equiv check compares the final
+# netlist with this synthesis, so the two proofs join the layout to the RTL.
 .PHONY: equivalence_release
 equivalence_release: $(RESULTS)/1_synth.v
 	$(call run_equivalence,$(RESULTS)/1_synth.v,equivalence)
 
-# The folder's final netlist against its own RTL, directly: for the release,
-# the base with the change against the changed RTL. The release's netlist
-# comes from the base's synthesis and holds two of the changed RTL's
-# registers in spare flops (10_eco_registers.txt); the job's copy of it names
-# those and the renamed array bits as the reference does.
-ifeq ($(LAYOUT),eco)
-FINAL_RECORD        := $(BASE_RESULTS)/1_synth_registers.tsv
-FINAL_ECO_REGISTERS := $(RESULTS)/10_eco_registers.txt
-else
-FINAL_RECORD        := $(RESULTS)/1_synth_registers.tsv
-FINAL_ECO_REGISTERS :=
-endif
+# The final netlist against the RTL, directly. The job's copy of the netlist
+# names the renamed array bits as the reference does.
 .PHONY: equivalence_final
 equivalence_final: $(FINAL)/$(DESIGN).v
-	$(call run_equivalence,$(FINAL)/$(DESIGN).v,equivalence_final,$(FINAL_RECORD),$(FINAL_ECO_REGISTERS))
+	$(call run_equivalence,$(FINAL)/$(DESIGN).v,equivalence_final,$(RESULTS)/1_synth_registers.tsv)
 
 # Frozen pins, from the abstract of release 1.0
 .PHONY: pins_frozen
@@ -250,16 +193,17 @@ $(REPORTS)/final.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 	@# On a loaded machine the offscreen drawing can end before the cells are drawn.
 	@test $$(stat -c %s $@) -gt 500000 || { echo "picture: $@ holds no cells"; rm -f $@; exit 1; }
 # The committed pictures of the routed block, made small: as routed, and
-# with the spare clusters (white) and revision ties (orange) marked
+# with the spare clusters (white), revision ties (orange) and SRAM clock
+# gates (cyan) marked
 doc/images/routed.png: $(REPORTS)/final.png
 	convert $< -resize 900x -colors 64 -strip $@
 $(REPORTS)/final_spares.png: $(REPORTS)/final.png $(FINAL)/$(DESIGN).def flow/picture_marks.py
 	python3 flow/picture_marks.py $(FINAL)/$(DESIGN).def $< $@
 doc/images/spares.png: $(REPORTS)/final_spares.png
 	convert $< -resize 1200x -colors 64 -strip $@
-PLACED_DEF ?= $(STAGE_RESULTS)/5_place.def
-check_floorplan: $(STAGE_RESULTS)/2_floorplan.def $(PLACED_DEF)
-	@CHECK_STAGE=floorplan CHECK_DEF=$(STAGE_RESULTS)/2_floorplan.def openroad -no_splash -exit flow/check_floorplan.tcl \
+PLACED_DEF ?= $(RESULTS)/5_place.def
+check_floorplan: $(RESULTS)/2_floorplan.def $(PLACED_DEF)
+	@CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def openroad -no_splash -exit flow/check_floorplan.tcl \
 	  > $(LOGS)/check_floorplan.log 2>&1; status=$$?; grep '^check_floorplan\|^FAULT\|^Error' $(LOGS)/check_floorplan.log; \
 	  exit $$status
 	@CHECK_STAGE=placed CHECK_DEF=$(PLACED_DEF) openroad -no_splash -exit flow/check_floorplan.tcl \
@@ -270,22 +214,14 @@ test_floorplan_check: $(PLACED_DEF)
 
 # Sign-off
 # The build from the RTL to the GDS and the views, then the sign-off command
-# and the project's own checks. Both always run, and the target fails if
-# either does. signoff signs off the release (the base with the change);
-# signoff_base signs off the base alone, with the equivalence of its synthesis
-# and of its final netlist.
-.PHONY: signoff signoff_base base
+# and the project's own checks with the equivalence of the synthesis and of
+# the final netlist. Both always run, and the target fails if either does.
+.PHONY: signoff
 signoff:
 	$(MAKE) synth finish views
 	@mkdir -p $(LOGS)
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1; verdict=$$?; tail -60 $(LOGS)/signoff.log; \
-	  $(MAKE) own_checks eco_checks; checks=$$?; exit $$((verdict || checks))
-base:
-	$(BASE_MAKE) finish views
-signoff_base: base
-	@mkdir -p $(BASE_DIR)/logs
-	signoff run signoff/$(DESIGN)_base.toml $(SIGNOFF_ARGS) > $(BASE_DIR)/logs/signoff.log 2>&1; verdict=$$?; \
-	  tail -60 $(BASE_DIR)/logs/signoff.log; $(BASE_MAKE) own_checks equivalence_release equivalence_final; checks=$$?; exit $$((verdict || checks))
+	  $(MAKE) own_checks equivalence_release equivalence_final; checks=$$?; exit $$((verdict || checks))
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -296,17 +232,7 @@ FORCE:
 # Own checks
 include tools/checks.mk
 include checks/checks.mk
-include checks/eco.mk
 
-# The release against its base: the comparison on the DEF and GDS, and the
-# equivalence of the changed RTL's synthesis and of the final netlist with
-# the changed RTL
-.PHONY: eco_checks
-eco_checks:
-	$(MAKE) eco_compare BASE_DEF=$(BASE_DIR)/final/$(DESIGN).def BASE_GDS=$(BASE_DIR)/final/$(DESIGN).gds \
-	  ECO_NETS=$(RESULTS)/10_eco_nets.txt
-	$(MAKE) equivalence_release
-	$(MAKE) equivalence_final
 include doc/doc.mk
 
 # Landing tests, as CI runs them

@@ -2,6 +2,8 @@
 
 set insertion_limit 350.0
 set skew_limit 80.0
+# Release 1.3 aims lower than the limit
+set skew_goal 65.0
 
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
 read_lef $::env(TECH_LEF)
@@ -56,6 +58,54 @@ foreach pin $memory_pins {
     }
 }
 
+# SRAM clock gates
+# Each SRAM's clock comes from a clock gate of its own, whose enable is the
+# macro's chip enable and whose test enable is tied low, so that the gate
+# follows the chip enable in every mode. Repair may put buffers on either
+# pin's net, so each is traced back through buffers to its logic driver.
+proc logic_driver {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return $driver
+        }
+        set iterm [[$driver getInst] findITerm A]
+    }
+}
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set gate [logic_driver [$inst findITerm clk]]
+    if {$gate ne ""} {
+        set gate [$gate getInst]
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        lappend faults "$name/clk is not driven by a clock gate"
+        continue
+    }
+    set enable [logic_driver [$gate findITerm ENA]]
+    if {$enable eq "" || $enable ne [logic_driver [$inst findITerm ce_in]]} {
+        lappend faults "$name: the enable of [$gate getName] is not ce_in"
+    }
+    set test_driver [logic_driver [$gate findITerm SE]]
+    if {$test_driver eq "" || ![string match TIELO* [[[$test_driver getInst] getMaster] getName]]} {
+        lappend faults "$name: the test enable of [$gate getName] is not tied low"
+    }
+}
+
 # Latest arrival of the rising edge at each sink, with the late derate
 proc spread {pins} {
     set latest {-1e30 ""}
@@ -90,9 +140,9 @@ foreach clock {clk rclk} {
     puts [format "clock_tree: %s earliest %6.1f ps at %s" $clock {*}$earliest]
     if {$clock eq "clk"} {
         set insertion_verdict [expr {[lindex $latest 0] <= $insertion_limit ? "PASS" : "FAIL"}]
-        set skew_verdict [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
+        set skew_verdict [expr {$skew <= min($skew_limit, $skew_goal) ? "PASS" : "FAIL"}]
         puts [format "clock_tree: clk insertion delay %.1f ps, limit %.0f: %s" [lindex $latest 0] $insertion_limit $insertion_verdict]
-        puts [format "clock_tree: clk skew %.1f ps, limit %.0f: %s" $skew $skew_limit $skew_verdict]
+        puts [format "clock_tree: clk skew %.1f ps, limit %.0f, goal %.0f: %s" $skew $skew_limit $skew_goal $skew_verdict]
         if {"FAIL" in [list $insertion_verdict $skew_verdict]} {
             set verdict FAIL
         }

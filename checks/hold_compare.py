@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold at the SRAM inputs: the flow's reading beside sign-off's, pin by pin.
 
-Usage: hold_compare.py FLOW_REPORT SIGNOFF_STA_TSV [LIMIT_PS]
+Usage: hold_compare.py FLOW_REPORT SIGNOFF_STA_TSV [LIMIT_PS [AIM_PS]]
 
 FLOW_REPORT is the flow's reports/9_sram_hold.txt (pin, kind, hold in ps);
 from release 1.2 on, its slack includes the extra hold uncertainty that the
@@ -13,8 +13,9 @@ corner in the functional mode (timing/func/FF/sta.tsv in its folder): its
 Prints, for each kind of SRAM input, the number of pins, the worst readings
 and the largest amount by which the flow reads a pin better than sign-off,
 over the pins that sign-off reads under LIMIT_PS (default 30 ps, the pins that
-hold repair acts on). A pin of either file missing from the other, or a line
-that does not parse, stops the script with exit status 1.
+hold repair acts on). With AIM_PS, the worst pin at sign-off must read at
+least that, or the exit status is 1. A pin of either file missing from the
+other, or a line that does not parse, stops the script with exit status 1.
 """
 import sys
 
@@ -49,9 +50,10 @@ def read_signoff(path):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
+    if len(sys.argv) not in (3, 4, 5):
         sys.exit(__doc__)
-    limit = float(sys.argv[3]) if len(sys.argv) == 4 else 30.0
+    limit = float(sys.argv[3]) if len(sys.argv) >= 4 else 30.0
+    aim = float(sys.argv[4]) if len(sys.argv) == 5 else None
     flow = read_flow(sys.argv[1])
     signoff = read_signoff(sys.argv[2])
     if not flow:
@@ -75,6 +77,12 @@ def main():
                   f'{fs - ss:23.2f}  {pin} ({fs:.2f} / {ss:.2f})')
         else:
             print(f'{kind:8} {len(rows):5} {worst_flow:11.2f} {worst_signoff:14.2f} {0:11} {"-":>23}')
+    if aim is not None:
+        worst = min(row[2] for rows in by_kind.values() for row in rows)
+        verdict = 'PASS' if worst >= aim else 'FAIL'
+        print(f'hold_compare: worst SRAM input at sign-off {worst:.2f} ps, aim {aim:.0f} ps: {verdict}')
+        if verdict == 'FAIL':
+            sys.exit(1)
 
 
 if __name__ == '__main__':

@@ -1,6 +1,8 @@
 # Share of SLVT cells in a placed or routed DEF
 
 set limit 25.0
+# Release 1.3 aims lower than the limit
+set goal 12.0
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
@@ -33,8 +35,8 @@ if {$total == 0} {
     error "slvt_share: no standard cells in $::env(CHECK_DEF)"
 }
 set share [expr {100.0 * [dict get $counts SL] / $total}]
-set verdict [expr {$share <= $limit ? "PASS" : "FAIL"}]
+set verdict [expr {$share <= min($limit, $goal) ? "PASS" : "FAIL"}]
 puts [format "slvt_share: %d SLVT of %d cells (LVT %d, RVT %d; %d fill, decap and tap cells left out)" \
     [dict get $counts SL] $total [dict get $counts L] [dict get $counts R] $skipped]
-puts [format "slvt_share: %.2f%%, limit %.0f%%: %s" $share $limit $verdict]
+puts [format "slvt_share: %.2f%%, limit %.0f%%, goal %.0f%%: %s" $share $limit $goal $verdict]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -37,7 +37,8 @@ SLVT share
 flavour, from the suffix of the master name (``_SL``, ``_L`` or ``_R``).
 Fill, decap and tap cells (classes CORE SPACER and CORE WELLTAP in the kit's
 LEF) and the SRAMs are left out, while tie cells and clock-tree buffers
-count. A cell of no known flavour stops the check. The SLVT share must be at most 25%.
+count. A cell of no known flavour stops the check. The SLVT share must be at
+most 25%, and release 1.3 aims at 12%, which the check holds it to.
 
 Clock tree
 ----------
@@ -48,9 +49,11 @@ every register clock pin, the 20 SRAM ``clk`` pins among them. Clock gates
 are part of the tree and are not sinks. The insertion delay of a sink is the latest arrival of
 the rising edge at its pin, with the late derate, and the skew is the largest
 insertion delay less the smallest. For ``clk`` the insertion delay must be at
-most 350 ps and the skew at most 80 ps. The figures of ``rclk`` are printed
-with no limit. Every SRAM must be a sink of ``clk`` and every register must
-have exactly one clock, or the check fails.
+most 350 ps and the skew at most 80 ps, and release 1.3 aims at 65 ps,
+which the check holds it to. The figures of ``rclk`` are printed with no
+limit. Every SRAM must be a sink of ``clk`` behind its own clock gate (see
+SRAM clock gates), and every register must have exactly one clock, or the
+check fails.
 
 Before routing, the platform's clock wire (51 ohm/um) would be more resistive
 than any layer that the tree is routed on, so the tree is estimated as routed
@@ -276,150 +279,66 @@ it stops with ``tables: FAIL`` and exits non-zero when
 On a build whose layout had been made again after its sign-off run, it
 stopped with "fmbconv.def is not the DEF that the sign-off report judged".
 
-Metal-only ECO
---------------
+Equivalence of the final netlist
+--------------------------------
 
-``make eco_checks`` runs this comparison on the release against its base,
-with the list of changed nets that the ECO stage writes, and two
-equivalence proofs against the changed RTL: of the changed RTL's synthesis
-(``make equivalence_release``), which sign-off's equiv check joins to the
-release's netlist register by register, and of the release's final netlist
-itself (``make equivalence_final``, 39 s in CI). For the second, the job's
-copy of the netlist names the products and tree sums by element and the two
-spare flops that the change took by the registers they hold, as the
-reference names them (tools/README.rst, section Equivalence); without those
-names the job found no relation between the registers within 30 minutes,
-with either synthesis's hints. ``make signoff_base`` runs the same two
-proofs on the base against the base's RTL. Sign-off's rtl check also
-compares each final netlist with its RTL, with the multiplier and
-adder-tree registers on random cycles (runs/021).
+``make equivalence_release`` proves the synthesis equal to the RTL, which
+sign-off's equiv check joins to the final netlist register by register, and
+``make equivalence_final`` proves the final netlist itself equal to the RTL.
+For the second, the job's copy of the netlist names the products and tree
+sums by element, as the reference names them (tools/README.rst, section
+Equivalence); without those names the job found no relation between the
+registers within 30 minutes. Sign-off's rtl check also compares the final
+netlist with the RTL, with the multiplier and adder-tree registers on random
+cycles (runs/021).
 
-The direct proof does not fail quickly on a wrong input. The base's final
+The direct proof does not fail quickly on a wrong input. Release 1.1's base
 netlist against the changed RTL ended without a verdict (exit 2) after
 1,914 s, with a diagnosis that names the output stall's registers as
 without a partner and the data inputs of ``act_out_data`` as the points
-that differ; with a 300 s budget it named nothing. The release's netlist
+that differ; with a 300 s budget it named nothing. Release 1.2's netlist
 with one version bit moved to its other tie gave no verdict in 1,200 s.
 Both are failures, since only exit 0 passes, but neither ends with a
 verdict of difference or within minutes, so neither is a landing test
 (runs/021).
 
-Release 1.1 is made as a metal-only ECO on the routed base layout, which
-keeps release 1.0's function and adds spare cells and revision ties (flow
-document, section Spare cells). The spare and tie cells that the base already
-holds are connected by new routing, and no cell is added, removed, moved, resized, swapped or turned.
-Fill, decap and tap cells stay as they are. ``checks/eco_compare.py``
-compares the ECO'd layout with the base and fails on any change below the
-router's layers. It runs in Python with the klayout module (``$PYTHON_EXE``)
-rather than in OpenROAD, and on the whole block it takes about half a minute
-and 0.6 GB:
+Releases 1.1 and 1.2 were metal-only changes on a routed base, and the own
+check ``eco_compare`` compared each with its base in the DEF and the GDS
+(release 1.2's commit, f4f421e). Release 1.3 is built in one step, so it has
+no base to be compared with.
 
-.. code-block:: sh
+SRAM clock gates
+----------------
 
-   make eco_compare BASE_DEF=base/fmbconv.def BASE_GDS=base/fmbconv.gds ECO_NETS=eco_nets.txt
+``tests/latency/fmb_sram_gate_check.sv`` is bound into the four SRAM
+wrappers in the latency bench. In every cycle it counts the rising edges at
+the macro's clock pin between two falling edges of ``clk`` and compares the
+count with ``ce`` at the rising edge between them: exactly one edge in a
+cycle with the chip enable, none in any other, in reset as well. The first
+three misses of each macro print ``SRAM GATE FAIL`` with the macro, and the
+run ends with ``SRAM GATE PASS`` or ``SRAM GATE FAIL`` and the counts. Each
+macro also prints its enabled and total cycles outside reset, which in the
+``workload`` run are the access rates of the specification's Power section.
+With ``+sram_ce_offset=N`` the check compares each cycle with the chip
+enable of N cycles before.
 
-=============== ===========================================================
-Variable        Contents
-=============== ===========================================================
-``BASE_DEF``    routed DEF of the base (``build/base/final``)
-``BASE_GDS``    GDS of the base
-``ECO_DEF``     ECO'd DEF, by default ``build/fmbconv/final/fmbconv.def``
-``ECO_GDS``     ECO'd GDS, by default ``build/fmbconv/final/fmbconv.gds``
-``ECO_NETS``    nets that the ECO is meant to change, one a line
-``ECO_REPORT``  report, by default ``build/fmbconv/checks/eco_compare.rpt``
-=============== ===========================================================
+A gate that is always open changes no result, because the macros obey
+``ce_in``, so neither the testbench nor sign-off's mutants can see it. The
+latency bench builds a hand mutant with the enable of every wrapper's gate
+tied high; the testbench passes it, and the check fails it in all twenty
+macros, in reset too. In the layout, the clock tree check traces each SRAM's
+clock pin to its gate, the gate's enable to the logic that drives ``ce_in``
+and its test enable to a low tie.
 
-A name in ``ECO_NETS`` may be written with or without the DEF's backslash
-escapes (``data\[3\]`` or ``data[3]``). Blank lines and lines that begin
-with ``#`` are skipped.
+Hold buffers and the SRAM inputs
+--------------------------------
 
-In the DEF, every component is compared by name: its master, location,
-orientation, placement status and any other attribute. Fill, decap and tap
-cells are compared like the others. A component that is added, removed,
-moved, remastered or turned fails, and so does a change of status (PLACED to
-FIXED). Each net of NETS and SPECIALNETS is compared as text first. Where the
-texts differ, the net is read again with its connections sorted and its
-wiring split into segments at each NEW and sorted, so that a net written in
-another order does not count as changed. We then fail
-
-- a changed net that is not in ``ECO_NETS``, and a net that is added or
-  removed without being listed
-- any changed special net (VDD, VSS)
-- a different design name, units, die area or row
-
-A listed net without a change, or in neither DEF, gives a warning. The other
-sections (PINS, VIAS, BLOCKAGES and the like) are only listed when they
-differ, and a changed PINS section gives a warning.
-
-In the GDS, the router draws V1 and M2 upward, so every layer below V1 is a
-base layer: M1, V0 and the front-end layers. The layer numbers are taken from
-the LEF/DEF layer map of the kit's ``asap7.lyt``, which the GDS merge reads.
-Note that M2 is layer 20 and V1 is layer 21, so the routing layers must be
-picked by name and not by a number limit. They are V1 (21), M2 (20), V2 (25),
-M3 (30), V3 (35), M4 (40), V4 (45), M5 (50), V5 (55), M6 (60), V6 (65),
-M7 (70), V7 (75), M8 (80), V8 (85), M9 (90) and V9 (95), each with all its
-datatypes (pins, labels and so on).
-
-The two GDS files are compared cell by cell with KLayout's LayoutDiff, so the
-die is never flattened. It compares the cells by name with their shapes on
-each layer, the top cell's instances (cell, transformation and the component
-name that the merge stores as property 1), and the top cell's own shapes. A
-cell that draws on routing layers and on no base layer but M1 is a via cell.
-Every other cell is a placed cell, a standard cell or an SRAM.
-
-================================================================ =================
-Difference                                                       Result
-================================================================ =================
-shape on a base layer, in the top cell or in a via cell          FAIL
-contents of a placed cell, on any layer                          FAIL
-placed cell instance added, removed, moved, remastered or turned FAIL
-cell present in one GDS only, unless it is a via cell            FAIL
-M1 drawing changed under an added or removed via                 FAIL
-via instance added or removed                                    information
-top-cell shape on a routing layer                                information
-================================================================ =================
-
-A V1 via (VIA12) draws an 18 x 22 nm pad on M1 under its cut. Every via that
-the ECO adds or removes therefore changes the M1 shapes of the layout, but not
-the M1 drawing as long as the pad lands on a pin. For each such via the check
-compares the merged M1 of both layouts inside the pad's box, and any
-difference fails. In the 1.0 layout every via pad lies on cell or rail M1,
-which we checked once on the flattened M1. In the GDS a turned cell is also
-listed as moved, because the origin of its instance moves with the
-orientation.
-
-The report begins with the counts, the failures and the warnings. The details
-follow, with each list cut at 20 entries, and then a table of the routing
-layers with the shapes and vias removed and added on each, which is for
-information only. The last line is the verdict, ``eco_compare: PASS`` or
-``eco_compare: FAIL``, and the exit code tells the cases apart:
-
-==== ==================================================================
-Exit Meaning
-==== ==================================================================
-0    pass, possibly with warnings
-1    a change that fails
-2    no comparison: a missing file, a DEF that is cut short or has an
-     unreadable section or a wrong count, an unreadable GDS, or a GDS
-     with more than one top cell
-==== ==================================================================
-
-The check says nothing about the connectivity or the design rules of the new
-routing, which sign-off covers.
-
-As an example, we changed the wiring of two nets in a copy of the 1.0 DEF (an
-M4 wire made 72 nm longer on ``_000002_``, and a V1 via with its M2 wire taken
-away on ``_000005_``) and merged it to GDS again with the flow's script. With
-both nets and a third, unchanged one listed, the check passed with a warning
-for the third, and reported V1, M2 and M4 as changed with one via pad compared
-and found equal. With only ``_000002_`` listed it failed on ``_000005_``. With
-one VIA12 of ``_000001_`` moved 27 nm off its pin it failed with "via pads
-change the drawing of 19/0 M1 drawing around (128.196, 161.775)". None of
-these copies is kept.
-
-``make test_eco_compare`` runs ``tests/eco_compare/run.sh`` on the build's
-final DEF and GDS, or on ``BASE_DEF`` and ``BASE_GDS`` when they are given.
-It first compares the layout with itself, which must pass.
+``checks/hold_buffers.py`` reads the finish stage's count of hold cells by
+class (``reports/9_hold_buffers.txt``), checks that the classes add up to
+the total, and fails over the goal of release 1.3, 2,500. ``make
+check_sram_hold`` runs ``checks/hold_compare.py`` on the flow's hold at
+every SRAM input and sign-off's fast-corner table, and fails if any pin
+reads under 6 ps at sign-off.
 
 How each check was seen to fail
 -------------------------------
@@ -492,9 +411,3 @@ expected reason.
      - the views' LEF cut to half its lines, and the views' SPEF taken away
      - "fmbconv.lef: ends before END LIBRARY (truncated?)" and "missing input
        .../views/fmbconv.spef", each with exit 1 before any table was written
-   * - ``tests/eco_compare/run.sh``
-     - the tie cell ``_108452_`` moved one site (54 nm) in the DEF and the GDS,
-       a second TIELOx1 added 0.54 um beside it in both, and the DEF cut to
-       half its length
-     - exit 1 with the cell listed as moved, and then as added, in the DEF and
-       in the GDS, and exit 2 with "ends inside NETS (cut short?)"

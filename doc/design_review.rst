@@ -10,7 +10,8 @@ Gaps in verification found after the RTL freeze follow them (V rows). Since
 the RTL is frozen, their fix is a stated rule or a test. Faults of method in
 the layout found after the first sign-off follow (P rows), and the items of
 release 1.1 follow (C rows). The weak points of release 1.1's sign-off,
-read as a hand-off, come last (D rows); release 1.2 fixes them.
+read as a hand-off, follow (D rows); release 1.2 fixes them. The SRAM clock
+gates of release 1.3 come last (G rows).
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +313,51 @@ read as a hand-off, come last (D rows); release 1.2 fixes them.
        global route (section Clock tree).
      - runs 018 and 019, setup at SS; runs/018 names the worst paths of
        release 1.0 and of both bases
+   * - G1
+     - A clock gate in front of each SRAM adds its enable to the timing: the
+       chip enable must now also meet the gate's clock gating check, against
+       a clock that reaches the gate a leaf earlier than the registers.
+     - medium
+     - The enable is the chip enable itself, from the same logic as before.
+       The finish stage lists each gate's clock gating check at SS and FF
+       (``reports/9_sram_gates.txt``), and sign-off times the gates in both
+       modes.
+     - runs 023 and 024 (setup at SS, the gates' report)
+   * - G2
+     - A gate between the tree and the SRAM clocks the SRAM one gate later
+       than the registers, which costs the read paths setup and the SRAM
+       inputs hold, and the tree builder would put the gates on a branch of
+       their own.
+     - medium
+     - Each gate takes the place of the leaf buffer that release 1.2 gave
+       each SRAM, on the parent net of the nearest leaf, sized like that
+       buffer and placed straight above the SRAM's clock pin (flow document,
+       section Clock tree). The own clock tree check holds insertion to
+       350 ps and skew to the 65 ps aim at every flop and SRAM pin.
+     - runs 023 and 024 (own clock tree check)
+   * - G3
+     - The SRAM inputs' hold depends on the SRAM clock's arrival, which the
+       gate moves.
+     - medium
+     - The SRAM inputs keep their own hold margin of 13 ps; ``make
+       check_sram_hold`` holds every SRAM input to 6 ps at sign-off's FF
+       corner.
+     - run 024 (hold at FF, ``check_sram_hold``)
+   * - G4
+     - With the test enable on ``scan_en``, as for the register gates, the
+       SRAMs would be clocked in every shift cycle with random chip enables,
+       for nothing: they hold no scan state.
+     - low
+     - The SRAM gates' test enable is tied low, so in shift they follow the
+       chip enable as in every other mode (specification, section SRAM clock
+       gates). The own clock tree check finds each gate's test enable on a
+       low tie and its enable on the logic of ``ce_in``.
+     - run 024 (own clock tree check), ``tests/checks/clock_tree_faults.sh``
+   * - G5
+     - A gate held open wastes power and changes no result, so neither the
+       testbench nor sign-off's mutants can see it.
+     - medium
+     - The latency bench's SRAM gate check counts each macro's clock edges
+       against its chip enable in every cycle, reset included, and fails a
+       hand mutant with all twenty gates open, which the testbench passes.
+     - ``make latency`` (runs ``mutant_sram_gate``, ``wrong_sram_gate``)

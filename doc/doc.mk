@@ -13,7 +13,7 @@ integration_tables:
 	  { echo "integration_tables: name the run and commit of the build in INTEGRATION_RUN and INTEGRATION_COMMIT"; exit 1; }
 	python3 doc/integration/tables.py --build $(INTEGRATION_BUILD) --signoff $(INTEGRATION_SIGNOFF) \
 	  --work $(INTEGRATION_WORK) --run $(INTEGRATION_RUN) --commit $(INTEGRATION_COMMIT) \
-	  --chain-reports $(STAGE_REPORTS)
+	  --chain-reports $(REPORTS)
 
 # The generator must stop on a truncated abstract, a missing parasitics file and
 # shift-mode constraints in the functional mode

@@ -154,8 +154,9 @@ port. Until clock tree synthesis, the placed timing uses ideal clocks.
 Clock tree
 ----------
 
-One tree serves ``clk``: about 20,000 flops behind the 225 clock gates, some
-1,900 flops on the clock directly, and the twenty SRAMs. Its targets are an
+One tree serves ``clk``: about 20,000 flops behind the 225 clock gates of
+the registers, some 1,900 flops on the clock directly, and the twenty SRAMs,
+each behind a clock gate of its own. Its targets are an
 insertion delay of at most 350 ps to every flop and SRAM and a skew of at
 most 80 ps, both at SS. ``rclk`` gets a small tree of its own for its 81
 flops.
@@ -175,31 +176,58 @@ it. In a first build with LVT buffers the registers lay between 280 and 340
 ps, too close to the limit, and SLVT buffers took about 40 ps off every
 branch (runs/002).
 
-The tree builder would give the SRAMs a branch of their own, clocked well
-ahead of the flops, so their clock pins are taken off ``clk`` before the tree
-is built. Afterwards every SRAM gets a buffer of its own, of the same cell as
-the nearest ungated leaf buffer and on that leaf buffer's parent net. The
-buffer stands in the band straight above the SRAM's clock pin, since the pin
-channels have no rows. The SRAM's clock then arrives with the registers' and
-not one buffer later. ``reports/6_cts_memories.txt`` lists each SRAM with its
-parent net. Hanging the SRAMs directly on leaf nets instead put up to four
-of them on one leaf and made the farthest 424 ps late.
+Each SRAM is clocked through its own clock gate, enabled by its chip enable
+(specification, section Power). The tree builder would give the gates a
+branch of their own, clocked well ahead of the flops, so the gates' clock
+pins are taken off ``clk`` before the tree is built. Afterwards each gate
+takes the place of a leaf buffer: its clock pin joins the parent net of the
+nearest ungated leaf buffer, and the gate, sized up to ``ICGx4`` in SLVT
+(``sram_gate_cell``) to drive like that buffer, moves to the band straight
+above its SRAM's clock pin, since the pin channels have no rows. The SRAM's
+clock then arrives with the registers' and not a leaf later.
+``reports/6_cts_memories.txt`` lists each SRAM with its parent net, and the
+finish stage writes each gate's clock gating check and the arrival at its
+SRAM (``reports/9_sram_gates.txt``). Until release 1.2 a plain buffer like
+the leaf's stood in the gate's place. Hanging the SRAMs directly on leaf
+nets instead put up to four of them on one leaf and made the farthest 424 ps
+late.
 
 Once the tree stands, the constraints are read again with
 ``clock_tree_built`` set, so that the port budgets count from the tree's mean
 arrival (see Constraints), and setup and hold are repaired with the slow and
 the fast corner loaded together.
 
-Setup is repaired to a margin of 70 ps (``setup_margin``), after the tree
-and again at global route. Without a margin the repair acts only on paths
-with negative slack, so the slack a layout ends with follows from how far
-its paths happened to fall below zero at each stage: release 1.0's global
-route started with misses and its repair resized 5,969 cells, the base of
-release 1.1 resized 4,874, and a first base of release 1.2 (the same
-netlist with new register names, and the SRAM hold margin below) met the
-clock at global route by chance, resized none and read +29.9 ps there
-against +63.8 ps. With the margin the same base read +89.5 ps at global
-route.
+Setup is repaired to a margin (``setup_margin``), after the tree and again
+at global route. Without a margin the repair acts only on paths with
+negative slack, so the slack a layout ends with follows from how far its
+paths happened to fall below zero at each stage: release 1.0's global route
+started with misses and its repair resized 5,969 cells, the base of release
+1.1 resized 4,874, and a first base of release 1.2 met the clock at global
+route by chance, resized none and read +29.9 ps there against +63.8 ps.
+Release 1.2 took a fixed margin of 70 ps, which swapped 4,177 cells to SLVT
+and sized up 2,956 for a sign-off slack of +98.9 ps, far above the 50 ps
+that the block needs.
+
+The margin is now derived from release 1.2's layout, as the SRAM hold margin
+below was. ``checks/setup_endpoints.tcl`` times every endpoint of a stage
+database at SS, on global-route estimates or on an extraction, and
+``checks/setup_compare.py`` sets that beside sign-off's setup slack at the
+same endpoints (``timing/func/SS/sta.tsv`` in sign-off's folder), both run by
+``make setup_compare``. On the global route of release 1.2's base, against
+sign-off's run 022 of the release:
+
+================================= ========= ==================== ================
+Endpoints under 150 ps at         Endpoints Flow - sign-off,     Largest flow -
+sign-off                                    median (ps)          sign-off (ps)
+================================= ========= ==================== ================
+from registers and SRAMs          249       -12.3                +2.2
+from input ports                  82        +40.4                +61.2
+================================= ========= ==================== ================
+
+The port paths take their slack from the port budgets, which setup repair
+does not change, and the worst of them reads +98.9 ps at sign-off. The cause
+of their difference was not isolated. The margin is sign-off's goal of
+50 ps plus the 2.2 ps of the register paths, rounded up to 53 ps.
 
 The constraints carry sign-off's derates: 5% on-chip variation on every cell
 and wire, early and late, and 10% on the SRAMs, whose timing views are typical
@@ -274,15 +302,21 @@ four buffers. ``reports/6_cts_copies.txt`` lists the copies and the buffers.
 Setup gains on the paths into the delayed groups, which mostly come from SRAM
 read data, and loses the same on their copies, which have no logic.
 
+Hold is repaired after the tree on placement estimates and after routing on
+extracted wires, and no longer at global route. In release 1.2's base, 1,686
+of the 4,223 hold buffers came at global route, on that stage's estimates,
+in the hold repair inside setup repair and in the hold repair call after
+it; without that call the route stage's repair ended with 830 fewer and the
+same sign-off slack (runs/022). Hold repair also takes the kit's LVT delay
+cells (``HB1xp67`` to ``HB4xp67``, ``hold_delay_cells``), which give more
+delay a cell than ``BUFx2`` and which the pattern that keeps the smallest
+drive strengths out of synthesis and setup repair would otherwise bar. On
+one build they took the hold cells from 2,778 to 1,921 and their area from
+228 to 131 um2 (runs/023).
+
 Hold buffers are counted by the class of the pins they delay in
 ``reports/9_hold_buffers.txt``: a scan flop's SI, a flop's D, an SRAM pin or
 anything else.
-In release 1.2's base, 1,686 of the 4,223 come at global route, on that
-stage's parasitic estimates, in the hold repair inside setup repair and in
-the hold repair call after it; without that call the route stage's own
-repair on extracted wires ends with 830 fewer and the same sign-off slack
-(runs/022). The base of release 1.2 keeps the call, as its layers are
-released; the next base can leave it out.
 
 Scan
 ----
@@ -409,73 +443,25 @@ synthesis keeps apart so that each bit leaves it from a tie cell and is not
 folded into the read logic as a constant. After the first global placement
 the tie of each bit is replaced by a pair, ``revision_bit<k>_hi``
 (``TIEHIx1``) and ``revision_bit<k>_lo`` (``TIELOx1``), side by side at the
-bit's reader, and the bit's net joins the one that gives the base's value. A
+bit's reader, and the bit's net joins the one that gives the RTL's value. A
 bit's index is found from the read data register its net reaches. A new
 version is then a change of the wires between the pair and the net.
 
 Metal-only change
 -----------------
 
-Release 1.1 (specification, section Release 1.1) reaches the layout as a
-change of metal on the routed base. ``flow/eco.tcl`` reads the base's final
-database and joins spare cells and revision ties anew, and nothing else: no
-cell is added, removed, moved, resized or turned, and fill, decap and taps
-stay. Every input of the patch is found by name, as the inverted output of a
-register (the scan flops have ``QN`` alone) or the net of a port, so the
-script holds for any rebuild of the base. Where a patch needs the core reset
-or ``act_out_ready``, it takes the copy of that net, along its buffers and
-pairs of inverters, whose nearest pin stands nearest to the patch. Until
-release 1.1 only buffers were followed and only a copy's driver counted; on
-the base of release 1.2 that gave a reset copy whose pins stood about 155 um
-from the patch, and the new wire broke the slew limit (runs/019). Each spare
-is the nearest unused one of its kind.
+Releases 1.1 and 1.2 reached the layout as a change of metal on a routed
+base: spare cells and revision ties joined anew, nothing else, routed in a
+session where every other net was held as fixed metal, and compared with the
+base by the own check ``eco_compare``. The scripts are in release 1.2's
+commit (f4f421e), with their records in runs/013 and runs/019.
 
-The patch, with the register names of the RTL:
-
-================================== ========================================================== ===============
-Register input                     Function                                                   Cells
-================================== ========================================================== ===============
-``irq_done`` D                     not rst and IRQ_ENABLE and (DONE or CONFIG_ERROR)          AOI21, AND2
-``stall_seen`` D (spare flop)      not rst and ``act_out_valid`` and not ``act_out_ready``    NOR2, AND2,
-                                                                                              BUFx2 x2
-``output_stalled`` D (spare flop)  not rst and (stall_seen or (output_stalled and not         NAND3 x3, NOR3
-                                   clear)), where clear is perform and access_write and       x2, INV, OAI21,
-                                   data bit 3 at address 0x08                                 AND2
-``read_hold[3]`` D                 old input or (perform and not access_write and             NAND3, NOR3,
-                                   output_stalled at address 0x08)                            OR2
-version bits 0 and 1               moved between the high and the low tie of their pair       ties
-================================== ========================================================== ===============
-
-Bit 3 of STATUS read 0 in the base, so the flag joins the old read data by
-OR without undoing any of it. ``stall_seen`` takes a spare flop beside the
-output port, because ``act_out_ready`` arrives late in the cycle; its value
-crosses the die to the register block through two spare ``BUFx4``, one at the
-flop and one half way, since the flop alone gave 534 ps of slew at the far
-end, over the 320 ps limit. The path from ``act_out_ready`` to that register
-is short and the port's budget lets it change right after the edge, so it
-missed hold at FF by 4.5 ps. Two spare ``BUFx2`` before the register's input
-give it 14.6 ps. ``flow/eco_finish.tcl`` stops on any setup miss, on hold
-under the route stage's floor of 8.4 ps and on any broken slew, capacitance
-or fanout limit.
-
-The router moves neighbouring wires, and even clock trunks, when it routes a
-few nets on a full database, whatever their wire type. So the changed nets
-are routed in a session of their own (``flow/eco_route.tcl``), which reads
-the edited DEF, turns every other net into a special net whose special wires
-have exactly the shapes of its old wires, and routes the rest. The router
-treats special wires as fixed metal, so it can neither rip them up nor move
-them. ``flow/eco_splice.py`` copies the changed nets' wiring into the edited
-DEF, and ``flow/eco_finish.tcl`` reads the result, checks placement and
-supplies, extracts it and times it at SS and FF.
-
-The record of the change is in the release folder: ``reports/10_eco_cells.txt``
-(each cell used, its kind, cluster, distance from the patch and purpose),
-``results/10_eco_nets.txt`` (the changed nets), ``reports/10_eco_wires.txt``
-(wire and vias by layer), ``reports/10_eco_timing.txt`` (the changed
-registers' setup and hold at both corners) and ``reports/10_eco_limits.txt``.
-The own check ``eco_compare`` (section Metal-only ECO of the checks document)
-compares the release with the base, and sign-off's frozen check judges the
-base layers too.
+Release 1.3 is built in one step from its RTL, with the same spare plan and
+revision ties. Its change adds twenty clock gates, which no spare can stand
+in for, and its flow changes (no hold repair at global route, the derived
+setup margin, the threshold recovery) move cells in every layer, so a
+metal-only change on release 1.2 could not make it. Its spares and ties
+serve a later change of metal on release 1.3 in the same way.
 
 Constraints
 -----------
@@ -519,35 +505,17 @@ scan           ``flow/scan_stitch.tcl``     ``4_scan.odb``, ``.def``, ``.v``: ch
                                             ``scan_en`` tree
 place          ``flow/place_detail.tcl``    ``5_place.odb``, ``.def``: port buffers, repair,
                                             legal placement, timing by category
-cts            ``flow/cts.tcl``             ``6_cts.odb``: clock trees, SRAM clock buffers,
+cts            ``flow/cts.tcl``             ``6_cts.odb``: clock trees, SRAM clock gates,
                                             setup and hold repair at SS and FF
-route_global   ``flow/route_global.tcl``    ``7_route_global.odb``: global route, repair on
-                                            its wires, congestion report
-route          ``flow/route_detail.tcl``    ``8_route.odb``: fill, detailed route, antenna
-                                            check, timing on extracted wires
-finish         ``flow/finish.tcl``,         ``final/fmbconv.def``, ``.v``, ``.gds``
-               ``flow/finish_gds.py``
+route_global   ``flow/route_global.tcl``    ``7_route_global.odb``: global route, setup
+                                            repair on its wires, congestion report
+route          ``flow/route_detail.tcl``    ``8_route.odb``: fill, detailed route, threshold
+                                            recovery and hold repair on extracted wires,
+                                            antenna check, timing
+finish         ``flow/finish.tcl``,         ``final/fmbconv.def``, ``.v``, ``.gds``, hold
+               ``flow/finish_gds.py``       cells, SRAM inputs and gates
 views          ``flow/views.tcl``,          ``views/``: LEF, netlist, SPEF, SDC and a Liberty
                ``flow/views_corner.tcl``    model for each corner
-============== ============================ ===================================================
-
-Release 1.1 builds in two folders. ``build/base`` holds the whole flow above
-on the frozen copies of the two units that the change touches
-(``rtl/base/fmb_regs.sv`` and ``rtl/base/fmbconv.sv``), with the spares and
-revision ties. ``build/fmbconv`` holds the synthesis of the changed RTL, which
-sign-off's equivalence check reads, and the release's layout, which is the
-routed base with the change applied in metal (section Metal-only change).
-``make finish`` in the release folder builds the base first if its inputs
-changed, so one command rebuilds both from the committed files.
-
-============== ============================ ===================================================
-Target         Script                       Result
-============== ============================ ===================================================
-finish         ``flow/eco.tcl``             ``10_eco_edit.def``: spares and revision ties
-               ``flow/eco_route.tcl``       ``10_eco_routed.def``: the changed nets routed
-               ``flow/eco_splice.py``       ``10_eco.def``: their wires in the edited layout
-               ``flow/eco_finish.tcl``      ``9_final.odb``, ``final/fmbconv.def``, ``.v``,
-                                            ``.gds``, ECO record in ``reports/10_eco_*``
 ============== ============================ ===================================================
 
 The layout stages run with eight threads, pinned to the machine's last eight
@@ -607,15 +575,15 @@ past the free tracks stops the stage. Its report lists the places over the
 reduced capacity, which still have free tracks.
 
 After global routing the constraints are read again on the routed estimates,
-and setup and hold are repaired once more. Setup repair may take out the
+and setup is repaired once more. Setup repair may take out the
 buffer of a port, so every port that switches and meets logic directly gets a
 buffer back at that point. Detailed routing starts only from
 a global route without overflow whose setup slack at SS is at most 40 ps
 short. Fill cells (decaps, then plain fill down to one site) go in before the
 detailed router, in the flavour of the cells beside them, so the router keeps
 its wires clear of their metal. After the first detailed route the wires are
-extracted and hold is repaired once more, with the fill taken out to make
-room. Every net whose cells are new or moved loses its wires, and the router
+extracted, SLVT cells go back to LVT where setup allows (below), and hold is
+repaired once more, with the fill taken out to make room. Every net whose cells are new or moved loses its wires, and the router
 runs again from the wires that are left. The finish stage checks that no site
 is left empty.
 
@@ -627,6 +595,19 @@ hold and sign-off -6.0 ps, at the write data of a line buffer bank, whose
 clock comes late through its own buffer and whose data arrives over a long
 wire. The extra SRAM hold uncertainty of the early runs had covered the same
 error.
+
+Threshold recovery. Setup repair swaps cells to SLVT on estimated wires, and
+on the extracted wires many of them are no longer needed. The route stage
+takes every SLVT cell off the clock tree back to LVT, the cell with the most
+slack first, unless the worst setup slack through it would then fall under
+``recover_margin``. The two flavours share footprint and pins, so no wire
+moves. The margin follows from the comparison above on release 1.2's routed
+base with its last extraction: over the endpoints that sign-off read under
+200 ps, the flow read at most 4.6 ps better than sign-off (at
+``u_out.act_out_valid``), so the margin is 50 + 4.6 ps, rounded up to 55 ps.
+The slower cells add delay to short paths too, so the recovery comes before
+the hold repair on extracted wires. On the first build with it, 9,343 of
+10,564 SLVT cells went back and the share fell from 17.5% to 2.8% (runs/023).
 
 ASAP7's technology LEF has no antenna rules. The route stage still runs the
 antenna check, which finds nothing, and no diodes are placed.

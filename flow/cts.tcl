@@ -1,4 +1,4 @@
-# Clock tree, SRAM clocks on its leaves, and repair on propagated clocks
+# Clock tree, SRAM clock gates beside its leaves, and repair on propagated clocks
 
 set corners {slow fast}
 set input_db 5_place.odb
@@ -7,20 +7,31 @@ source flow/checks.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM clock pins
-# The tree builder would give the SRAMs a branch of their own, clocked well
-# ahead of the flops. Their clock pins leave the net here and go onto the
-# nearest register leaf once the tree stands.
-set memory_pins {}
+# SRAM clock gates
+# Each SRAM is clocked through its own gate, enabled by its chip enable. The
+# tree builder would give the gates a branch of their own, clocked ahead of
+# the flops, so their clock pins leave the net here and go onto the tree
+# beside the register leaves once it stands.
+set memory_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        if {[[$pin getNet] getName] ne "clk"} {
-            error "cts: [$inst getName] is not clocked from clk"
-        }
-        $pin disconnect
-        lappend memory_pins $pin
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: the clock of [$inst getName] does not come from a clock gate"
+    }
+    set pin [$gate findITerm CLK]
+    if {[[$pin getNet] getName] ne "clk"} {
+        error "cts: [$gate getName] is not clocked from clk"
+    }
+    $pin disconnect
+    lappend memory_gates [list $gate $pin [$inst findITerm clk]]
 }
 
 # Spare flops
@@ -75,11 +86,11 @@ if {![llength $leaves]} {
     error "cts: clk has no ungated register leaf driven by a buffer"
 }
 
-# SRAM leaves
-# Each SRAM gets a buffer of its own, like the nearest leaf's driver and on
-# the same parent net, so that its clock arrives with the registers' and not
-# a leaf buffer later. The buffer stands in the band straight above the SRAM's
-# clock pin, since the pin channels have no rows.
+# SRAM gates on the tree
+# Each gate takes the place of a leaf buffer: it hangs on the parent net of
+# the nearest register leaf, so that its SRAM is clocked with the registers
+# and not a leaf later. It stands in the band straight above its SRAM's clock
+# pin, since the pin channels have no rows.
 set row_top 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [[$block getCoreArea] yMin]} {
@@ -87,10 +98,15 @@ foreach inst [$block getInsts] {
     }
 }
 set band_bottom [expr {$row_top + round(($macro_halo + $row_height) * $dbu)}]
+set gate_master [[ord::get_db] findMaster $sram_gate_cell]
+if {$gate_master eq "NULL"} {
+    error "cts: no cell $sram_gate_cell"
+}
 set hung [open $reports/6_cts_memories.txt w]
-puts $hung [format "%-48s %-32s %-24s %8s" memory "parent net" "leaf copied" distance]
-foreach pin $memory_pins {
-    set box [$pin getBBox]
+puts $hung [format "%-48s %-32s %-24s %8s" memory "parent net" "leaf beside" distance]
+foreach entry $memory_gates {
+    lassign $entry gate pin memory_pin
+    set box [$memory_pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {max(([$box yMin] + [$box yMax]) / 2, $band_bottom)}]
     set best ""
@@ -104,11 +120,10 @@ foreach pin $memory_pins {
     }
     set parent [[$best findITerm A] getNet]
     $pin connect $parent
-    set master [[$best getMaster] getName]
-    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    insert_buffer -buffer_cell $master -load_pins [list [[$pin getInst] getName]/clk] \
-        -location $location -buffer_name clkmem -net_name clknet_memory
-    puts $hung [format "%-48s %-32s %-24s %8.1f" [[$pin getInst] getName] [$parent getName] [$best getName] \
+    $gate swapMaster $gate_master
+    $gate setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
+    $gate setPlacementStatus PLACED
+    puts $hung [format "%-48s %-32s %-24s %8.1f" [[$memory_pin getInst] getName] [$parent getName] [$best getName] \
         [expr {$best_distance / double($dbu)}]]
 }
 close $hung
@@ -142,7 +157,9 @@ estimate_parasitics -placement
 # Repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -42,11 +42,13 @@ check_spares $reports/9_spares.txt
 source flow/hold_buffers.tcl
 report_hold_buffers $reports/9_hold_buffers.txt
 
-# Hold at the SRAM inputs, on the last extraction of the route stage
+# Hold at the SRAM inputs and the SRAM clock gates' enables, on the last
+# extraction of the route stage
 read_spef [lindex [lsort -dictionary [glob $results/8_route_*.spef]] end]
 read_constraints
 source flow/sram_hold.tcl
 report_sram_hold $reports/9_sram_hold.txt
+report_sram_gates $reports/9_sram_gates.txt
 
 # Results
 write_db $results/9_final.odb

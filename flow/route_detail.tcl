@@ -29,6 +29,58 @@ regexp {^(M\d)-(M\d)$} $signal_layers -> bottom_layer top_layer
 set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1]
 detailed_route -output_drc $reports/8_route_drc_first.rpt {*}$route_options
 
+# Threshold recovery
+# Setup repair swapped cells to SLVT on estimated wires. On the extracted
+# wires, each SLVT cell off the clock tree goes back to LVT, the cell with the
+# most slack first, unless the worst setup slack through it would fall under
+# recover_margin. The two flavours share their footprint, so no wire changes.
+proc output_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set worst [expr {min($worst, [get_property [sta::db_to_sta_pin $iterm] slack_max])}]
+        }
+    }
+    return $worst
+}
+
+extract_wires $results/8_route_0.spef
+read_constraints
+set candidates {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || ![regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> cell]} {
+        continue
+    }
+    set lvt [[ord::get_db] findMaster ${cell}_ASAP7_75t_L]
+    set clock 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            incr outputs
+            if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+        }
+    }
+    if {$lvt ne "NULL" && $outputs > 0 && !$clock} {
+        lappend candidates [list [output_slack $inst] $inst $lvt [$inst getMaster]]
+    }
+}
+set recovered 0
+foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    lassign $entry slack inst lvt slvt
+    if {$slack < $recover_margin} {
+        break
+    }
+    replace_cell $inst $lvt
+    if {[output_slack $inst] < $recover_margin} {
+        replace_cell $inst $slvt
+    } else {
+        incr recovered
+    }
+}
+puts "route: $recovered of [llength $candidates] SLVT cells back to LVT"
+
 # Hold on extracted wires
 # Hold is repaired on the extracted wires, with the fill taken out to make
 # room. Every net whose cells are new or moved loses its wires and is routed
@@ -55,7 +107,9 @@ for {set round 1} {1} {incr round} {
         dict set before [$inst getName] [$inst getLocation]
     }
     global_route -start_incremental
+    unset_dont_use [get_lib_cells $hold_delay_cells]
     repair_timing -hold -hold_margin $hold_margin
+    set_dont_use [get_lib_cells $hold_delay_cells]
     detailed_placement
     set touched [dict create]
     foreach inst [$block getInsts] {

@@ -17,13 +17,15 @@ global_route
 
 # Repair on routed estimates
 # The budgets follow the tree's mean arrival, which moves with the wires.
+# Hold is not repaired here: on these estimates the repair added hold
+# buffers that the routed layout does not need, and the routed stage repairs
+# hold on extracted wires (doc/flow.rst, section Clock tree).
 estimate_parasitics -global_routing
 read_constraints
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 # Port buffers
 # Setup repair may take a port's buffer out. Every port that switches gets

@@ -67,14 +67,21 @@ set register_scan_chain 15
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 40
+# Each SRAM clock gate takes the place of a leaf buffer (BUFx12f), so it is
+# about as strong
+set sram_gate_cell ICGx4_ASAP7_75t_SL
 # Sign-off reads clock slew at TT (at most 60 ps) about 13% above the flow's
 # extraction, and TT is 0.8 of SS here, so the tree is bounded at 62 ps at SS.
 set clock_max_slew 62
 # Setup is repaired to a margin once the tree stands (doc/flow.rst, section
 # Clock tree): without one, repair acts only where slack is negative, and a
 # layout that happens to meet the clock keeps whatever slack it has.
-set setup_margin 70
+set setup_margin 53
 set hold_margin 8.5
+# Hold repair takes the kit's LVT delay cells as well as buffers. They give
+# more delay a cell than BUFx2 and are barred everywhere else by the pattern
+# that keeps the smallest drive strengths out.
+set hold_delay_cells HB*_ASAP7_75t_L
 # The SRAM data, address and control inputs: 6 ps at sign-off plus 6.8 ps, the
 # largest amount by which the flow read such a pin's hold better than sign-off
 # on the base of release 1.1 (doc/flow.rst, section Clock tree)
@@ -103,3 +110,4 @@ set route_setup_floor 40
 # optimistic at the worst endpoint (doc/flow.rst, section Clock tree)
 set route_hold_floor 8.4
 set route_hold_rounds 6
+set recover_margin 55

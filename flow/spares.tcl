@@ -43,7 +43,7 @@ proc registers_reached {net depth} {
 # Revision ties
 # Synthesis leaves one tie cell for each version bit. Each bit gets a pair,
 # one high and one low, side by side at its reader, and the bit's net joins
-# the one that gives the base's value. The bit's index is that of the read
+# the one that gives the RTL's value. The bit's index is that of the read
 # data register its net reaches.
 set untouched {}
 set revision_bits 0

@@ -52,3 +52,37 @@ proc report_sram_hold {file} {
         puts [format "sram hold: worst %.1f ps at the %s inputs" $slack $kind]
     }
 }
+
+# Clock gating check at every SRAM clock gate: the setup slack of its enable
+# against the clock at the gate, worst of the corners loaded, and the arrival
+# of the gated clock at the SRAM's clock pin
+proc report_sram_gates {file} {
+    set stream [open $file w]
+    puts $stream "# memory\tgate\tenable_setup_ps\tclock_arrival_ps"
+    set worst ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set gate ""
+        foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "sram gates: the clock of [$inst getName] does not come from a clock gate"
+        }
+        set slack [get_property [sta::db_to_sta_pin [$gate findITerm ENA]] slack_max]
+        set arrival [get_property [sta::db_to_sta_pin [$inst findITerm clk]] arrival_max_rise]
+        if {![string is double -strict $slack] || abs($slack) > 1e9} {
+            error "sram gates: the enable of [$gate getName] is not timed"
+        }
+        puts $stream [format "%s\t%s\t%.2f\t%.2f" [$inst getName] [[$gate getMaster] getName] $slack $arrival]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    close $stream
+    puts [format "sram gates: worst enable setup %.1f ps" $worst]
+}

@@ -8,15 +8,29 @@ synth = "build/fmbconv/results/1_synth.v"
 def = "build/fmbconv/final/fmbconv.def"
 gds = "build/fmbconv/final/fmbconv.gds"
 
-# Release 1.1 is the base layout with the change in metal alone
-[frozen]
-start = "build/base/final/fmbconv.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-# M1 is left out: every new V1 via lands its pad on an M1 pin, which this
-# check counts as an M1 change. The own comparison checks that M1 under each
-# such pad is drawn as before.
-layers = ["M8", "M9"]
-reason = "the change request is applied by rewiring spare cells and revision ties of the routed base"
+# Goals of release 1.3 (specification, section Power): workload power 20%
+# under release 1.2's 140.6 mW, leakage and placed cells under release 1.2's,
+# and its slack kept. Hold buffers, the SLVT share, clock skew and the SRAM
+# inputs' hold are goals of the own checks.
+[[goal]]
+figure = "power_mw"
+max = 112.0
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 2.80
+
+[[goal]]
+figure = "placed_cells"
+max = 74236
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.050
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
 
 # SRAM macros, with our own behavioural models
 [[macro]]

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing tests of the fmbconv block: function, the base's flow, the release's change, own checks
+# Landing tests of the fmbconv block: function, the flow, own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,25 +27,17 @@ signoff_sources() {
   signoff run signoff/fmbconv.toml --only lock,design,bench,coverage,mutants --out build/signoff/sources
 }
 
-# The base's bench on the frozen units
-signoff_base_sources() {
-  signoff run signoff/fmbconv_base.toml --only design,bench --out build/signoff/base_sources
-}
-
-# Early sign-off on the base's stitched placement
+# Early sign-off on the stitched placement
 signoff_early() {
-  signoff run signoff/fmbconv_base.toml --early build/base/results/4_scan.def
+  signoff run signoff/fmbconv.toml --early build/fmbconv/results/4_scan.def
 }
 
-# The base routed, the change applied in metal, compared with the base, the
-# comparison seen to fail on a moved and an added cell, the changed RTL's
-# synthesis and the release's final netlist each proved equal to the changed
-# RTL
-release_change() {
+# The layout routed and finished, the clock tree check seen to fail on
+# broken copies of it, and the synthesis and the final netlist each proved
+# equal to the RTL
+layout() {
   make finish \
-    && make eco_compare BASE_DEF=build/base/final/fmbconv.def BASE_GDS=build/base/final/fmbconv.gds \
-         ECO_NETS=build/fmbconv/results/10_eco_nets.txt \
-    && make test_eco_compare BASE_DEF=build/base/final/fmbconv.def BASE_GDS=build/base/final/fmbconv.gds \
+    && make test_clock_tree_check \
     && make equivalence_release \
     && make equivalence_final
 }
@@ -83,22 +75,20 @@ declare -A background_pid background_log
 # The sign-off groups on the sources and the latency bench share no files
 # with the flow, so they run beside the other steps.
 background "sign-off: lock, design, bench, coverage, mutants" signoff_sources
-background "base: sign-off design and bench" signoff_base_sources
 background "latency bench" make latency
-step "base: flow through scan stitching, floorplan check and its failing input, equivalence" make ci
-# The rest of the base's layout and the change run beside the simulations.
-background "release: base routed, change in metal, comparison and its failing inputs, equivalence of synthesis and final netlist" release_change
+step "flow through scan stitching, floorplan check and its failing input, equivalence" make ci
+# The rest of the layout runs beside the simulations.
+background "layout routed, clock tree check and its failing inputs, equivalence of synthesis and final netlist" layout
 step "model self-test" python3 -m pytest -q tests/model
 step "register renaming of the synthesis stops on bad inputs" tests/register_names/run.sh
 step "register names of the equivalence job stop on bad inputs" tests/equivalence_names/run.sh
 step "testbench at five expand columns" make bench_c5
 step "four-state check after reset" make xcheck
-step "base: sign-off early checks on the placed design" signoff_early
-step "base: scan flush of the stitched netlist" make scan_flush FINAL_NET=build/base/results/4_scan.v CHAIN_REPORT=build/base/reports/4_scan_chains.txt
-step "base: scan flush fails on a broken chain" make test_scan_flush
+step "sign-off early checks on the placed design" signoff_early
+step "scan flush of the stitched netlist" make scan_flush FINAL_NET=build/fmbconv/results/4_scan.v CHAIN_REPORT=build/fmbconv/reports/4_scan_chains.txt
+step "scan flush fails on a broken chain" make test_scan_flush
 await "latency bench"
-await "base: sign-off design and bench"
-await "release: base routed, change in metal, comparison and its failing inputs, equivalence of synthesis and final netlist"
+await "layout routed, clock tree check and its failing inputs, equivalence of synthesis and final netlist"
 await "sign-off: lock, design, bench, coverage, mutants"
 
 echo

@@ -1,7 +1,8 @@
 #!/bin/bash
 # The clock tree check must fail on a DEF after clock tree synthesis in which
-# the tree's buffers have been cut down to BUFx2, and on one in which a tap
-# bank's clk pin has been taken off its net.
+# the tree's buffers have been cut down to BUFx2, on one in which a tap
+# bank's clk pin has been taken off its net, and on one in which a tap bank's
+# clock gate has lost its enable.
 # Usage: clock_tree_faults.sh CTS_DEF WORK_DIR (the views come from the Makefile's environment)
 set -u
 tree=$1
@@ -17,6 +18,12 @@ awk '/^COMPONENTS/ { inside = 1 }
 sed 's/ ( u_tap_weights\.gen_bank\\\[4\\\]\.u_bank\.u_macro clk )//' "$tree" > "$work/sram_cut.def"
 if cmp -s "$tree" "$work/sram_cut.def"; then
     echo "clock_tree_faults: the clk pin of tap bank 4 was not found in $tree"
+    exit 1
+fi
+
+sed 's/ ( u_tap_weights\.gen_bank\\\[5\\\]\.u_bank\.u_clock_gate\.u_cell ENA )//' "$tree" > "$work/gate_open.def"
+if cmp -s "$tree" "$work/gate_open.def"; then
+    echo "clock_tree_faults: the clock gate enable of tap bank 5 was not found in $tree"
     exit 1
 fi
 
@@ -38,6 +45,7 @@ expect_failure() {
 }
 expect_failure weak_tree 'insertion delay .*: FAIL'
 expect_failure sram_cut 'FAULT u_tap_weights.gen_bank\[4\].u_bank.u_macro/clk'
+expect_failure gate_open 'FAULT u_tap_weights.gen_bank\[5\].u_bank.u_macro: the enable'
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
