@@ -46,6 +46,9 @@ Run    Stage reached            WNS    TNS Hold  Overflow DRC Area, um2
 022    whole sign-off, 1.2      +98.9  0   +10.4 0        0   33,896
 022 G  base, route, trial       +92.0  0   +9.6  0        0   .
 022 G  sign-off slack only      +100.3 0   +10.2 .        .   .
+023 A  1.3 trial, route         +100.0 0   +10.4 0        0   .
+023 E  1.3 trial, route         +55.0  0   +9.4  0        0   33,707
+023 G  1.3, detailed route      +55.0  0   +9.4  0        0   33,707
 ====== ======================== ====== === ===== ======== === =========
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
@@ -77,6 +80,11 @@ the own checks, and measures where release 1.2's extra hold buffers come
 from with base builds that change one factor each; its G is the base's
 flow without the hold repair call at global route, a trial for the next
 base.
+
+Run 023 is release 1.3's flow, tried one change at a time on the RTL with
+gated SRAM clocks: A with the SRAM clock gates and no hold repair at global
+route, E with the derived setup margin, the threshold recovery and the kit's
+delay cells in hold repair, and G, the same as E, in the checkout.
 
 ``signoff.csv`` holds the figures of run 019 for the release and of run
 018 for the base, as the sign-off command wrote them with ``--record``;
