@@ -86,6 +86,7 @@ gated SRAM clocks: A with the SRAM clock gates and no hold repair at global
 route, E with the derived setup margin, the threshold recovery and the kit's
 delay cells in hold repair, and G, the same as E, in the checkout.
 
-``signoff.csv`` holds the figures of run 019 for the release and of run
-018 for the base, as the sign-off command wrote them with ``--record``;
-every later run is held to them within 2%.
+``signoff.csv`` holds the figures of run 024 for release 1.3, as the
+sign-off command wrote them with ``--record``; every later run is held to
+them within 2%. The rows of release 1.2 (run 019) and of its base (run 018)
+are in that release's commit.
