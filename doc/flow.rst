@@ -181,9 +181,14 @@ Each SRAM is clocked through its own clock gate, enabled by its chip enable
 branch of their own, clocked well ahead of the flops, so the gates' clock
 pins are taken off ``clk`` before the tree is built. Afterwards each gate
 takes the place of a leaf buffer: its clock pin joins the parent net of the
-nearest ungated leaf buffer, and the gate, sized up to ``ICGx4`` in SLVT
+nearest ungated leaf buffer, and the gate, sized up to ``ICGx8DC`` in SLVT
 (``sram_gate_cell``) to drive like that buffer, moves to the band straight
-above its SRAM's clock pin, since the pin channels have no rows. The SRAM's
+above its SRAM's clock pin, since the pin channels have no rows. The lower
+bank of each stacked pair of line-buffer banks has its clock pin far below
+the band: ``ICGx4`` gave those pins 62 to 67 ps of slew at TT, over the
+60 ps limit, where release 1.2's buffer gave 42 to 45 ps and ``ICGx8DC``
+gives 43 to 47 ps (sign-off's slew check leaves the SRAM pins out; the
+figures are OpenSTA's on the extracted layout, runs/024). The SRAM's
 clock then arrives with the registers' and not a leaf later.
 ``reports/6_cts_memories.txt`` lists each SRAM with its parent net, and the
 finish stage writes each gate's clock gating check and the arrival at its
@@ -606,7 +611,15 @@ base with its last extraction: over the endpoints that sign-off read under
 200 ps, the flow read at most 4.6 ps better than sign-off (at
 ``u_out.act_out_valid``), so the margin is 50 + 4.6 ps, rounded up to 55 ps.
 The slower cells add delay to short paths too, so the recovery comes before
-the hold repair on extracted wires. On the first build with it, 9,343 of
+the hold repair on extracted wires.
+
+Clock slew on extracted wires. The tree builder bounds the slew on its own
+estimate of the wires. In release 1.3's first layout one gated leaf of 46
+project-array flops read 66.5 ps at SS once routed and 59.4 ps at TT at
+sign-off, 0.6 ps under the limit (runs/024). The route stage's hold rounds
+therefore also look at the slew of every clock pin at SS, and the driver of
+any pin over ``clock_max_slew`` takes the next stronger clock buffer
+(``stronger_clock_cells``) before the round's legalization and routing. On the first build with it, 9,343 of
 10,564 SLVT cells went back and the share fell from 17.5% to 2.8% (runs/023).
 
 ASAP7's technology LEF has no antenna rules. The route stage still runs the

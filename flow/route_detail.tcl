@@ -81,11 +81,38 @@ foreach entry [lsort -real -decreasing -index 0 $candidates] {
 }
 puts "route: $recovered of [llength $candidates] SLVT cells back to LVT"
 
-# Hold on extracted wires
+# Hold and clock slew on extracted wires
 # Hold is repaired on the extracted wires, with the fill taken out to make
-# room. Every net whose cells are new or moved loses its wires and is routed
-# again. The new wires move a few other paths, so the round repeats until the
-# worst hold on the extracted wires reaches route_hold_floor.
+# room. Every net whose cells are new, moved or resized loses its wires and
+# is routed again. The new wires move a few other paths, so the round repeats
+# until the worst hold on the extracted wires reaches route_hold_floor.
+# The tree builder bounds the clock slew on its own estimate of the wires,
+# and a routed leaf can end over that bound. In the same rounds, the driver of
+# every clock pin whose slew at SS is over clock_max_slew takes the next
+# stronger cell of its kind.
+proc slow_clock_drivers {limit stronger} {
+    set drivers [dict create]
+    set pins [concat [all_registers -clock_pins] \
+        [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]]
+    foreach pin $pins {
+        if {[get_property $pin slew_max] <= $limit} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+                if {![dict exists $stronger [[$driver getMaster] getName]]} {
+                    error "route: clock slew over $limit ps at [get_full_name $pin], driven by a\
+                        [[$driver getMaster] getName] with no stronger cell"
+                }
+                dict set drivers [$driver getName] $driver
+            }
+        }
+    }
+    dict values $drivers
+}
+
 file delete -force $reports/8_route_drc.rpt
 # The finish stage reads the extraction of the last round.
 file delete -force {*}[glob -nocomplain $results/8_route_*.spef]
@@ -93,20 +120,28 @@ for {set round 1} {1} {incr round} {
     extract_wires $results/8_route_$round.spef
     read_constraints
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "route: worst hold %.1f ps on extracted wires, round %d" $hold $round]
-    if {$hold >= $route_hold_floor} {
+    set slow_drivers [slow_clock_drivers $clock_max_slew $stronger_clock_cells]
+    puts [format "route: worst hold %.1f ps on extracted wires, %d clock drivers over the slew bound, round %d" \
+        $hold [llength $slow_drivers] $round]
+    if {$hold >= $route_hold_floor && ![llength $slow_drivers]} {
         break
     }
     if {$round > $route_hold_rounds} {
-        error [format "route: worst hold %.1f ps after %d rounds of repair, under %s" $hold $route_hold_rounds $route_hold_floor]
+        error [format "route: worst hold %.1f ps and %d clock drivers over the slew bound after %d rounds" \
+            $hold [llength $slow_drivers] $route_hold_rounds]
     }
 
     remove_fillers
     set before [dict create]
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [$inst getLocation]
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
     global_route -start_incremental
+    foreach driver $slow_drivers {
+        set master [[$driver getMaster] getName]
+        puts "route: [$driver getName] $master to [dict get $stronger_clock_cells $master] for clock slew"
+        replace_cell $driver [dict get $stronger_clock_cells $master]
+    }
     unset_dont_use [get_lib_cells $hold_delay_cells]
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use [get_lib_cells $hold_delay_cells]
@@ -114,7 +149,8 @@ for {set round 1} {1} {incr round} {
     set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+        if {![dict exists $before $name] ||
+            [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && ![$net isSpecial]} {

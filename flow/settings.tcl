@@ -67,12 +67,19 @@ set register_scan_chain 15
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 40
-# Each SRAM clock gate takes the place of a leaf buffer (BUFx12f), so it is
-# about as strong
-set sram_gate_cell ICGx4_ASAP7_75t_SL
+# Each SRAM clock gate takes the place of a leaf buffer (BUFx12f). The lower
+# line-buffer banks' clock pins lie far below the band, where ICGx4 gave them
+# 62 to 67 ps of slew at TT and the strongest gate 43 to 47 ps (BUFx12f 42 to
+# 45 ps).
+set sram_gate_cell ICGx8DC_ASAP7_75t_SL
 # Sign-off reads clock slew at TT (at most 60 ps) about 13% above the flow's
 # extraction, and TT is 0.8 of SS here, so the tree is bounded at 62 ps at SS.
 set clock_max_slew 62
+# A clock driver whose routed leaf misses that bound takes the next cell here
+set stronger_clock_cells {
+    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+}
 # Setup is repaired to a margin once the tree stands (doc/flow.rst, section
 # Clock tree): without one, repair acts only where slack is negative, and a
 # layout that happens to meet the clock keeps whatever slack it has.
