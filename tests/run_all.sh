@@ -77,6 +77,10 @@ declare -A background_pid background_log
 background "sign-off: lock, design, bench, coverage, mutants" signoff_sources
 background "latency bench" make latency
 step "flow through scan stitching, floorplan check and its failing input, equivalence" make ci
+# The scan flush reads the stitched netlist through make, so it runs before
+# the rest of the layout starts in the same build folder.
+step "scan flush of the stitched netlist" make scan_flush FINAL_NET=build/fmbconv/results/4_scan.v CHAIN_REPORT=build/fmbconv/reports/4_scan_chains.txt
+step "scan flush fails on a broken chain" make test_scan_flush
 # The rest of the layout runs beside the simulations.
 background "layout routed, clock tree check and its failing inputs, equivalence of synthesis and final netlist" layout
 step "model self-test" python3 -m pytest -q tests/model
@@ -85,8 +89,6 @@ step "register names of the equivalence job stop on bad inputs" tests/equivalenc
 step "testbench at five expand columns" make bench_c5
 step "four-state check after reset" make xcheck
 step "sign-off early checks on the placed design" signoff_early
-step "scan flush of the stitched netlist" make scan_flush FINAL_NET=build/fmbconv/results/4_scan.v CHAIN_REPORT=build/fmbconv/reports/4_scan_chains.txt
-step "scan flush fails on a broken chain" make test_scan_flush
 await "latency bench"
 await "layout routed, clock tree check and its failing inputs, equivalence of synthesis and final netlist"
 await "sign-off: lock, design, bench, coverage, mutants"
