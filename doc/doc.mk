@@ -27,7 +27,7 @@ sram_power:
 	@test -n "$(INTEGRATION_RUN)" && test -n "$(SRAM_POWER_RELEASE)" || \
 	  { echo "sram_power: name the run in INTEGRATION_RUN and the release in SRAM_POWER_RELEASE"; exit 1; }
 	python3 doc/power/sram_power.py --power $(INTEGRATION_SIGNOFF)/power --report $(INTEGRATION_SIGNOFF)/report.json \
-	  --netlist $(FINAL)/$(DESIGN).v --limits signoff/$(DESIGN).limits.toml --run "$(INTEGRATION_RUN)" \
+	  --netlist $(INTEGRATION_BUILD)/final/$(DESIGN).v --limits signoff/$(DESIGN).limits.toml --run "$(INTEGRATION_RUN)" \
 	  --out doc/power/sram_pins_$(SRAM_POWER_RELEASE).rst
 test_sram_power:
 	tests/sram_power/bad_inputs.sh $(BUILD_DIR)/checks/sram_power_test $(INTEGRATION_SIGNOFF) $(FINAL)/$(DESIGN).v

@@ -500,6 +500,13 @@ the clock pin's power in the idle cycles: 41.8 mW at the scheduled rates and
 estimates stay as they are, because sign-off adds them as fixed figures. We
 expect the workload power near 97 mW, 31% under release 1.2.
 
+Release 1.3 measured 94.8 mW on the same workload at sign-off (run 026).
+The clock pins took 15.0 mW, so the gates saved the 44.1 mW that the rates
+foretold, the gates themselves took 0.26 mW, and the standard cells' lighter
+repair took 1.6 mW off the rest. The table of release 1.3:
+
+.. include:: power/sram_pins_1.3.rst
+
 Holding a macro's address and data while it is idle does not pay here. The
 nets into the address, control and write-data pins of all twenty macros
 switch 0.2 mW, and sign-off counts no internal power on the bus pins (by the
@@ -553,8 +560,9 @@ Timing at the ports). The version comes from a module of its own,
 ``fmb_revision``, which synthesis keeps apart, so that each bit of it is a
 tie cell and a later revision needs a change of metal only.
 
-The base build keeps the function of release 1.0 with version 1. It is made
-from frozen copies of the register block and the top, which have no stall
-input, and shares every other unit with release 1.1. Its testbench runs carry
-``+release=base``, under which the testbench holds the block to the rules of
-release 1.0.
+The base of releases 1.1 and 1.2 kept the function of release 1.0 with
+version 1. It was made from frozen copies of the register block and the top,
+which had no stall input, and shared every other unit. Its testbench runs
+carried ``+release=base``, under which the testbench holds the block to the
+rules of release 1.0. Release 1.3 is built in one step, without a base
+(flow document, section Metal-only change).

@@ -359,12 +359,15 @@ def macro_rows(rows, netlist, macros, cells, spef, activity, estimates, voltage)
     for instance in sorted(rows):
         kind, connections = netlist[instance]
         macro = macros[kind]
-        parts = dict.fromkeys(["clock", "control", "data", "read", "control_bus", "data_bus"], 0.0)
+        parts = dict.fromkeys(["clock", "control", "data", "read", "control_bus", "data_bus", "free"], 0.0)
         for pin, info in macro.pins.items():
             density = activity_of(activity, f"{instance}.{pin}")[0]
             for energy, when in info["energies"]:
                 duty = when_duty(when, instance, activity, f"{macro.path} {pin}")
                 parts[info["class"] if info["counted"] else info["class"] + "_bus"] += energy * duty * density
+                # The clock pin's power if it toggled with the clock port in every cycle
+                if info["class"] == "clock":
+                    parts["free"] += energy * duty * activity_of(activity, "clk")[0]
             if info["direction"] == "output":
                 wire, pins = load_caps(connections[pin], spef, macros, cells)
                 parts["read"] += 0.5 * (wire + pins) * voltage ** 2 * density
@@ -434,8 +437,10 @@ def document(run, results, nets, voltage, workload_ns, macro_figure):
         lines.append([f"``{result['instance']}``", f"``{result['kind']}``", f"{result['rate'] * 100:.2f}",
                       mw(result["clock"]), mw(result["control"]), mw(result["data"]), mw(result["read"]),
                       mw(result["leakage"]), mw(result["estimate"], 2), mw(result["counted"] + result["estimate"]),
-                      mw(result["clock"] * (1 - result["rate"]))])
-    clock_saving = sum(result["clock"] * (1 - result["rate"]) for result in results)
+                      mw(result["free"] * (1 - result["rate"]))])
+    clock_saving = sum(result["free"] * (1 - result["rate"]) for result in results)
+    free_sum = sum(result["free"] for result in results)
+    gated = total("clock") < 0.99 * free_sum
     estimate_saving = sum(result["estimate"] * (1 - result["rate"]) for result in results)
     liberty_sum = total("reported") * 1e3
     estimate_sum = total("estimate") * 1e3
@@ -464,7 +469,8 @@ def document(run, results, nets, voltage, workload_ns, macro_figure):
         "is in mW. The access rate is the duty of ``ce_in``, which is the share of cycles in which the macro "
         "is enabled. Read data is the switching power of the nets that ``rd_out`` drives, because the "
         "fakeram views give ``rd_out`` no internal power. The estimate is the fixed figure of "
-        "[power.macro_mw], and gating saves is the clock pin's power times one minus the access rate.\n\n"
+        "[power.macro_mw], and gating saves is the power that the clock pin takes when it toggles in every "
+        "cycle, times one minus the access rate.\n\n"
         + table(header, lines) +
         f"\nEach row's Liberty parts add up to its row in instances.tsv within "
         f"{percent(max(result['error'] for result in results))} (the generator stops above "
@@ -487,8 +493,13 @@ def document(run, results, nets, voltage, workload_ns, macro_figure):
         + table(kind_header, kind_lines) +
         f"\nIn all, {mw(net_total('control', 'all'))} mW switches on the address and control nets and "
         f"{mw(net_total('data', 'all'))} mW on the write-data nets.\n\n"
-        f"Clock gating by ``ce_in`` would save {mw(clock_saving)} mW of the {mw(total('clock'))} mW on the "
-        "macros' clock pins by the Liberty model, not counting the clock gates' own power. If the estimates "
+        + (f"The clock pins toggle only in the cycles with ``ce_in``: they take {mw(total('clock'))} mW, "
+           f"where clocks in every cycle would take {mw(free_sum)} mW, so clock gating by ``ce_in`` saves "
+           f"{mw(clock_saving)} mW by the Liberty model, not counting the clock gates' own power. "
+           if gated else
+           f"Clock gating by ``ce_in`` would save {mw(clock_saving)} mW of the {mw(total('clock'))} mW on the "
+           "macros' clock pins by the Liberty model, not counting the clock gates' own power. ") +
+        "If the estimates "
         f"scaled with access in the same way, they would drop by {estimate_saving * 1e3:.3f} mW of "
         f"{estimate_sum:.3f} mW, but sign-off adds them as fixed figures, so gating leaves them unchanged "
         "there.\n")
