@@ -17,6 +17,21 @@ move with the layout.
 
 .. include:: integration/source.rst
 
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's function, ports, register map and version
+field (2); a driver sees nothing new. Each SRAM is now clocked only in the
+cycles in which it is enabled, through a clock gate of its own, and the
+standard cells carry less repair, which together bring the workload power at
+TT from 140.6 mW to about 95 mW (see Power). Every layer is new, so the GDS,
+the netlist, the parasitics and the timing models are new, while the
+abstract is still release 1.0's file, byte for byte. The block keeps release
+1.2's spare plan and revision ties, so a later fix can still be made in its
+metal alone. Setup at the slow corner keeps at least 50 ps inside the block
+and hold at the fast corner at least 6 ps; the tables below give the figures
+of the build they were made from.
+
 Release 1.2
 -----------
 
@@ -47,7 +62,8 @@ the same layers, so the top keeps its floorplan and its wiring to the block.
 The GDS, the netlist, the parasitics and the timing models are new.
 
 The change was made in the block's metal alone, on spare cells that the base
-layout carries: in release 1.2, 37 clusters of 30 cells (inverters, NAND,
+layout carries: in release 1.2, 37 clusters of 30 cells (35 in release
+1.3) (inverters, NAND,
 NOR, AND-OR and OR-AND gates, XOR, two buffer strengths and two scan flops)
 spread over the logic band, beside each interface's ports and beside the
 register block, and a pair of tie cells for each version bit. The spare
@@ -388,7 +404,12 @@ The SRAMs are the platform's fakeram macros, with typical views only. Their
 share rests on what their Liberty views state and on the estimates of the
 limits file (``[power.macro_mw]``), which the requirements set for each kind
 of SRAM. The report's SRAM figure is larger than the sum of the estimates,
-because the SRAM Liberty views add power of their own.
+because the SRAM Liberty views add power of their own, most of it on the
+clock pin of each macro. From release 1.3 that pin toggles only in the
+cycles in which the macro is enabled, and the estimates stay fixed, so they
+are most of the SRAMs' share now (specification, section Power). The top
+sees the gates only as lower power: the block's ports and timing models do
+not change for them.
 
 .. include:: integration/srams.rst
 
