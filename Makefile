@@ -194,7 +194,7 @@ $(REPORTS)/final.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
 	@test $$(stat -c %s $@) -gt 500000 || { echo "picture: $@ holds no cells"; rm -f $@; exit 1; }
 # The committed pictures of the routed block, made small: as routed, and
 # with the spare clusters (white), revision ties (orange) and SRAM clock
-# gates (cyan) marked
+# gates (filled yellow) marked
 doc/images/routed.png: $(REPORTS)/final.png
 	convert $< -resize 900x -colors 64 -strip $@
 $(REPORTS)/final_spares.png: $(REPORTS)/final.png $(FINAL)/$(DESIGN).def flow/picture_marks.py

@@ -56,7 +56,12 @@ def main():
     for group, (low_x, low_y, high_x, high_y) in sorted(boxes.items()):
         left, bottom = pixel(low_x - 1.5, low_y - 1.5)
         right, top = pixel(high_x + 1.5, high_y + 1.5)
-        colour = "orange" if group == "revision" else "cyan" if group.startswith("gate ") else "white"
+        if group.startswith("gate "):
+            # Each gate is about one cell: drawn filled, so that it shows over the wires
+            draws += ["-stroke", "black", "-strokewidth", "1", "-fill", "yellow",
+                      "-draw", f"rectangle {left:.0f},{top:.0f} {right:.0f},{bottom:.0f}"]
+            continue
+        colour = "orange" if group == "revision" else "white"
         draws += ["-stroke", colour, "-strokewidth", "3", "-fill", "none",
                   "-draw", f"rectangle {left:.0f},{top:.0f} {right:.0f},{bottom:.0f}"]
     subprocess.run(["convert", picture, *draws, out], check=True)
