@@ -365,10 +365,36 @@ expected reason.
        cut to half its length
      - 39.18% and FAIL, and a DEF read error
    * - ``tests/checks/clock_tree_faults.sh``
-     - every tree buffer made BUFx2, and the ``clk`` pin of tap bank 4 taken
-       off its net
-     - insertion delay 588.4 ps and skew 174.3 ps, FAIL, and the bank
-       reported as no sink of ``clk``
+     - every tree buffer made BUFx2, the ``clk`` pin of tap bank 4 taken
+       off its net, and the enable pin of tap bank 5's clock gate taken off
+       its net
+     - insertion delay 699.0 ps and skew 224.6 ps, FAIL; the bank reported
+       as no sink of ``clk`` and not driven by a clock gate; "the enable of
+       u_tap_weights.gen_bank[5].u_bank.u_clock_gate.u_cell is not ce_in"
+       (the last two on placement estimates, which also read the skew over
+       the goal, 70.9 ps)
+   * - ``tests/checks/hold_buffers_faults.sh``
+     - the finish stage's count with 3,000 scan hold cells added, and the
+       count cut after three lines
+     - "4921 in all, goal 2500: FAIL", and "no total row"
+   * - ``tests/latency/run.sh``, runs ``wrong_sram_gate`` and
+       ``mutant_sram_gate``
+     - ``+sram_ce_offset=1`` on the ``shapes`` run, and a copy of the RTL
+       with every SRAM wrapper's gate enable tied high
+     - "SRAM GATE FAIL" with BENCH PASS in both; the mutant failed in all 20
+       macros, in reset too
+   * - ``tests/sram_power/bad_inputs.sh``
+     - six damaged copies of a sign-off power run: one macro's clock
+       activity removed, an activity line cut, an instance's power doubled,
+       the SPEF taken away, a macro kind without an estimate, and a clock
+       energy that depends on slew
+     - each stopped with exit 1 and its own message, such as "the pin
+       classes add up to 1.5699 mW, instances.tsv has 2.9163 mW"
+   * - ``checks/setup_compare.py`` (run by hand)
+     - every second line of release 1.2's flow table left out, and a line
+       with no number
+     - "169 of 331 endpoints under 150 ps at sign-off have no flow reading",
+       and "cannot parse", each with exit 1
    * - ``tests/checks/bus_table_faults.sh``
      - the residual middle station renamed, and the tap stations near the
        array moved to the die's north-west corner

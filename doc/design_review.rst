@@ -299,7 +299,8 @@ gates of release 1.3 come last (G rows).
        change one factor each put 1,460 of them on the layout that the
        renamed registers give and under 300 on the margins, most made at
        global route. Leaving out the hold repair call there saves 830 at
-       the same sign-off slack; it is left for the next base (open).
+       the same sign-off slack; release 1.3 leaves it out and has 1,874
+       hold cells (runs/023, runs/026).
      - runs 018 and 019, hold at FF; ``reports/9_sram_hold.txt`` with
        ``checks/hold_compare.py``; run 022 (hold buffers by cause)
    * - D3
@@ -309,8 +310,9 @@ gates of release 1.3 come last (G rows).
      - The spare clusters cost the multiplier paths 16 to 21 ps at
        placement (flow document, section Spare cells), and setup repair
        acted only on negative slack, so the final slack was left to chance.
-       Setup is now repaired to a margin of 70 ps after the tree and at
-       global route (section Clock tree).
+       Setup is now repaired to a margin after the tree and at global
+       route (section Clock tree): 70 ps in release 1.2, and 53 ps, derived
+       from release 1.2's flow-to-sign-off difference, in release 1.3.
      - runs 018 and 019, setup at SS; runs/018 names the worst paths of
        release 1.0 and of both bases
    * - G1
@@ -322,7 +324,7 @@ gates of release 1.3 come last (G rows).
        The finish stage lists each gate's clock gating check at SS and FF
        (``reports/9_sram_gates.txt``), and sign-off times the gates in both
        modes.
-     - runs 023 and 024 (setup at SS, the gates' report)
+     - run 026 (setup at SS, the gates' report: worst enable +108.3 ps)
    * - G2
      - A gate between the tree and the SRAM clocks the SRAM one gate later
        than the registers, which costs the read paths setup and the SRAM
@@ -332,9 +334,12 @@ gates of release 1.3 come last (G rows).
      - Each gate takes the place of the leaf buffer that release 1.2 gave
        each SRAM, on the parent net of the nearest leaf, sized like that
        buffer and placed straight above the SRAM's clock pin (flow document,
-       section Clock tree). The own clock tree check holds insertion to
-       350 ps and skew to the 65 ps aim at every flop and SRAM pin.
-     - runs 023 and 024 (own clock tree check)
+       section Clock tree), at the kit's strongest gate so that the lower
+       line-buffer banks' far pins keep their slew. The own clock tree check
+       holds insertion to 350 ps and skew to the 65 ps aim at every flop
+       and SRAM pin.
+     - run 024 (the slew at the far pins), run 026 (own clock tree check,
+       288.2 and 61.4 ps)
    * - G3
      - The SRAM inputs' hold depends on the SRAM clock's arrival, which the
        gate moves.
@@ -342,7 +347,7 @@ gates of release 1.3 come last (G rows).
      - The SRAM inputs keep their own hold margin of 13 ps; ``make
        check_sram_hold`` holds every SRAM input to 6 ps at sign-off's FF
        corner.
-     - run 024 (hold at FF, ``check_sram_hold``)
+     - run 026 (hold at FF, ``check_sram_hold``: worst SRAM input +12.4 ps)
    * - G4
      - With the test enable on ``scan_en``, as for the register gates, the
        SRAMs would be clocked in every shift cycle with random chip enables,
@@ -352,7 +357,7 @@ gates of release 1.3 come last (G rows).
        chip enable as in every other mode (specification, section SRAM clock
        gates). The own clock tree check finds each gate's test enable on a
        low tie and its enable on the logic of ``ce_in``.
-     - run 024 (own clock tree check), ``tests/checks/clock_tree_faults.sh``
+     - run 026 (own clock tree check), ``tests/checks/clock_tree_faults.sh``
    * - G5
      - A gate held open wastes power and changes no result, so neither the
        testbench nor sign-off's mutants can see it.
