@@ -8,20 +8,20 @@ from B's placement in scratch copies of it, each with one or two lines
 changed, so their stages before the tree are B's. G is the checkout again.
 Release 1.2's base (run 022) is the reference.
 
-===== ===================================================== ======= ====== ===== ===== ===== ===== ====== ===== ======
-Build Flow                                                  Scan SI Flop D SRAM  Other Mixed Total SLVT   Setup Hold
-===== ===================================================== ======= ====== ===== ===== ===== ===== ====== ===== ======
-1.2   release 1.2's base (run 022)                          1,167   2,175  473   400   8     4,223 18.31% +92.6 +10.4
+===== ===================================================== ======= ====== ===== ===== ===== ===== ====== ====== ======
+Build Flow                                                  Scan SI Flop D SRAM  Other Mixed Total SLVT   Setup  Hold
+===== ===================================================== ======= ====== ===== ===== ===== ===== ====== ====== ======
+1.2   release 1.2's base (run 022)                          1,167   2,175  473   400   8     4,223 18.31% +92.6  +10.4
 A     SRAM gates on the tree, no hold repair at global      1,177   964    289   482   5     2,917 17.52% +100.0 +10.4
       route, setup margin 70 ps
-B     A with the setup margin 53 ps and threshold recovery  824     1,151  313   484   6     2,778 2.83%  +55.0 +9.5
+B     A with the setup margin 53 ps and threshold recovery  824     1,151  313   484   6     2,778 2.83%  +55.0  +9.5
       at 55 ps
-C     B without hold repair after the tree                  858     1,140  336   458   10    2,802 .      +54.6 +9.4
-D     B with a hold margin of 0 after the tree              778     1,202  292   447   9     2,728 .      +51.7 +9.0
-E     B with the kit's delay cells in hold repair           724     717    278   200   2     1,921 .      +55.0 +9.4
-F     E with a hold margin of 0 after the tree              696     682    180   204   6     1,768 .      +52.5 +10.4
-G     E in the checkout (commit 57fac08)                    724     717    278   200   2     1,921 2.71%  +55.0 +9.4
-===== ===================================================== ======= ====== ===== ===== ===== ===== ====== ===== ======
+C     B without hold repair after the tree                  858     1,140  336   458   10    2,802 .      +54.6  +9.4
+D     B with a hold margin of 0 after the tree              778     1,202  292   447   9     2,728 .      +51.7  +9.0
+E     B with the kit's delay cells in hold repair           724     717    278   200   2     1,921 .      +55.0  +9.4
+F     E with a hold margin of 0 after the tree              696     682    180   204   6     1,768 .      +52.5  +10.4
+G     E in the checkout (commit 57fac08)                    724     717    278   200   2     1,921 2.71%  +55.0  +9.4
+===== ===================================================== ======= ====== ===== ===== ===== ===== ====== ====== ======
 
 Columns are the hold cells by the class of the pins they delay
 (``reports/9_hold_buffers.txt``), the SLVT share by the own check, and the

@@ -49,6 +49,8 @@ Run    Stage reached            WNS    TNS Hold  Overflow DRC Area, um2
 023 A  1.3 trial, route         +100.0 0   +10.4 0        0   .
 023 E  1.3 trial, route         +55.0  0   +9.4  0        0   33,707
 023 G  1.3, detailed route      +55.0  0   +9.4  0        0   33,707
+024    whole sign-off, 1.3      +54.5  0   +10.3 0        0   33,707
+025    release sign-off, 1.3    +54.5  0   +10.3 0        0   33,707
 ====== ======================== ====== === ===== ======== === =========
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
@@ -85,6 +87,9 @@ Run 023 is release 1.3's flow, tried one change at a time on the RTL with
 gated SRAM clocks: A with the SRAM clock gates and no hold repair at global
 route, E with the derived setup margin, the threshold recovery and the kit's
 delay cells in hold repair, and G, the same as E, in the checkout.
+Runs 024 (``--record``) and 025 (``--release``) signed G off, and were
+superseded for the clock slew at one leaf and at the lower line-buffer
+banks' SRAM pins (runs/024).
 
 ``signoff.csv`` holds the figures of run 024 for release 1.3, as the
 sign-off command wrote them with ``--record``; every later run is held to
