@@ -39,10 +39,39 @@ and EQUIVALENT for the synthesis (18.1 s) and for the final netlist
 (17.7 s) against the RTL. The rtl check rested 1,373 of 68,760 points on
 its random cycles, the multiplier and adder-tree registers as before.
 
-Run 027 is ``signoff run signoff/fmbconv.toml --release --out
-build/signoff/release`` on run 026's build at commit a968e62, which holds
-run 026's record and otherwise only documents and the landing test's
-order: @RESULT027@
+Run 027 is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of
+commit a968e62, which holds run 026's record and otherwise only documents
+and the landing test's order, with an empty build folder, alone on the
+machine, 07:40 to 08:12 UTC on 2026-12-22 (32 minutes with the build; the
+sign-off command 24 of them). The build gave the committed timing models and
+abstract byte for byte, and the flow read the same figures as run 026's
+(setup +54.9 ps, hold +10.2 ps, design area 33,656 um2). SHA-256 of the
+final files:
+
+::
+
+    ec077797768c8bacf8cf16c78f6144cc3fd300adb7a861b2ecba90d8d8efead5  fmbconv.def
+    5fc0db378305026d45fc45a12a83b74ad963d3d5c756c3f29a312b9a332388e6  fmbconv.gds
+    8bd050a04d6860b065e7ddd041c14129afae7e1413c420e831cdfe3e6f4a01f9  fmbconv.v
+
+The release bars pass with nothing open, and every figure of the record
+is met within its tolerance:
+
+::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  rtl          7 of 7 items passed, 1394 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=94.807 period_ns=0.909 setup_slack_ns=0.053665 hold_slack_ns=0.010302 ...
+    SIGNOFF PASS fmbconv: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The rtl check again rested 1,373 of 68,760 points on its random cycles.
+Every own check gave run 026's figures (SLVT 3.04%, insertion 288.2 ps,
+skew 61.4 ps, 1,874 hold cells, worst SRAM input +12.39 ps, bus table and
+floorplan 0 faults, scan flush of 16 chains, four-state check), and the
+equivalence job gave EQUIVALENT for the synthesis (20.6 s) and for the
+final netlist (21.4 s); make ended with exit 0.
 
 Against release 1.2 (run 022):
 

@@ -51,6 +51,8 @@ Run    Stage reached            WNS    TNS Hold  Overflow DRC Area, um2
 023 G  1.3, detailed route      +55.0  0   +9.4  0        0   33,707
 024    whole sign-off, 1.3      +54.5  0   +10.3 0        0   33,707
 025    release sign-off, 1.3    +54.5  0   +10.3 0        0   33,707
+026    whole sign-off, 1.3      +53.7  0   +10.3 0        0   33,656
+027    release sign-off, 1.3    +53.7  0   +10.3 0        0   33,656
 ====== ======================== ====== === ===== ======== === =========
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
@@ -89,9 +91,13 @@ route, E with the derived setup margin, the threshold recovery and the kit's
 delay cells in hold repair, and G, the same as E, in the checkout.
 Runs 024 (``--record``) and 025 (``--release``) signed G off, and were
 superseded for the clock slew at one leaf and at the lower line-buffer
-banks' SRAM pins (runs/024).
+banks' SRAM pins (runs/024). Run 026 (``--record``, commit 2c586f3) signed
+off the layout with the SRAM clock gates at the strongest size and the
+route stage's clock slew bound, and run 027 (``--release``, commit a968e62)
+the same layout rebuilt from a clean checkout of the record's commit: that
+is release 1.3 (runs/026).
 
-``signoff.csv`` holds the figures of run 024 for release 1.3, as the
+``signoff.csv`` holds the figures of run 026 for release 1.3, as the
 sign-off command wrote them with ``--record``; every later run is held to
 them within 2%. The rows of release 1.2 (run 019) and of its base (run 018)
 are in that release's commit.
