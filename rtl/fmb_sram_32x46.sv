@@ -11,8 +11,8 @@ module fmb_sram_32x46 (
 
   logic macro_clk;
 
-  // The macro is clocked only in cycles with its chip enable. The gate stays
-  // closed in scan shift too, since the macro holds no scan state.
+  // The macro is clocked only in cycles with its chip enable. The test enable
+  // is tied low, so in scan shift the gate still follows the chip enable.
   fmb_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (ce),
