@@ -39,6 +39,23 @@ CASES = {
     "regs_b": (7, 2, 32, 8, 8, 0, (RELU,), 702),
     "busy_a": (9, 2, 16, 16, 16, 0, (RELU, HSWISH), 801),
     "busy_b": (9, 2, 16, 16, 16, 0, (HSWISH, RELU), 802),
+    "one_strip_a": (8, 5, 8, 1, 8, 0, (RELU,), 1001),
+    "one_strip_b": (1, 5, 8, 1, 8, 1, (HSWISH,), 1002),
+    "one_strip_c": (3, 6, 8, 4, 8, 1, (RELU, HSWISH), 1003),
+    "one_strip_d": (5, 5, 24, 3, 24, 1, (HSWISH, RELU, NONE), 1004),
+    "one_strip_e": (8, 5, 8, 5, 8, 0, (RELU, HSWISH), 1005),
+}
+
+# Layers run back to back from one weight image, each started soon after the
+# one before ends. Each layer is (width, height, cin, cexp, cout, residual,
+# parameter set); a change of set rewrites the layer's expand parameters
+# between the two layers. Every layer has features of its own.
+CHAINS = {
+    "restart_same": dict(image=(32, 4, 32), sets=1, seed=1101,
+                         layers=[(1, 1, 32, 4, 32, 0, 0), (1, 1, 32, 1, 32, 0, 0)] * 10 + [(1, 1, 32, 4, 32, 0, 0)]),
+    "restart_shape": dict(image=(32, 20, 32), sets=3, seed=1102,
+                          layers=[(1, 1, 32, 4, 32, 0, 0), (8, 2, 8, 8, 8, 0, 1),
+                                  (1, 1, 32, 4, 32, 0, 0), (3, 2, 16, 20, 16, 0, 2)] * 2 + [(1, 1, 32, 4, 32, 0, 0)]),
 }
 
 # Boundary shapes: a legal base, then one field at a time at and past its limits.
@@ -276,6 +293,99 @@ def write_bounds(root):
           f"saturated outputs {saturated:.1%}")
 
 
+def chain_layer(image, shape, features):
+    width, height, cin, cexp, cout, residual = shape
+    return model.layer_from_image(image, width, height, cin, cexp, cout, residual, features)
+
+
+def write_chain(name, root):
+    """A chain case: the first weight load, the expand parameters that each
+    layer rewrites before its start, and the features and expected outputs
+    of every layer, from the memories as they stand when it runs."""
+    chain = CHAINS[name]
+    rng = np.random.default_rng(chain["seed"])
+    cin, cexp, cout = chain["image"]
+    taps = rng.integers(-128, 128, (model.TAPS, cexp, cin))
+    project = rng.integers(-128, 128, (cexp, cout))
+    shapes = [layer[:6] for layer in chain["layers"]]
+    sets = [layer[6] for layer in chain["layers"]]
+    features = [rng.integers(-128, 128, (shape[1], shape[0], shape[2])) for shape in shapes]
+
+    def sub_layer(index, expand, projects):
+        width, height, channels_in, channels_exp, channels_out, residual = shapes[index]
+        return model.Layer(width, height, channels_in, channels_exp, channels_out, residual,
+                           taps[:, :channels_exp, :channels_in], project[:channels_exp, :channels_out],
+                           expand[:channels_exp], projects[:channels_out], features[index])
+
+    # Expand parameters per set, from the sums of the layers that use it
+    expand_sets = []
+    for number in range(chain["sets"]):
+        users = [index for index in range(len(shapes)) if sets[index] == number]
+        sums = [model.expand_sums(sub_layer(index, [], [])) for index in users]
+        params = []
+        for e in range(cexp):
+            values = np.concatenate([acc[:, :, e].ravel() for acc in sums if acc.shape[2] > e] or [np.zeros(1)])
+            bias, mult, shift = requant_for(values, rng, EXPAND_SPREAD)
+            code = (RELU, HSWISH, NONE)[(e + number) % 3]
+            act_max, act_mul = activation_for(code, rng)
+            params.append(model.ExpandParams(bias, mult, shift, code, act_max, act_mul))
+        expand_sets.append(params)
+
+    # One set of project parameters for every layer
+    sums = [model.project_sums(layer, model.expanded_values(layer))
+            for layer in (sub_layer(index, expand_sets[sets[index]], []) for index in range(len(shapes)))]
+    projects = []
+    for o in range(cout):
+        values = np.concatenate([total[:, :, o].ravel() for total in sums if total.shape[2] > o] or [np.zeros(1)])
+        projects.append(model.ProjectParams(*requant_for(values, rng, PROJECT_SPREAD)))
+
+    image_layer = model.Layer(1, 1, cin, cexp, cout, 0, taps, project, expand_sets[sets[0]], projects,
+                              np.zeros((1, 1, cin), dtype=np.int64))
+    image_layer.check()
+    words = model.weight_words(image_layer, lambda bits: random_bits(rng, bits))
+    image = model.memory_image(words)
+
+    entries, late_words, feature_beats, output_beats, outputs = [], [], [], [], []
+    current = sets[0]
+    for index, shape in enumerate(shapes):
+        late = []
+        if sets[index] != current:
+            for e in range(shape[3]):
+                late.append((model.EXPAND_PARAM_BASE + e,
+                             (random_bits(rng, 64) << 64) | expand_sets[sets[index]][e].word()))
+            current = sets[index]
+        image.update(model.memory_image(late))
+        layer = chain_layer(image, shape, features[index])
+        expected = model.outputs(layer)
+        assert np.array_equal(expected, model.outputs(sub_layer(index, expand_sets[sets[index]], projects)))
+        t4, g4 = model.schedule(*shape[2:5], 4)
+        t5, g5 = model.schedule(*shape[2:5], 5)
+        entries += list(shape) + [len(late), t4, g4, t5, g5]
+        late_words += late
+        feature_beats += model.beats(features[index])
+        output_beats += model.beats(expected)
+        outputs.append(expected)
+
+    folder = root / name
+    folder.mkdir(parents=True, exist_ok=True)
+    shape = list(shapes[0]) + [len(words), len(feature_beats), len(output_beats)]
+    write_hex(folder / "layer.hex",
+              "width height cin cexp cout residual load_words feature_beats output_beats",
+              shape, 1)
+    write_hex(folder / "chain.hex",
+              "count, then per layer: width height cin cexp cout residual late_words T4 G4 T5 G5",
+              [len(shapes)] + entries, 1)
+    write_hex(folder / "wload.hex", "address[139:128] data[127:0]",
+              [(address << 128) | data for address, data in words], 35)
+    write_hex(folder / "late.hex", "address[139:128] data[127:0], each layer's in turn",
+              [(address << 128) | data for address, data in late_words], 35)
+    write_hex(folder / "feat.hex", "feature beats of every layer, in order", feature_beats, 16)
+    write_hex(folder / "out.hex", "expected output beats of every layer, in order", output_beats, 16)
+    everything = np.concatenate([values.ravel() for values in outputs])
+    saturated = np.mean(np.abs(everything + 0.5) >= 127.5)
+    print(f"{name:14s} {len(shapes)} layers, {len(late_words)} late words  saturated outputs {saturated:.1%}")
+
+
 STATUS_OFFSETS = range(-4, 6)
 
 
@@ -305,7 +415,7 @@ def write_status(root):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
-    parser.add_argument("cases", nargs="*", default=list(CASES) + ["bounds", "status"])
+    parser.add_argument("cases", nargs="*", default=list(CASES) + ["bounds", "status"] + list(CHAINS))
     args = parser.parse_args()
     root = Path(args.out)
     for name in args.cases:
@@ -314,6 +424,9 @@ def main():
             continue
         if name == "status":
             write_status(root)
+            continue
+        if name in CHAINS:
+            write_chain(name, root)
             continue
         layer, saturated = write_case(name, root)
         t4, g4 = model.schedule(layer.cin, layer.cexp, layer.cout, 4)

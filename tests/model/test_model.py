@@ -175,3 +175,22 @@ def test_bounds_case_is_current(tmp_path):
         assert legal == model.shape_is_legal(*shape)
         if legal:
             assert (t4, g4) == model.schedule(*shape[2:5], 4)
+
+
+@pytest.mark.parametrize("name", sorted(gen_cases.CHAINS))
+def test_chain_case_is_current(tmp_path, name):
+    gen_cases.write_chain(name, tmp_path)
+    committed = Path(__file__).resolve().parents[1] / "cases" / name
+    for file in ("layer.hex", "chain.hex", "wload.hex", "late.hex", "feat.hex", "out.hex"):
+        assert (tmp_path / name / file).read_text() == (committed / file).read_text(), file
+    words = [int(line, 16) for line in (committed / "chain.hex").read_text().split("\n")[2:] if line]
+    late = [int(line, 16) for line in (committed / "late.hex").read_text().split("\n")[2:] if line]
+    assert words[0] == len(gen_cases.CHAINS[name]["layers"])
+    assert sum(words[7 + 11 * index] for index in range(words[0])) == len(late)
+    for index in range(words[0]):
+        shape = words[1 + 11 * index:7 + 11 * index]
+        t4, g4, t5, g5 = words[8 + 11 * index:12 + 11 * index]
+        assert (t4, g4) == model.schedule(*shape[2:5], 4)
+        assert (t5, g5) == model.schedule(*shape[2:5], 5)
+    # Only expand parameters are written between two layers.
+    assert all(model.EXPAND_PARAM_BASE <= word >> 128 < model.PROJECT_PARAM_BASE for word in late)
