@@ -165,12 +165,22 @@ module fmbconv_tb;
     if (!base_release && release_name != "1.1") fail($sformatf("unknown release %s", release_name));
   end
 
-  always @(posedge clk) begin
-    if (cycle == watchdog_cycles) begin
-      $display("BENCH FAIL: watchdog, test %s still running after %0d cycles", test_name, cycle);
-      $finish;
+  // +skip=NAME,NAME leaves out the named parts of a run: one_strip in the
+  // run shapes.
+  string skip_list = "";
+
+  initial void'($value$plusargs("skip=%s", skip_list));
+
+  function automatic bit skipped(string name);
+    int first = 0;
+    for (int i = 0; i <= skip_list.len(); i++) begin
+      if (i == skip_list.len() || skip_list[i] == ",") begin
+        if (i > first && skip_list.substr(first, i - 1) == name) return 1'b1;
+        first = i + 1;
+      end
     end
-  end
+    return 1'b0;
+  endfunction
 
   // Random numbers (xorshift), seeded by +seed
   int unsigned random_state = 32'h2545_f491;
@@ -385,6 +395,27 @@ module fmbconv_tb;
     if (feat_in_valid && feat_in_ready) ready_features_taken++;
     if (act_out_valid && act_out_ready) ready_outputs_taken++;
     if (layer_state == STARTING && reg_req && reg_we && reg_addr == CONTROL && reg_ack) start_acked = 1'b1;
+  end
+
+  // The watchdog names the step under way and what the running layer still owes.
+  string watchdog_step = "";
+
+  function automatic string watchdog_detail();
+    string text = "";
+    if (watchdog_step != "") text = {text, ", ", watchdog_step};
+    if (layer_state != IDLE) begin
+      text = {text, $sformatf(", layer %s has sent %0d of %0d output beats and taken %0d of %0d feature beats",
+                              checked_name, outputs_taken, checked_shape.output_beats, ready_features_taken,
+                              checked_shape.feature_beats)};
+    end
+    return text;
+  endfunction
+
+  always @(posedge clk) begin
+    if (cycle == watchdog_cycles) begin
+      $display("BENCH FAIL: watchdog, test %s still running after %0d cycles%s", test_name, cycle, watchdog_detail());
+      $finish;
+    end
   end
 
   // Ports are quiet while the core is in reset.
@@ -937,6 +968,9 @@ module fmbconv_tb;
       wait_outputs();
       finish_layer();
     end
+    ready_mode = 0;
+    if (!skipped("one_strip")) test_one_strip();
+    watchdog_step = "";
   endtask
 
   // The START write is made as the layer's weight stream ends, while a
@@ -1958,6 +1992,22 @@ module fmbconv_tb;
     expect_cleared_registers("after a core reset in a stall");
     if (irq_done) fail("irq_done high after a core reset");
     read_capability(1'b0);
+  endtask
+
+  // Layers of one strip a row and one group, with five rows or more, at full
+  // rate. A group slot is then a whole output row. one_strip_e has one group
+  // only at C = 5.
+  task automatic test_one_strip();
+    string names [5] = '{"one_strip_a", "one_strip_b", "one_strip_c", "one_strip_d", "one_strip_e"};
+    shape_t shape;
+    irq_on = 1'b1;
+    feature_gap_mode = 0;
+    for (int i = 0; i < 5; i++) begin
+      read_shape(names[i], shape);
+      watchdog_step = $sformatf("one_strip: %0d x %0d, %0d-%0d-%0d, G %0d", shape.width, shape.height, shape.cin,
+                                shape.cexp, shape.cout, groups_of(shape));
+      run_layer(names[i]);
+    end
   endtask
 
   //--------------------------------------------------------------------------
