@@ -165,7 +165,8 @@ module fmbconv_tb;
     if (!base_release && release_name != "1.1") fail($sformatf("unknown release %s", release_name));
   end
 
-  // +skip=NAME,NAME leaves out the named parts of a run: one_strip in the
+  // +skip=NAME,NAME leaves out the named parts of a run: one_strip and
+  // restart (or one of its chains, restart_same and restart_shape) in the
   // run shapes.
   string skip_list = "";
 
@@ -970,6 +971,8 @@ module fmbconv_tb;
     end
     ready_mode = 0;
     if (!skipped("one_strip")) test_one_strip();
+    if (!skipped("restart") && !skipped("restart_same")) test_restart("restart_same", 1'b1);
+    if (!skipped("restart") && !skipped("restart_shape")) test_restart("restart_shape", 1'b0);
     watchdog_step = "";
   endtask
 
@@ -2007,6 +2010,170 @@ module fmbconv_tb;
       watchdog_step = $sformatf("one_strip: %0d x %0d, %0d-%0d-%0d, G %0d", shape.width, shape.height, shape.cin,
                                 shape.cexp, shape.cout, groups_of(shape));
       run_layer(names[i]);
+    end
+  endtask
+
+  // Chains of layers from tests/cases/restart_*, each started a swept number
+  // of cycles after the layer before has ended. The START writes 0x3 with
+  // DONE set and IRQ_ENABLE clear, so the rise of irq_done shows the edge at
+  // which it was performed. With feed_late the layer's features are offered
+  // 20 cycles after its START, otherwise from the end of the layer before.
+  localparam int MAX_CHAIN_LAYERS = 32;
+  localparam int CHAIN_FIELDS = 11;
+  localparam int RESTART_FIRST = 10;
+  localparam int RESTART_LAST = 160;
+  localparam int FEED_DELAY = 20;
+
+  // Mean cycles from the call of a write to the edge at which it is performed
+  localparam int WRITE_LEAD = 13;
+
+  logic [31:0] chain_words [0:CHAIN_FIELDS * MAX_CHAIN_LAYERS];
+  logic [139:0] chain_late [0:MAX_WORDS - 1];
+  logic [63:0] chain_features [0:MAX_BEATS - 1];
+  logic [63:0] chain_outputs [0:MAX_BEATS - 1];
+
+  function automatic shape_t chain_shape(int index);
+    int entry = 1 + CHAIN_FIELDS * index;
+    shape_t shape = '0;
+    shape.width = int'(chain_words[entry]);
+    shape.height = int'(chain_words[entry + 1]);
+    shape.cin = int'(chain_words[entry + 2]);
+    shape.cexp = int'(chain_words[entry + 3]);
+    shape.cout = int'(chain_words[entry + 4]);
+    shape.residual = int'(chain_words[entry + 5]);
+    shape.feature_beats = shape.width * shape.height * shape.cin / 8;
+    shape.output_beats = shape.width * shape.height * shape.cout / 8;
+    return shape;
+  endfunction
+
+  // Writes the shape registers that differ from the running layer's
+  task automatic configure_changes(shape_t running, shape_t next);
+    if (next.width != running.width) reg_write(WIDTH, next.width);
+    if (next.height != running.height) reg_write(HEIGHT, next.height);
+    if (channels_word(next) != channels_word(running)) reg_write(CHANNELS, channels_word(next));
+    if (next.residual != running.residual) reg_write(MODE, next.residual);
+  endtask
+
+  task automatic test_restart(string name, bit feed_late);
+    shape_t base;
+    shape_t shape;
+    logic [31:0] model_schedule;
+    int layers;
+    int entry;
+    int late_count = 0;
+    int late_next = 0;
+    int feature_base = 0;
+    int output_base = 0;
+    int target = 0;
+    int offset = 0;
+    int earliest = 1 << 30;
+    int latest = -1;
+    longint ended = 0;
+    string started;
+    read_shape(name, base);
+    load_weights(name);
+    for (int i = 0; i < CHAIN_FIELDS * MAX_CHAIN_LAYERS + 1; i++) chain_words[i] = '0;
+    $readmemh(case_file(name, "chain.hex"), chain_words);
+    $readmemh(case_file(name, "feat.hex"), chain_features, 0, base.feature_beats - 1);
+    $readmemh(case_file(name, "out.hex"), chain_outputs, 0, base.output_beats - 1);
+    layers = int'(chain_words[0]);
+    if (layers < 3 || layers > MAX_CHAIN_LAYERS) begin
+      fail($sformatf("case %s: %0d layers in chain.hex", name, layers));
+      end_run();
+    end
+    for (int i = 0; i < layers; i++) late_count += int'(chain_words[7 + CHAIN_FIELDS * i]);
+    if (late_count > 0) $readmemh(case_file(name, "late.hex"), chain_late, 0, late_count - 1);
+
+    feature_gap_mode = 0;
+    ready_mode = 0;
+    done_left_set = 1'b1;
+    shape = chain_shape(0);
+    configure(shape);
+    for (int i = 0; i < layers; i++) begin
+      entry = 1 + CHAIN_FIELDS * i;
+      shape = chain_shape(i);
+      model_schedule = columns == 5 ? {16'h0000, chain_words[entry + 10][7:0], chain_words[entry + 9][7:0]}
+                                    : {16'h0000, chain_words[entry + 8][7:0], chain_words[entry + 7][7:0]};
+      if (model_schedule != schedule_word(shape)) begin
+        fail($sformatf("case %s layer %0d: the model's schedule is %h, the bench's %h", name, i, model_schedule,
+                       schedule_word(shape)));
+      end
+      wait (!feeding);
+      for (int k = 0; k < shape.feature_beats; k++) feature_beats[k] = chain_features[feature_base + k];
+      feature_count = shape.feature_beats;
+      if (!feed_late || i == 0) start_feeding();
+
+      // Expand parameters of the next layer, written between DONE and START
+      late_count = int'(chain_words[entry + 6]);
+      if (late_count > 0) begin
+        for (int k = 0; k < late_count; k++) load_words[k] = chain_late[late_next + k];
+        load_count = late_count;
+        late_next += late_count;
+        start_loading();
+        wait (!loading);
+      end
+
+      if (i > 0) begin
+        target = RESTART_FIRST + (RESTART_LAST - RESTART_FIRST) * (i - 1) / (layers - 2);
+        while (cycle + WRITE_LEAD < ended + 1 + target) @(posedge clk);
+      end
+      for (int k = 0; k < shape.output_beats; k++) expected_beats[k] = chain_outputs[output_base + k];
+      watchdog_step = i == 0 ? $sformatf("restart: first layer of %s", name)
+                             : $sformatf("restart: layer %0d of %s, START aimed %0d cycles after DONE", i, name, target);
+      irq_on = 1'b1;
+      irq_rise_cycle = -1;
+      irq_changes = 0;
+      done_watch = 1'b1;
+      fork
+        begin
+          checked_shape = shape;
+          checked_name = $sformatf("%s %0d (%0d x %0d, %0d-%0d-%0d)", name, i, shape.width, shape.height, shape.cin,
+                                   shape.cexp, shape.cout);
+          start_checked_layer(shape);
+        end
+        if (feed_late && i > 0) begin
+          for (int waited = 0; waited < 400 && !irq_done; waited++) @(posedge clk);
+          repeat (FEED_DELAY - 2) @(posedge clk);
+          start_feeding();
+        end
+      join
+      done_watch = 1'b0;
+
+      // The rise of irq_done is seen two edges after the START's edge, and
+      // DONE sets one edge after the last beat.
+      started = "first in its chain";
+      if (i > 0) begin
+        if (irq_rise_cycle < 0) begin
+          fail($sformatf("layer %s: no rise of irq_done from its START with DONE set", checked_name));
+          started = "at an unknown edge";
+        end else begin
+          offset = int'(irq_rise_cycle - 2 - (ended + 1));
+          if (offset < earliest) earliest = offset;
+          if (offset > latest) latest = offset;
+          started = $sformatf("started %0d cycles after DONE", offset);
+        end
+        $display("restart %s: layer %0d %s", name, i, started);
+      end
+      watchdog_step = $sformatf("restart: layer %0d of %s, %s", i, name, started);
+      reg_write(CONTROL, 0);
+      irq_on = 1'b0;
+      if (i + 1 < layers) configure_changes(shape, chain_shape(i + 1));
+      reg_expect(SCHEDULE, schedule_word(shape), $sformatf("layer %s, %s", checked_name, started));
+      wait_outputs();
+      ended = last_beat_cycle;
+      feature_base += shape.feature_beats;
+      output_base += shape.output_beats;
+    end
+    finish_layer();
+    done_left_set = 1'b0;
+
+    if (feature_base != base.feature_beats || output_base != base.output_beats) begin
+      fail($sformatf("case %s: %0d of %0d feature and %0d of %0d output beats used", name, feature_base,
+                     base.feature_beats, output_base, base.output_beats));
+    end
+    if (earliest > RESTART_FIRST + 30 || latest < RESTART_LAST - 10) begin
+      fail($sformatf("case %s: the STARTs met %0d to %0d cycles after DONE, not %0d to %0d", name, earliest, latest,
+                     RESTART_FIRST, RESTART_LAST));
     end
   endtask
 
