@@ -167,7 +167,7 @@ module fmbconv_tb;
 
   // +skip=NAME,NAME leaves out the named parts of a run: one_strip and
   // restart (or one of its chains, restart_same and restart_shape) in the
-  // run shapes.
+  // run shapes, reset_write in the run core_reset.
   string skip_list = "";
 
   initial void'($value$plusargs("skip=%s", skip_list));
@@ -1098,6 +1098,141 @@ module fmbconv_tb;
     start_layer("reset_c", shape);
     wait_outputs();
     finish_layer();
+
+    if (!skipped("reset_write")) test_reset_write();
+  endtask
+
+  // Register writes raised after a core reset has taken effect, each read
+  // back. Every one must take effect, whether it is raised before or after
+  // the rclk side sees the core's reset flag.
+  localparam int LONG_RESET_CYCLES = 60;
+
+  int reset_write_value = 77;
+
+  task automatic write_and_read_back(string what);
+    logic [31:0] data;
+    reg_access(1'b1, WIDTH, reset_write_value, data, 400, 1'b1);
+    if (!reg_acked) fail($sformatf("no reg_ack for a write of WIDTH %s", what));
+    reg_expect(WIDTH, reset_write_value, $sformatf("WIDTH written %s", what));
+    reset_write_value++;
+  endtask
+
+  // Pin low across the given number of clk edges, starting just after one
+  task automatic core_reset_edges(int edges);
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    repeat (edges) @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic test_reset_write();
+    realtime raise_at;
+    realtime fall_at;
+    realtime core_rise_at;
+    realtime port_rise_at;
+    int raise_cycles [14] = '{3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 16, 24, 36, 50};
+    watchdog_step = "reset_write";
+
+    // A core reset across one to three clk edges. The write is raised at
+    // the first rclk edge after the reset ends, at the third clk edge after
+    // the pin rises.
+    for (int edges = 1; edges <= 3; edges++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        @(posedge rclk);
+        #(0.4 + 1.7 * phase);
+        core_reset_edges(edges);
+        repeat (RESET_SETTLE_CYCLES) @(posedge clk);
+        @(posedge rclk);
+        #0.1;
+        write_and_read_back($sformatf("at the first rclk edge after a core reset across %0d clk edges", edges));
+      end
+    end
+
+    // A core reset of 60 clk cycles, and a write raised at an rclk edge a
+    // given number of clk cycles after the pin falls
+    foreach (raise_cycles[i]) begin
+      @(posedge rclk);
+      raise_at = $realtime + RCLK_PERIOD_NS * $ceil((raise_cycles[i] * clk_period_ns + 1.0) / RCLK_PERIOD_NS) + 0.1;
+      fall_at = raise_at - 0.1 - raise_cycles[i] * clk_period_ns;
+      fork
+        begin
+          #(fall_at - $realtime);
+          rst_n = 1'b0;
+          repeat (LONG_RESET_CYCLES) @(posedge clk);
+          #0.2;
+          rst_n = 1'b1;
+        end
+        begin
+          #(raise_at - $realtime);
+          write_and_read_back($sformatf("from %0d clk cycles into a core reset of %0d", raise_cycles[i],
+                                        LONG_RESET_CYCLES));
+        end
+      join
+    end
+
+    // A register-port reset that ends inside a long core reset. The write
+    // is raised as the port leaves its reset, while the core is still in reset.
+    rrst_n = 1'b0;
+    repeat (2) @(posedge rclk);
+    #1.3;
+    rst_n = 1'b0;
+    repeat (4) @(posedge rclk);
+    #0.6;
+    rrst_n = 1'b1;
+    fork
+      begin
+        repeat (RESET_SETTLE_RCLK) @(posedge rclk);
+        #0.1;
+        write_and_read_back("as the register port leaves a reset inside a core reset");
+      end
+      begin
+        repeat (12) @(posedge rclk);
+        #0.3;
+        rst_n = 1'b1;
+      end
+    join
+
+    // A long core reset that ends inside a register-port reset
+    rst_n = 1'b0;
+    repeat (2) @(posedge rclk);
+    #2.1;
+    rrst_n = 1'b0;
+    repeat (3) @(posedge rclk);
+    #1.7;
+    rst_n = 1'b1;
+    repeat (4) @(posedge rclk);
+    #0.9;
+    rrst_n = 1'b1;
+    repeat (RESET_SETTLE_RCLK) @(posedge rclk);
+    #0.1;
+    write_and_read_back("as the register port leaves a reset in which a core reset ended");
+
+    // A core reset across one clk edge near the end of a register-port
+    // reset. The write is raised once both have ended.
+    for (int step = 0; step < 6; step++) begin
+      rrst_n = 1'b0;
+      repeat (6) @(posedge rclk);
+      #(0.3 + 1.6 * step);
+      fork
+        begin
+          core_reset_edges(1);
+          core_rise_at = $realtime;
+        end
+        begin
+          #(RCLK_PERIOD_NS * 2.0);
+          rrst_n = 1'b1;
+          port_rise_at = $realtime;
+        end
+      join
+      repeat (RESET_SETTLE_CYCLES) @(posedge clk);
+      repeat (RESET_SETTLE_RCLK) @(posedge rclk);
+      #0.1;
+      write_and_read_back($sformatf("after a core reset across one clk edge, rst_n rising %0.1f ns before rrst_n",
+                                    port_rise_at - core_rise_at));
+    end
+    watchdog_step = "";
   endtask
 
   // A core reset of five cycles while a START write is pending or has just
