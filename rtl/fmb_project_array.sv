@@ -15,6 +15,7 @@ module fmb_project_array #(
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   scan_en,
+  input  logic                   start,
   input  logic [7:0]             cfg_cout,
 
   input  logic                   weight_read,
@@ -373,8 +374,10 @@ module fmb_project_array #(
   // Slot states. A slot is free as soon as the lane begins to copy it. The
   // copy reads for at most 16 cycles, and the next pixel in that slot reads
   // its first pair at least 17 cycles after the sequencer has seen it free.
+  // The pixels past W of a layer's last strip are never finished, so a start
+  // frees every slot.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || start) begin
       for (int slot = 0; slot < SLOTS; slot++)
         slot_state[slot] <= FREE;
     end else begin

@@ -1,10 +1,12 @@
 // Project lane control: takes finished pixels in order and feeds the project requantize lane
 //
-// The lane walks the layer's strip pixels in order. A pixel past W only frees
-// its accumulator slot. Any other pixel waits for room for all its beats in
-// the output queue and for its residual words, then its slot is copied into
-// the lane buffer, a pair a cycle, which frees the slot, while its Cout sums
-// go to the requantize lane one a cycle behind the copy.
+// The lane walks the layer's strip pixels in order and stops after the last
+// pixel inside the layer. A pixel past W only frees its accumulator slot, and
+// the layer's last strip leaves those unfinished. Any other pixel waits for
+// room for all its beats in the output queue and for its residual words, then
+// its slot is copied into the lane buffer, a pair a cycle, which frees the
+// slot, while its Cout sums go to the requantize lane one a cycle behind the
+// copy.
 
 module fmb_project_lane (
   input  logic        clk,
@@ -110,7 +112,7 @@ module fmb_project_lane (
       running <= 1'b0;
     end else if (start) begin
       running <= 1'b1;
-    end else if ((take || skip) && pixel == 3'd7 && strip_last && row_last) begin
+    end else if (take && layer_end) begin
       running <= 1'b0;
     end
   end

@@ -7,7 +7,9 @@
 // the slot runs or becomes a hold, an empty slot in which nothing new starts.
 // A hold is taken when a window fill would need an input row that is not
 // complete, or when a drain burst would start a pixel whose accumulator slot
-// the project lane has not yet copied out.
+// the project lane has not yet copied out. The closing slot ends with the
+// burst of the last pixel inside W, so the sequencer is idle before the
+// layer's last beat can leave and a start always finds it idle.
 
 module fmb_sequencer #(
   parameter int EXPAND_COLUMNS = 4,
@@ -94,6 +96,7 @@ module fmb_sequencer #(
   logic [5:0]  floor_time;
   logic [5:0]  pixel_time;
   logic [3:0]  last_strip;
+  logic [2:0]  last_pixel;
 
   // Position of the running or pending pass slot
   logic        initial_slot;
@@ -122,6 +125,7 @@ module fmb_sequencer #(
   logic        holding;
   logic        hold;
   logic        active;
+  logic        layer_end;
   logic [15:0] rows_seen;
   logic [8:0]  slots_seen;
 
@@ -188,12 +192,14 @@ module fmb_sequencer #(
       groups_numerator <= '0;
       passes           <= '0;
       last_strip       <= '0;
+      last_pixel       <= '0;
       groups           <= '0;
     end else begin
       if (start) begin
         groups_numerator <= 9'(cfg_cexp) + 9'(COLUMNS - 1);
         passes           <= cfg_cin[5:1];
         last_strip       <= 4'((cfg_width - 8'd1) >> 3);
+        last_pixel       <= 3'(cfg_width - 8'd1);
       end
       if (phase == SHAPE)
         groups <= 6'((18'(groups_numerator) * 18'(RECIPROCAL)) >> 10);
@@ -322,6 +328,9 @@ module fmb_sequencer #(
   assign hold   = cycle == 3'd0 ? !boundary_open && (row_wait || slot_wait) : holding;
   assign active = phase == RUN && !hold;
 
+  // End of the layer: the last burst inside W in the closing slot
+  assign layer_end = active && closing && burst_pixel == last_pixel && burst_column == 3'(COLUMNS - 1);
+
   // Phase and slot cycle
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -330,13 +339,17 @@ module fmb_sequencer #(
       holding <= 1'b0;
     end else begin
       case (phase)
-        IDLE:   if (start) phase <= SHAPE;
+        IDLE: begin
+          cycle <= '0;
+          if (start)
+            phase <= SHAPE;
+        end
         SHAPE:  phase <= TIMING;
         TIMING: if (wload_idle) phase <= RUN;
         default: begin
           cycle   <= cycle + 3'd1;
           holding <= hold;
-          if (cycle == 3'd7 && active && !initial_slot && closing && pass == last_pass_slot)
+          if (layer_end)
             phase <= IDLE;
         end
       endcase
@@ -526,5 +539,8 @@ module fmb_sequencer #(
       weight_row_valid <= weight_channel < cfg_cexp;
     end
   end
+
+  // Checks
+  start_when_idle: assert property (@(posedge clk) disable iff (rst) start |-> phase == IDLE);
 
 endmodule

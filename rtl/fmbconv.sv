@@ -433,6 +433,7 @@ module fmbconv #(
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
+    .start            (start),
     .cfg_cout         (cfg_cout),
     .weight_read      (weight_read),
     .weight_row       (weight_row),
