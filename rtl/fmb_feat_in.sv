@@ -3,8 +3,9 @@
 // Beats arrive in row, pixel, octet order and are written into row slot
 // y mod 4 at bank {slot, x[0]}, word {x[6:1], q}. A new row may begin only
 // while fewer than four rows are held, a row being held from its first beat
-// until the sequencer releases it. The port takes exactly H x W x Cin/8 beats
-// after each start and counts the rows that are completely written.
+// until no window fill and no residual read needs it any more. The port takes
+// exactly H x W x Cin/8 beats after each start and counts the rows that are
+// completely written.
 
 module fmb_feat_in (
   input  logic        clk,
@@ -13,6 +14,7 @@ module fmb_feat_in (
   input  logic [7:0]  cfg_width,
   input  logic [15:0] cfg_height,
   input  logic [7:0]  cfg_cin,
+  input  logic        cfg_residual,
 
   input  logic        feat_in_valid,
   output logic        feat_in_ready,
@@ -23,7 +25,8 @@ module fmb_feat_in (
   output logic [7:0]  lb_wr_addr,
   output logic [63:0] lb_wr_data,
   output logic [15:0] rows_complete,
-  input  logic        row_release
+  input  logic        window_release,
+  input  logic        residual_release
 );
 
   logic [6:0]  last_pixel;
@@ -37,6 +40,9 @@ module fmb_feat_in (
   logic [15:0] row;
   logic [2:0]  rows_held;
   logic        row_written;
+  logic signed [2:0] window_lead;
+  logic        release_now;
+  logic        row_release;
 
   logic        accept;
   logic        row_end;
@@ -78,6 +84,29 @@ module fmb_feat_in (
         octet <= octet + 2'd1;
       end
     end
+  end
+
+  // Row release
+  // The sequencer reports each row after its last window fill, and with the
+  // residual on the reader reports it after its last residual read. A row is
+  // released by whichever of the two comes later. Both come in row order,
+  // and window_lead counts the sequencer's reports ahead of the reader's.
+  assign release_now = cfg_residual ? (window_release && (residual_release || window_lead < 0))
+                                      || (residual_release && window_lead > 0)
+                                    : window_release;
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      window_lead <= '0;
+    else if (cfg_residual)
+      window_lead <= window_lead + 3'(window_release) - 3'(residual_release);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      row_release <= 1'b0;
+    else
+      row_release <= release_now;
   end
 
   // Row slots and ready
@@ -139,5 +168,6 @@ module fmb_feat_in (
 
   // Checks
   release_of_held_row: assert property (@(posedge clk) disable iff (rst) row_release |-> rows_held != 3'd0);
+  window_lead_in_range: assert property (@(posedge clk) disable iff (rst) cfg_residual |-> window_lead != 3'sd3);
 
 endmodule

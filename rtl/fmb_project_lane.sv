@@ -30,7 +30,6 @@ module fmb_project_lane (
   input  logic [45:0] copy_data,
   output logic        skip_valid,
   output logic [3:0]  skip_slot,
-  output logic        row_release,
 
   output logic        param_read,
   output logic [4:0]  param_address,
@@ -86,7 +85,6 @@ module fmb_project_lane (
   logic [4:0]  channel;
   logic        channel_entry;
   logic        channel_layer_end;
-  logic        final_release;
 
   assign last_pair    = 4'(cfg_cout[5:1] - 6'd1);
   assign last_channel = 5'(cfg_cout - 8'd1);
@@ -155,15 +153,12 @@ module fmb_project_lane (
     end
   end
 
-  // Skipped pixels and row releases
+  // Skipped pixels
   always_ff @(posedge clk) begin
-    if (rst) begin
-      skip_valid  <= 1'b0;
-      row_release <= 1'b0;
-    end else begin
-      skip_valid  <= skip;
-      row_release <= (take && row_end && row != 16'd0) || final_release;
-    end
+    if (rst)
+      skip_valid <= 1'b0;
+    else
+      skip_valid <= skip;
   end
 
   always_ff @(posedge clk) begin
@@ -222,7 +217,6 @@ module fmb_project_lane (
       channel_active <= 1'b0;
       channel        <= '0;
       lane_valid     <= 1'b0;
-      final_release  <= 1'b0;
     end else begin
       launch <= take;
       if (launch) begin
@@ -232,8 +226,7 @@ module fmb_project_lane (
         channel_active <= channel != last_channel;
         channel        <= channel + 5'd1;
       end
-      lane_valid    <= channel_active;
-      final_release <= channel_active && channel == last_channel && channel_layer_end;
+      lane_valid <= channel_active;
     end
   end
 

@@ -23,6 +23,7 @@ module fmb_residual (
   output logic [7:0]  residual_address,
   input  logic        residual_grant,
   input  logic [63:0] residual_data,
+  output logic        residual_release,
 
   output logic [1:0]  residual_ready,
 
@@ -48,6 +49,7 @@ module fmb_residual (
   logic [1:0]  credits;
   logic        word_last;
   logic        pixel_done;
+  logic        row_done;
 
   // Words on their way east
   logic [2:0]  flight_valid;
@@ -71,6 +73,7 @@ module fmb_residual (
   // Reader, one word a granted cycle, from complete rows only
   assign word_last  = read_word == 2'(cfg_cout[5:3] - 3'd1);
   assign pixel_done = residual_grant && word_last;
+  assign row_done   = pixel_done && 8'(read_x) == cfg_width - 8'd1;
 
   assign residual_request = reading && credits != 2'd0 && read_row < rows_complete;
   assign residual_bank    = {read_row[1:0], read_x[0]};
@@ -81,9 +84,16 @@ module fmb_residual (
       reading <= 1'b0;
     end else if (start) begin
       reading <= cfg_residual;
-    end else if (pixel_done && 8'(read_x) == cfg_width - 8'd1 && read_row == cfg_height - 16'd1) begin
+    end else if (row_done && read_row == cfg_height - 16'd1) begin
       reading <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      residual_release <= 1'b0;
+    else
+      residual_release <= row_done;
   end
 
   always_ff @(posedge clk) begin
@@ -98,7 +108,7 @@ module fmb_residual (
         read_word <= word_last ? 2'd0 : read_word + 2'd1;
       if (pixel_done) begin
         read_entry <= !read_entry;
-        if (8'(read_x) == cfg_width - 8'd1) begin
+        if (row_done) begin
           read_x   <= '0;
           read_row <= read_row + 16'd1;
         end else begin

@@ -52,6 +52,7 @@ module fmb_sequencer #(
   output logic                   fill_below_valid,
   output logic [1:0][7:0]        fill_address,
   output logic [1:0]             fill_column_valid,
+  output logic                   window_release,
 
   output logic                   drain_valid,
   output logic [COLUMN_BITS-1:0] drain_column,
@@ -156,6 +157,7 @@ module fmb_sequencer #(
   logic        last_run_begin;
   logic        fill_exists;
   logic        fill_next_row;
+  logic        fill_new_row;
   logic [3:0]  fill_strip;
   logic [1:0]  fill_octet;
   logic [1:0]  fill_row_base;
@@ -473,6 +475,8 @@ module fmb_sequencer #(
       fill_below_valid      <= 1'b0;
       fill_address          <= '0;
       fill_column_valid     <= '0;
+      fill_new_row          <= 1'b0;
+      window_release        <= 1'b0;
       drain_valid           <= 1'b0;
       drain_column          <= '0;
       drain_channel         <= '0;
@@ -518,6 +522,12 @@ module fmb_sequencer #(
       fill_column_valid[0] <= 8'({fill_strip, 3'b000}) + 8'({cycle, 1'b0}) < cfg_width;
       fill_column_valid[1] <= (fill_strip != 4'd0 || cycle != 3'd0)
                               && 8'({fill_strip, 3'b000}) + 8'({cycle, 1'b0}) - 8'd1 < cfg_width;
+
+      // The fill that starts output row r + 1 comes after the last window
+      // read of input row r - 1. The release is taken from the registered
+      // fill command, which keeps it off the hold decision.
+      fill_new_row   <= fill_next_row && !row_first;
+      window_release <= fill_valid && fill_step == 3'd0 && fill_new_row;
 
       // Partial-sum drain of the group before
       drain_valid   <= active && (burst_begin || burst_column != 3'd0);

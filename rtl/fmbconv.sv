@@ -75,7 +75,8 @@ module fmbconv #(
   logic [7:0]  lb_wr_addr;
   logic [63:0] lb_wr_data;
   logic [15:0] rows_complete;
-  logic        row_release;
+  logic        window_release;
+  logic        residual_release;
 
   // Sequencer commands
   logic                   pass_valid;
@@ -238,21 +239,23 @@ module fmbconv #(
   );
 
   fmb_feat_in u_feat_in (
-    .clk           (clk),
-    .rst           (rst),
-    .start         (start),
-    .cfg_width     (cfg_width),
-    .cfg_height    (cfg_height),
-    .cfg_cin       (cfg_cin),
-    .feat_in_valid (feat_in_valid),
-    .feat_in_ready (feat_in_ready),
-    .feat_in_data  (feat_in_data),
-    .lb_wr         (lb_wr),
-    .lb_wr_bank    (lb_wr_bank),
-    .lb_wr_addr    (lb_wr_addr),
-    .lb_wr_data    (lb_wr_data),
-    .rows_complete (rows_complete),
-    .row_release   (row_release)
+    .clk              (clk),
+    .rst              (rst),
+    .start            (start),
+    .cfg_width        (cfg_width),
+    .cfg_height       (cfg_height),
+    .cfg_cin          (cfg_cin),
+    .cfg_residual     (cfg_residual),
+    .feat_in_valid    (feat_in_valid),
+    .feat_in_ready    (feat_in_ready),
+    .feat_in_data     (feat_in_data),
+    .lb_wr            (lb_wr),
+    .lb_wr_bank       (lb_wr_bank),
+    .lb_wr_addr       (lb_wr_addr),
+    .lb_wr_data       (lb_wr_data),
+    .rows_complete    (rows_complete),
+    .window_release   (window_release),
+    .residual_release (residual_release)
   );
 
   fmb_sequencer #(
@@ -291,6 +294,7 @@ module fmbconv #(
     .fill_below_valid      (fill_below_valid),
     .fill_address          (fill_address),
     .fill_column_valid     (fill_column_valid),
+    .window_release        (window_release),
     .drain_valid           (drain_valid),
     .drain_column          (drain_column),
     .drain_channel         (drain_channel),
@@ -485,7 +489,6 @@ module fmbconv #(
     .copy_data      (copy_data),
     .skip_valid     (skip_valid),
     .skip_slot      (skip_slot),
-    .row_release    (row_release),
     .param_read     (project_param_read),
     .param_address  (project_param_address),
     .lane_valid     (lane_valid),
@@ -537,6 +540,7 @@ module fmbconv #(
     .residual_address (residual_address),
     .residual_grant   (residual_grant),
     .residual_data    (residual_data),
+    .residual_release (residual_release),
     .residual_ready   (residual_ready),
     .lane_valid       (requant_valid),
     .lane_value       (requant_value),
