@@ -5,7 +5,8 @@
 // read data, which is sampled only once the synchronized acknowledge is high.
 // The front end also takes part in the reset-flag exchange: it raises its own
 // flag after a register-port reset until the core has answered, and it answers
-// the core's flag, cancelling the access that was pending when it first saw it.
+// the core's flag. Of the accesses pending then, it cancels only one that began
+// before the reset can have taken effect, and begins any other again later.
 
 module fmb_regs_port (
   input  logic        rclk,
@@ -41,6 +42,7 @@ module fmb_regs_port (
   logic port_flag_clearing;
   logic reset_previous;
   logic stale_request;
+  logic request_fresh;
   logic cancelled;
 
   logic core_flag_new;
@@ -104,6 +106,18 @@ module fmb_regs_port (
   end
 
   // Host access
+  // A request that rose at the edge before the core's flag is seen was
+  // raised after the core's reset took effect, so it is not cancelled but
+  // dropped and begun again once the flags have cleared. Only an older one
+  // can have been performed before the reset, and that one is answered with
+  // zero.
+  always_ff @(posedge rclk) begin
+    if (rrst)
+      request_fresh <= 1'b0;
+    else
+      request_fresh <= access_begin;
+  end
+
   assign access_begin = reg_req && !reg_ack && !stale_request && !request && !acknowledge_sync &&
                         !core_flag_sync && !core_flag_answer && !port_flag && !port_flag_clearing;
 
@@ -115,7 +129,7 @@ module fmb_regs_port (
       reg_rdata <= '0;
     end else if (core_flag_new) begin
       request   <= 1'b0;
-      cancelled <= reg_req && !reg_ack && !stale_request;
+      cancelled <= request && !request_fresh;
     end else if (request && acknowledge_sync) begin
       request   <= 1'b0;
       reg_ack   <= 1'b1;
