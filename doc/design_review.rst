@@ -11,7 +11,8 @@ the RTL is frozen, their fix is a stated rule or a test. Faults of method in
 the layout found after the first sign-off follow (P rows), and the items of
 release 1.1 follow (C rows). The weak points of release 1.1's sign-off,
 read as a hand-off, follow (D rows); release 1.2 fixes them. The SRAM clock
-gates of release 1.3 come last (G rows).
+gates of release 1.3 follow (G rows), and the repairs of release 1.3 come
+last (H rows).
 
 .. list-table::
    :header-rows: 1
@@ -117,9 +118,10 @@ gates of release 1.3 come last (G rows).
        window's last use, so row 4 can overwrite row 0 before its residual is
        read.
      - high
-     - Input row q is released only when the lane has started the last pixel of
-       output row q + 1.
-     - bench run ``stalls`` (8-pixel 8-8-8 layer with residual, 12 rows)
+     - Input row q is released only after both its last window read and its
+       last residual read have been made, whichever comes later.
+     - bench runs ``stalls`` (8-pixel 8-8-8 layer with residual, 12 rows) and
+       ``shapes`` (one-strip layers with residual)
    * - A1
      - Packing a pass's weights densely made C = 5 need a realigner and two
        reads a pass, and sent 1,152 bits across the block.
@@ -366,3 +368,37 @@ gates of release 1.3 come last (G rows).
        against its chip enable in every cycle, reset included, and fails a
        hand mutant with all twenty gates open, which the testbench passes.
      - ``make latency`` (runs ``mutant_sram_gate``, ``wrong_sram_gate``)
+   * - H1
+     - BUSY clears at a layer's last beat, but the sequencer went on draining
+       the pixels past W of the last strip for up to 8 T cycles. A START in
+       that time skipped the shape and timing steps and claimed slots still
+       held, so the next layer read stale rows or never ended.
+     - high
+     - The closing group slot ends with the burst of the last pixel inside W,
+       before that pixel's beats, so every unit is idle when BUSY clears. A
+       start frees the accumulator slots, and the project lane stops after
+       the last pixel inside W.
+     - bench run ``shapes`` (layers started 10 to 160 cycles after DONE, of
+       the same and of other shapes)
+   * - H2
+     - With one strip a row and one group, the fill for output row r + 1
+       waited for input row r + 2, whose slot was released only when the lane
+       started the last pixel of output row r - 1, which is drained in the
+       held slot. Layers of five or more such rows never ended.
+     - high
+     - Input row q is released after its last window fill and its last
+       residual read, reported by the sequencer and the residual reader
+       (specification, section Line buffer rows).
+     - bench run ``shapes`` (one-strip layers of five and six rows, with and
+       without residual)
+   * - H3
+     - The rclk side cancelled every access pending when it first saw the
+       core's reset flag, so a write raised after a short core reset had
+       ended, or during a long one, was acknowledged and lost.
+     - high
+     - Only an access raised before the reset took effect is cancelled and
+       answered with zero. One raised later is dropped for the flag exchange
+       and begun again, and the core performs it after the reset
+       (specification, section Clocks, resets and modes).
+     - bench run ``core_reset`` (writes raised after core resets of one to
+       three edges, and 3 to 50 cycles into a long one, each read back)

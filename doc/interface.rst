@@ -41,6 +41,9 @@ north      scan_in           in    16    scan chain inputs
 north      scan_out          out   16    scan chain outputs
 ========== ================= ===== ===== ===================================================
 
+The two clocks are asynchronous. Each may run at any frequency up to its rated
+one, at any ratio to the other.
+
 Streams
 -------
 
@@ -58,10 +61,10 @@ wait.
 ``feat_in_ready`` comes from a register. It is high while a layer runs, not
 all of its beats have arrived and the row of the next beat has a row slot, and
 low otherwise. There are four row slots. A row takes one with its first beat
-and keeps it until input row q is released, when the project lane starts the
-last pixel of output row q + 1 (specification, section Line buffer rows). The
-release cannot be seen at the ports, but it comes before the first beat of
-that pixel is offered on ``act_out_valid``. In each cycle, with y the row of
+and keeps it until it is released, once no window fill or residual read needs
+it any more (specification, section Line buffer rows). The release cannot be
+seen at the ports, but input row q is always released before the first beat
+of the last pixel of output row q + 1 is offered on ``act_out_valid``. In each cycle, with y the row of
 the next beat, the testbench holds ``feat_in_ready`` to this table:
 
 ==================================================================== =============
@@ -69,10 +72,12 @@ Cycle                                                                feat_in_rea
 ==================================================================== =============
 no layer runs, or all of the layer's beats have arrived              low
 from the rise of ``reg_req`` for the START write to the rise of      free
-``reg_ack``
+``reg_ack``, or to the end of a register-port reset that drops that
+access
 the next beat continues row y, or y < 4                              high
 the next beat begins row y >= 4, and the first beat of the last      high
-pixel of output row y - 3 has been offered
+pixel of output row y - 3 has been offered, in the cycle in which it
+is first offered or later
 the next beat begins row y >= 4, and that beat has not been offered  free
 ==================================================================== =============
 
@@ -93,10 +98,10 @@ Address         Memory               Word
 
 The layouts of the words are in the specification, section Memories.
 ``wload_ready`` is high whenever the core is out of reset and no layer runs.
-It is low from the start of a layer until done, so a weight load can never
-meet a read of the same single-port memory, and the next layer's weights wait
-until the current layer has finished. A layer starts only after every accepted
-word has been written. Two writes to one word take effect in order.
+It falls at the edge after BUSY sets and rises at the edge after BUSY clears,
+so a weight load can never meet a read of the same single-port memory, and
+the next layer's weights wait until the current layer has finished. A layer
+starts only after every accepted word has been written. Two writes to one word take effect in order.
 
 Output. A beat holds channels 8q to 8q + 7 of one output pixel, as the
 feature input does. A layer sends exactly H x W x Cout / 8 beats in order of
@@ -110,32 +115,47 @@ The register port is a four-phase handshake on ``rclk``. The host raises
 until it sees ``reg_ack``. The block raises ``reg_ack`` once the access is
 done, with ``reg_rdata`` valid for a read (zero for a write). The host then
 lowers ``reg_req``, and the block lowers ``reg_ack``, after which the next
-request may start. An access takes about 10 rclk cycles. Accesses are
-performed one at a time in the order they are made.
+request may start. Outside resets, at the rated clocks, ``reg_ack`` rises at
+the fourth rclk edge after the one at which ``reg_req`` is raised, or at the
+fifth where a synchronizer resolves late. In general the core's part of an
+access takes at most five clk cycles from the rclk edge after the one at
+which ``reg_req`` is raised, and ``reg_ack`` rises at the third rclk edge
+after that part ends, one later where a synchronizer resolves late (with
+``clk`` at 6 ns and ``rclk`` at 5 ns an access takes up to 9 rclk cycles).
+Accesses are performed one at a time in the order they are made.
 
-Resets at the register port:
+Resets at the register port (the same rules as in the specification,
+section Clocks, resets and modes):
 
-* The rclk side learns of a core reset from the core's reset flag, about 2
-  clk and 3 rclk cycles (up to about 17 ns) after ``rst_n`` falls. An access
-  that is pending when the rclk side sees the flag is answered after the reset
-  with ``reg_ack`` and read data zero, and has no effect (a write that reached
-  the core before the reset is cleared by it). An access that completed
-  before the rclk side saw the flag returns its normal data, and the reset then
-  clears its effect. An access made after the rclk side has seen the flag
-  waits and is performed after the reset.
-* While the register-port reset is in force ``reg_ack`` is low. An access
-  pending at a register-port reset is never acknowledged, and it has been
-  performed once or not at all. A ``reg_req`` still high when the reset ends
-  is ignored until it falls. The core registers and a running layer are not
-  touched by a register-port reset.
+* Core reset. The rclk side learns of a core reset through the core's reset
+  flag and its two-flop synchronizer, and sees it at the second rclk edge
+  after the reset takes effect, or at the third where the synchronizer
+  resolves late. An access raised at an rclk edge before the reset takes
+  effect may have been performed before it. It returns its normal data if its
+  ``reg_ack`` rises by the edge at which the rclk side sees the flag.
+  Otherwise it is answered after the reset, with read data zero and no effect
+  (the reset clears a write that the core had performed), or, where the core
+  had not yet seen it, by performing it after the reset. It is never performed
+  twice. Every access raised at a later rclk edge, while the core is in reset
+  or after the reset has ended, waits and is performed after the reset. Where
+  the synchronizer resolves late, an access raised at the first rclk edge
+  after the reset takes effect counts as raised before it.
+* Register-port reset. While it is in force ``reg_ack`` is low. A pending
+  access is dropped without ``reg_ack``, and a ``reg_req`` still high when the
+  reset ends is ignored until it falls. The dropped access has been performed
+  exactly once or not at all, depending on whether the core had seen it. A
+  register-port reset alone leaves the core registers and a running layer
+  untouched. Where it overlaps a core reset, the rclk side answers the
+  core's flag at the first rclk edge after its own reset has ended, and an
+  access raised after both resets have ended is performed.
 
 A reset takes effect at the third rising edge of its own clock after the pin
 falls, and the pin must be low across at least one rising edge to be seen.
 From then until the reset ends the ports behave as stated for reset. A reset
 ends at the third rising edge of its own clock after the pin rises; from then
-on a request may be raised. Reset does not clear the memories, but a weight
-word still on its way to a memory when a core reset takes effect may be lost,
-so the weights are loaded again after a core reset.
+on a request may be raised. Reset does not clear the memories. A weight word
+taken at the edge at which a core reset takes effect, or at the edge before,
+may be lost, and every word taken earlier is written.
 
 Bounds that the testbench holds the block to: ``irq_done`` follows a write
 of CONTROL or STATUS within 8 clk cycles, and ``wload_ready`` rises within 16
@@ -160,7 +180,8 @@ Address Name         Access Fields
 0x14    CHANNELS     RW     7:0 Cin, 15:8 Cexp, 23:16 Cout
 0x18    MODE         RW     0 RESIDUAL
 0x1C    SCHEDULE     RO     7:0 T, 15:8 G, of the last layer started
-0x20    PIXELS_OUT   RO     23:0 output pixels fully sent in the running or last layer
+0x20    PIXELS_OUT   RO     23:0 output pixels fully sent in the running or last layer, each counted
+                            at the edge after the one at which its last beat is taken
 ======= ============ ====== ==========================================================================
 
 A register access is performed at one rising edge of clk, after ``reg_req``
@@ -259,7 +280,12 @@ the edge at which BUSY clears               ignored, CONFIG_ERROR stays clear
 after the edge at which BUSY clears         refused, CONFIG_ERROR sets at that edge
 =========================================== ===================================================
 
-A legal shape is taken or ignored at the same edges. A host that writes
+A legal shape is taken or ignored at the same edges. A legal shape taken at
+any edge after the one at which BUSY clears starts as from idle, whatever the
+shape of the last layer, because the last layer's closing group slot ends with
+the drain of its last pixel inside W, before that pixel's beats. BUSY sets,
+SCHEDULE gives the new T and G, and the first window fill waits for input row
+min(1, H - 1) and for every accepted weight word. A host that writes
 START while the last layer may be ending therefore reads STATUS afterwards.
 BUSY set says the layer started and CONFIG_ERROR set says the shape was
 refused. Neither says that the START met the end of the last layer and must
@@ -290,14 +316,6 @@ n + 2, the edge at which DONE sets       set   clear        clear          stays
 n + 3 or later                           clear clear        clear          low from the edge after the clear
 ======================================== ===== ============ ============== ===================================
 
-Release 1.1 and the base
-------------------------
-
-This document describes release 1.1. The base build keeps the register
-behaviour of release 1.0. CAPABILITY reads version 1, STATUS bit 3 reads zero
-and ignores writes, and ``irq_done`` is DONE and IRQ_ENABLE alone. The
-specification gives the reasons for the change (section Release 1.1).
-
 Requests that meet
 ------------------
 
@@ -307,6 +325,7 @@ Case                                            Outcome
 weight word offered while a layer runs          waits, ready is low until done
 START written while BUSY                        ignored
 START at the edge at which BUSY clears          ignored
+START at any edge after BUSY clears             the layer starts as from idle
 shape register written while BUSY                takes effect at the next start
 DONE cleared at the edge at which DONE sets     DONE stays set, ``irq_done`` stays high
 DONE cleared with CONFIG_ERROR set              ``irq_done`` stays high if IRQ_ENABLE is set

@@ -176,8 +176,9 @@ input and never sent. The loop order is row, strip, group, pass slot, pixel.
   The first two terms are the expand and project work of a group, the third
   lets the expand requantize lane drain a group (8 C values), and the fourth
   lets the project requantize lane drain a strip (8 Cout values) at one value a
-  cycle. A pixel costs G x T cycles: 32 x 16 = 512 for a 32-128-32 layer at
-  C = 4, and 26 x 16 = 416 at C = 5.
+  cycle. A pixel costs G x T cycles, plus the hold slots of the table below
+  where T is under 16 and G is 2 or more: 32 x 16 = 512 for a 32-128-32
+  layer at C = 4, and 26 x 16 = 416 at C = 5.
 
 Examples at C = 4:
 
@@ -186,7 +187,7 @@ Layer           G    T    cycles a pixel   note
 =============== ==== ==== ================ ==========================
 32-128-32       32   16   512              the sign-off workload
 32-4-32         1    32   32               T set by the project lane
-8-8-8           2    4    8                T set by C
+8-8-8           2    4    11               T set by C, 3 hold slots a strip
 8-128-32        32   16   512              12 of 16 slots expand-idle
 =============== ==== ==== ================ ==========================
 
@@ -194,7 +195,10 @@ Group slots follow each other without a gap through strips and rows, and are
 numbered n over the whole layer. The expand array accumulates group n during
 group slot n; the project array consumes group n during group slot n + 1, in
 lockstep, without back-pressure between the arrays. One more group slot after
-the last closes the layer. Before group slot 0 an initial pass slot fills the
+the last closes the layer. It drains only the pixels inside W and ends with
+the burst of the last of them, so the sequencer is idle before the layer's last
+beat leaves, and a START taken after BUSY clears always finds it idle. Before
+group slot 0 an initial pass slot fills the
 first window run and prefetches the weights of pass 0; it waits until input row
 min(1, H - 1) is complete and every accepted weight word has been written.
 
@@ -221,7 +225,30 @@ The sequencer inserts a hold slot at a pass boundary when
 A hold is taken only at a pass boundary where no drain burst is open. At
 C = 4, T is always a multiple of 4, so every pass boundary qualifies. At C = 5
 the sequencer checks, at a boundary where a hold can be taken, every burst up
-to the next such boundary, which is conservative but never misses a case.
+to the next such boundary, and holds if any of them would find its slot
+occupied.
+
+With the input offered at full rate and the output always ready, a layer
+runs at exactly G x T cycles a pixel where T is 16 or more or G is 1. Smaller
+layers with G of 2 or more take hold slots in every strip, because the
+project lane needs Cout cycles a pixel while the drain finishes one every T
+cycles, so the next strip's first group finds its accumulator slots still
+occupied. The hold slots a strip are the same for every G of 2 or more:
+
+==== ========== ==== ==== ========== ==================================
+C    Cin        Cout T    hold slots example, cycles a strip
+==== ========== ==== ==== ========== ==================================
+4    8          8    4    3          8-8-8: 88 for 64
+4    8, 16      16   8    1          16-16-16: 264 for 256
+4    8, 16, 24  24   12   1          24-128-24: 3,080 for 3,072
+5    8          8    5    5          8-8-8: 120 for 80
+5    8, 16      16   8    1          16-8-16: 136 for 128
+5    24         16   12   3          24-8-16: 216 for 192
+5    8, 16, 24  24   12   10         24-6-24: 272 for 192
+==== ========== ==== ==== ========== ==================================
+
+Every other combination of Cin and Cout runs at G x T, and so does the
+32-128-32 workload.
 
 Expand side
 -----------
@@ -231,8 +258,10 @@ of 3 rows x 10 columns (pixels 8s - 1 to 8s + 8), double buffered. A run of
 four passes uses one octet. The fill of the next run starts at the pass
 boundary where the current run's first pass starts and reads the six banks of
 the three rows in parallel, five words each, through one station. It has at
-least four pass slots (32 cycles) to finish. Positions outside the image are
-filled with zero and not read. For pass k, pixel i, the window gives the 18
+least four pass slots (32 cycles) to finish. No fill after the one that starts
+output row r + 1 reads input row r - 1, so the sequencer reports that row for
+release when it issues this fill (section Line buffer rows). Positions outside
+the image are filled with zero and not read. For pass k, pixel i, the window gives the 18
 bytes of rows 0..2, columns i..i + 2, channels 2k and 2k + 1 of the octet.
 
 Tap weights. Each pass needs, per tap, two bytes for each of the C columns.
@@ -279,14 +308,17 @@ would otherwise share a bank.
 Accumulator slots. There are S + 1 = 9 slots of 32 output channels x 23 bits.
 Strip pixels are numbered in order over the whole layer, and pixel p uses slot
 p mod 9. The first group of a strip overwrites its slot and later groups add.
-After the last group the pixel is finished and waits in its slot.
+After the last group the pixel is finished and waits in its slot. A start
+frees all nine slots, because the pixels past W of a layer's last strip are
+never finished.
 
 Project requantize lane. The lane takes finished pixels in order. To start a
 pixel it needs a whole pixel's room in the output queue (Cout / 8 beats) and
 its residual words. It then copies the slot into its own buffer, one pair of
 channels a cycle, and produces one channel a cycle: parameter read,
 requantize, residual add, then eight channels form a beat of the output queue.
-Pixels past W are skipped.
+Pixels past W are skipped, and the lane stops after the layer's last pixel
+inside W.
 
 The slot counts as free from the copy of its first pair. This is safe
 because the next pixel of that slot writes its first pair at least 17 cycles
@@ -340,12 +372,25 @@ Line buffer rows
 
 Input row y is written into row slot y mod 4 once row y - 4 has been released.
 Output row r needs input rows r - 1, r and r + 1 (rows outside the image are
-zero) for its windows and row r for its residual. Input row q is released when
-the project lane has started the last pixel of output row q + 1, and at the
-end of the layer. The release pulse comes from the project lane. This is later than both the last window read of row q (made
-for output row q + 1) and its last residual read (made for output row q), so
-an eight-pixel row whose residual reads lag far behind its window reads is
-still safe. Output row r starts when input row min(r + 1, H - 1) is complete.
+zero) for its windows and row r for its residual. Output row r starts when
+input row min(r + 1, H - 1) is complete.
+
+Input row q is released once its last window read and its last residual read
+have been made. The last window read of row q is made for output row q + 1,
+and the sequencer reports row q when it issues the window fill that starts
+output row q + 2. With the residual on, the residual reader reports row q
+after it has read the last words of output row q. Both reports come in row
+order, and the feature input releases each row one edge after the later of
+its two reports, so an eight-pixel row whose residual reads lag far behind
+its window reads is still safe. The last two rows of a layer are never
+released, because no later row needs their slots, and a start frees all four
+slots.
+
+The release does not wait for the project lane. With one strip a row and one
+group, a group slot is a whole output row, and the fill that starts output row
+r + 1 needs input row r + 2, which takes the slot of row r - 2. A release made
+only when the lane starts the last pixel of output row r - 1 would wait for
+the drain of the very slot that the sequencer holds, and the layer would stop.
 
 A slot that is being written is never read, so feature writes never meet window
 or residual reads at a bank.
@@ -396,16 +441,25 @@ until the other side has answered it:
 
 Fate of a pending access:
 
-* Core reset. An access that is pending (``reg_req`` high, ``reg_ack`` low)
-  when the rclk side sees the core's reset flag is not performed after the
-  reset. The rclk side answers it with ``reg_ack`` and read data zero once the
-  core's flag has cleared. If the core had performed it before the reset, the
-  reset has cleared its effect. An access that starts while the core is in
-  reset waits, and is performed after the reset.
+* Core reset. The rclk side learns of a core reset through the core's reset
+  flag and its two-flop synchronizer, and sees it at the second rclk edge
+  after the reset takes effect, or at the third where the synchronizer
+  resolves late. An access raised at an rclk edge before the reset takes
+  effect may have been performed before it. It returns its normal data if its
+  ``reg_ack`` rises by the edge at which the rclk side sees the flag.
+  Otherwise it is answered after the reset, with read data zero and no effect
+  (the reset clears a write that the core had performed), or, where the core
+  had not yet seen it, by performing it after the reset. It is never performed
+  twice. Every access raised at a later rclk edge, while the core is in reset
+  or after the reset has ended, waits and is performed after the reset. Where
+  the synchronizer resolves late, an access raised at the first rclk edge
+  after the reset takes effect counts as raised before it.
 * Register-port reset. A pending access is dropped without ``reg_ack``. It has
   been performed exactly once or not at all, depending on whether the core had
   seen it. A register-port reset alone leaves the core registers and a running
-  layer untouched.
+  layer untouched. Where it overlaps a core reset, the rclk side answers the
+  core's flag at the first rclk edge after its own reset has ended, and an
+  access raised after both resets have ended is performed.
 
 Test. ``scan_en`` is the test enable of every clock gate and selects the scan
 path. The RTL declares ``scan_in`` and ``scan_out``, with ``scan_out`` tied
