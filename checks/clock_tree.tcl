@@ -61,24 +61,42 @@ foreach pin $memory_pins {
 # SRAM clock gates
 # Each SRAM's clock comes from a clock gate of its own, whose enable is the
 # macro's chip enable and whose test enable is tied low, so that the gate
-# follows the chip enable in every mode. Repair may put buffers on either
-# pin's net, so each is traced back through buffers to its logic driver.
+# follows the chip enable in every mode. Repair may put buffers or pairs of
+# inverters on either pin's net, so each is traced back through them to its
+# logic driver. A single inverter is logic and ends the trace.
+proc net_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver $other
+        }
+    }
+    return $driver
+}
+
 proc logic_driver {iterm} {
     while {1} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
+        set driver [net_driver $iterm]
+        if {$driver eq ""} {
             return ""
         }
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver $other
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+            set iterm [[$driver getInst] findITerm A]
+            continue
+        }
+        if {[regexp {^INV} $master]} {
+            set before [net_driver [[$driver getInst] findITerm A]]
+            if {$before ne "" && [regexp {^INV} [[[$before getInst] getMaster] getName]]} {
+                set iterm [[$before getInst] findITerm A]
+                continue
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
-            return $driver
-        }
-        set iterm [[$driver getInst] findITerm A]
+        return $driver
     }
 }
 
