@@ -328,7 +328,9 @@ latency bench builds a hand mutant with the enable of every wrapper's gate
 tied high; the testbench passes it, and the check fails it in all twenty
 macros, in reset too. In the layout, the clock tree check traces each SRAM's
 clock pin to its gate, the gate's enable to the logic that drives ``ce_in``
-and its test enable to a low tie.
+and its test enable to a low tie. The trace passes buffers and pairs of
+inverters, which repair inserts, and stops at a single inverter. No broken
+copy with a single inverter on a gate's enable has been tried.
 
 Hold buffers and the SRAM inputs
 --------------------------------
