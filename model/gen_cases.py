@@ -44,6 +44,9 @@ CASES = {
     "one_strip_c": (3, 6, 8, 4, 8, 1, (RELU, HSWISH), 1003),
     "one_strip_d": (5, 5, 24, 3, 24, 1, (HSWISH, RELU, NONE), 1004),
     "one_strip_e": (8, 5, 8, 5, 8, 0, (RELU, HSWISH), 1005),
+    # Residual reads of a row end before its last window fill
+    "residual_ahead_a": (9, 5, 8, 8, 8, 1, (RELU, HSWISH), 1201),
+    "residual_ahead_b": (2, 9, 16, 2, 16, 1, (HSWISH, NONE), 1202),
 }
 
 # Layers run back to back from one weight image, each started soon after the

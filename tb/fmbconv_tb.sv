@@ -165,9 +165,9 @@ module fmbconv_tb;
     if (!base_release && release_name != "1.1") fail($sformatf("unknown release %s", release_name));
   end
 
-  // +skip=NAME,NAME leaves out the named parts of a run: one_strip and
-  // restart (or one of its chains, restart_same and restart_shape) in the
-  // run shapes, reset_write in the run core_reset.
+  // +skip=NAME,NAME leaves out the named parts of a run: one_strip,
+  // residual_ahead and restart (or one of its chains, restart_same and
+  // restart_shape) in the run shapes, reset_write in the run core_reset.
   string skip_list = "";
 
   initial void'($value$plusargs("skip=%s", skip_list));
@@ -971,6 +971,7 @@ module fmbconv_tb;
     end
     ready_mode = 0;
     if (!skipped("one_strip")) test_one_strip();
+    if (!skipped("residual_ahead")) test_residual_ahead();
     if (!skipped("restart") && !skipped("restart_same")) test_restart("restart_same", 1'b1);
     if (!skipped("restart") && !skipped("restart_shape")) test_restart("restart_shape", 1'b0);
     watchdog_step = "";
@@ -2144,6 +2145,25 @@ module fmbconv_tb;
       read_shape(names[i], shape);
       watchdog_step = $sformatf("one_strip: %0d x %0d, %0d-%0d-%0d, G %0d", shape.width, shape.height, shape.cin,
                                 shape.cexp, shape.cout, groups_of(shape));
+      run_layer(names[i]);
+    end
+  endtask
+
+  // Residual layers of five rows or more in which the residual reads of a
+  // row end before the last window fill over it, so that the fill frees the
+  // row slot. residual_ahead_a has a second strip of one pixel.
+  // residual_ahead_b is two pixels wide, so the residual buffer takes a whole
+  // row while the project lane still works on the row before.
+  task automatic test_residual_ahead();
+    string names [2] = '{"residual_ahead_a", "residual_ahead_b"};
+    shape_t shape;
+    irq_on = 1'b1;
+    feature_gap_mode = 0;
+    ready_mode = 0;
+    for (int i = 0; i < 2; i++) begin
+      read_shape(names[i], shape);
+      watchdog_step = $sformatf("residual_ahead: %0d x %0d, %0d-%0d-%0d with residual", shape.width, shape.height,
+                                shape.cin, shape.cexp, shape.cout);
       run_layer(names[i]);
     end
   endtask
