@@ -53,6 +53,9 @@ Run    Stage reached            WNS    TNS Hold  Overflow DRC Area, um2
 025    release sign-off, 1.3    +54.5  0   +10.3 0        0   33,707
 026    whole sign-off, 1.3      +53.7  0   +10.3 0        0   33,656
 027    release sign-off, 1.3    +53.7  0   +10.3 0        0   33,656
+028 A  whole sign-off, stopped .      .   .     .        .   .
+028    whole sign-off, 1.4      +59.1  0   +10.3 0        0   33,716
+029    release sign-off, 1.4    .      .   .     .        .   .
 ====== ======================== ====== === ===== ======== === =========
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
@@ -97,7 +100,12 @@ route stage's clock slew bound, and run 027 (``--release``, commit a968e62)
 the same layout rebuilt from a clean checkout of the record's commit: that
 is release 1.3 (runs/026).
 
-``signoff.csv`` holds the figures of run 026 for release 1.3, as the
+Run 028 makes release 1.4, the repairs of release 1.3, from a new layout of
+the repaired RTL: 028 A stopped when the machine ran out of memory and the
+own clock tree check failed on a pair of inverters (runs/028), and 028 is
+the recorded sign-off. Run 029 is the release run.
+
+``signoff.csv`` holds the figures of run 028 for release 1.4, as the
 sign-off command wrote them with ``--record``; every later run is held to
-them within 2%. The rows of release 1.2 (run 019) and of its base (run 018)
+them within 2%. Release 1.3's rows (run 026) are in its commit. The rows of release 1.2 (run 019) and of its base (run 018)
 are in that release's commit.
