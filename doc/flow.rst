@@ -458,15 +458,19 @@ Metal-only change
 Releases 1.1 and 1.2 reached the layout as a change of metal on a routed
 base: spare cells and revision ties joined anew, nothing else, routed in a
 session where every other net was held as fixed metal, and compared with the
-base by the own check ``eco_compare``. The scripts are in release 1.2's
-commit (f4f421e), with their records in runs/013 and runs/019.
+base by the own check ``eco_compare``. The scripts run in release 1.2's
+commit (f4f421e) and are kept under ``eco/release-1.2``, with their records
+in runs/013 and runs/019.
 
 Release 1.3 is built in one step from its RTL, with the same spare plan and
 revision ties. Its change adds twenty clock gates, which no spare can stand
 in for, and its flow changes (no hold repair at global route, the derived
 setup margin, the threshold recovery) move cells in every layer, so a
-metal-only change on release 1.2 could not make it. Its spares and ties
-serve a later change of metal on release 1.3 in the same way.
+metal-only change on release 1.2 could not make it. Release 1.4 is built in
+one step as well: its repairs add registers and logic in six units, far more
+than a hand-mapped change on the spares is worth when the whole flow takes
+minutes (runs/028). Its spares and ties serve a later change of metal in the
+same way.
 
 Constraints
 -----------

@@ -17,6 +17,21 @@ move with the layout.
 
 .. include:: integration/source.rst
 
+Release 1.4
+-----------
+
+Release 1.4 has release 1.3's ports, register map and version field (2), and
+repairs three faults of release 1.3: a START taken soon after DONE now
+always starts the next layer as from idle, layers with one strip a row, one
+group and five or more rows end, and a register access raised after a core
+reset has taken effect is performed after it (interface, sections Streams
+and Register port). A driver written to the interface needs no change, but
+it cannot tell the two releases apart by CAPABILITY. Every layer is new, so
+the GDS, the netlist, the parasitics and the timing models are new, while
+the abstract is still release 1.0's file, byte for byte. Power, setup and
+hold keep release 1.3's goals; the tables below give the figures of the
+build they were made from.
+
 Release 1.3
 -----------
 
