@@ -1,5 +1,5 @@
-Run 028: release 1.4, the repairs of release 1.3
-================================================
+Runs 028 and 029: release 1.4, the repairs of release 1.3
+=========================================================
 
 Release 1.4 repairs three faults of release 1.3 that legal input at the
 ports could reach. Each is mended in the RTL, and the block is laid out
@@ -155,3 +155,39 @@ resolve at once, so the rclk edge at which the register port sees the core's
 flag never slips), the 1x65535 layer of the one-strip fault (too long to
 simulate), glitch power, the SRAMs beyond their typical views, and the block
 at the NPU top.
+
+Run 029
+-------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit
+d52843a, which holds run 028's record and otherwise only documents and the
+hand-off tables, with an empty build folder, alone on the machine, 18:10 to
+18:42 UTC on 2026-12-22 (32 minutes with the build). The build gave the
+committed timing models and abstract byte for byte, and the same DEF and
+netlist as run 028. SHA-256 of the final files:
+
+::
+
+    1cbb0c03a7e2e955bfcb1f055ca6e828db26d4af027f1ed3a854e4ef7433b2d2  fmbconv.def
+    73f4b38e60c3942b51b3a38fb0955e8136fa7c61a418def3e0de308f2eb805f5  fmbconv.gds
+    975c847bfb58efe534fd66644d19cfbc93f0da1cd840337d4c0f703f6d4508d2  fmbconv.v
+
+The release bars pass with nothing open, and every figure of the record
+is met within its tolerance:
+
+::
+
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  rtl          7 of 7 items passed, 1424 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fmbconv: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The rtl check again rested 1,377 of 68,790 points on its random cycles.
+Every own check gave run 028's figures (SLVT 2.64%, insertion 291.0 ps,
+skew 61.3 ps, 1,780 hold cells, worst SRAM input +14.18 ps, bus table and
+floorplan 0 faults, scan flush of 16 chains, four-state check), and the
+equivalence job gave EQUIVALENT for the synthesis (29.2 s) and for the
+final netlist (30.8 s); make ended with exit 0. Commit d52843a is release
+1.4.

@@ -55,7 +55,7 @@ Run    Stage reached            WNS    TNS Hold  Overflow DRC Area, um2
 027    release sign-off, 1.3    +53.7  0   +10.3 0        0   33,656
 028 A  whole sign-off, stopped .      .   .     .        .   .
 028    whole sign-off, 1.4      +59.1  0   +10.3 0        0   33,716
-029    release sign-off, 1.4    .      .   .     .        .   .
+029    release sign-off, 1.4    +59.1  0   +10.3 0        0   33,716
 ====== ======================== ====== === ===== ======== === =========
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
@@ -103,7 +103,9 @@ is release 1.3 (runs/026).
 Run 028 makes release 1.4, the repairs of release 1.3, from a new layout of
 the repaired RTL: 028 A stopped when the machine ran out of memory and the
 own clock tree check failed on a pair of inverters (runs/028), and 028 is
-the recorded sign-off. Run 029 is the release run.
+the recorded sign-off. Run 029 (``--release``, commit d52843a) signs the
+same layout off again from a clean checkout of the record's commit: that is
+release 1.4 (runs/028).
 
 ``signoff.csv`` holds the figures of run 028 for release 1.4, as the
 sign-off command wrote them with ``--record``; every later run is held to
