@@ -561,6 +561,10 @@ repair took 1.6 mW off the rest. The table of release 1.3:
 
 .. include:: power/sram_pins_1.3.rst
 
+Release 1.4 measured 94.3 mW on the same workload (run 028), with the SRAMs
+at 66.6 mW and their clock pins at 15.0 mW as before
+(``doc/power/sram_pins_1.4.rst``).
+
 Holding a macro's address and data while it is idle does not pay here. The
 nets into the address, control and write-data pins of all twenty macros
 switch 0.2 mW, and sign-off counts no internal power on the bus pins (by the
@@ -618,5 +622,5 @@ The base of releases 1.1 and 1.2 kept the function of release 1.0 with
 version 1. It was made from frozen copies of the register block and the top,
 which had no stall input, and shared every other unit. Its testbench runs
 carried ``+release=base``, under which the testbench holds the block to the
-rules of release 1.0. Release 1.3 is built in one step, without a base
-(flow document, section Metal-only change).
+rules of release 1.0. Releases 1.3 and 1.4 are built in one step, without a
+base (flow document, section Metal-only change).
