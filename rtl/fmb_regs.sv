@@ -72,6 +72,7 @@ module fmb_regs #(
 
   logic        core_flag_clearing;
   logic        core_flag_again;
+  logic        core_flag_repeat;
 
   logic        access;
   logic        perform;
@@ -123,6 +124,7 @@ module fmb_regs #(
     .port_flag        (port_flag),
     .port_flag_answer (port_flag_answer),
     .core_flag        (core_flag),
+    .core_flag_repeat (core_flag_repeat),
     .core_flag_answer (core_flag_answer)
   );
 
@@ -148,16 +150,24 @@ module fmb_regs #(
   // answered it and dropped its request. The flag then stays low until the
   // answer has fallen, even if another reset comes meanwhile, so that the
   // front end always sees the flag fall and every answer is a fresh one.
+  // A flag raised again at the end of that exchange is marked as a repeat.
+  // The core has performed no access since the flag before, so the front end
+  // begins again whatever it holds pending, however late the flag reaches it.
+  // The mark is set as an exchange ends and cleared as a reset raises the
+  // flag from rest, so it is steady while the front end reads it.
   always_ff @(posedge clk) begin
     if (core_flag_clearing) begin
       if (!core_flag_answer_sync) begin
         core_flag          <= core_flag_again || rst;
+        core_flag_repeat   <= 1'b1;
         core_flag_clearing <= 1'b0;
         core_flag_again    <= 1'b0;
       end else if (rst) begin
         core_flag_again <= 1'b1;
       end
     end else if (rst) begin
+      if (!core_flag)
+        core_flag_repeat <= 1'b0;
       core_flag          <= 1'b1;
       core_flag_clearing <= 1'b0;
       core_flag_again    <= 1'b0;

@@ -6,7 +6,8 @@
 // The front end also takes part in the reset-flag exchange: it raises its own
 // flag after a register-port reset until the core has answered, and it answers
 // the core's flag. Of the accesses pending then, it cancels only one that began
-// before the reset can have taken effect, and begins any other again later.
+// before the reset can have taken effect and that the core may have performed,
+// and begins any other again later.
 
 module fmb_regs_port (
   input  logic        rclk,
@@ -32,11 +33,13 @@ module fmb_regs_port (
   output logic        port_flag,
   input  logic        port_flag_answer,
   input  logic        core_flag,
+  input  logic        core_flag_repeat,
   output logic        core_flag_answer
 );
 
   logic acknowledge_sync;
   logic core_flag_sync;
+  logic core_flag_repeat_sync;
   logic port_flag_answer_sync;
 
   logic port_flag_clearing;
@@ -58,6 +61,12 @@ module fmb_regs_port (
     .clk (rclk),
     .d   (core_flag),
     .q   (core_flag_sync)
+  );
+
+  fmb_sync u_core_flag_repeat_sync (
+    .clk (rclk),
+    .d   (core_flag_repeat),
+    .q   (core_flag_repeat_sync)
   );
 
   fmb_sync u_port_flag_answer_sync (
@@ -110,7 +119,8 @@ module fmb_regs_port (
   // raised after the core's reset took effect, so it is not cancelled but
   // dropped and begun again once the flags have cleared. Only an older one
   // can have been performed before the reset, and that one is answered with
-  // zero.
+  // zero, unless the flag is a repeat. The repeat mark is read only when the
+  // flag has fallen, long after it last changed.
   always_ff @(posedge rclk) begin
     if (rrst)
       request_fresh <= 1'b0;
@@ -136,8 +146,10 @@ module fmb_regs_port (
       reg_rdata <= read_data;
     end else if (cancelled && !core_flag_sync) begin
       cancelled <= 1'b0;
-      reg_ack   <= 1'b1;
-      reg_rdata <= '0;
+      if (!core_flag_repeat_sync) begin
+        reg_ack   <= 1'b1;
+        reg_rdata <= '0;
+      end
     end else if (access_begin) begin
       request <= 1'b1;
     end else if (reg_ack && !reg_req) begin

@@ -67,8 +67,8 @@ reason = "reset pins, asynchronous at the block edge, synchronized in their own 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.acknowledge", "u_regs.core_flag", "u_regs.port_flag_answer", "u_regs.u_port.core_flag_answer", "u_regs.u_port.port_flag", "u_regs.u_port.request"]
-reason = "request and acknowledge levels of the four-phase register handshake, and each domain's reset flag and its answer, each through a two-flop synchronizer"
+from = ["u_regs.acknowledge", "u_regs.core_flag", "u_regs.core_flag_repeat", "u_regs.port_flag_answer", "u_regs.u_port.core_flag_answer", "u_regs.u_port.port_flag", "u_regs.u_port.request"]
+reason = "request and acknowledge levels of the four-phase register handshake, each domain's reset flag and its answer, and the core flag's repeat mark, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
