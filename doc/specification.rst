@@ -230,25 +230,30 @@ occupied.
 
 With the input offered at full rate and the output always ready, a layer
 runs at exactly G x T cycles a pixel where T is 16 or more or G is 1. Smaller
-layers with G of 2 or more take hold slots in every strip, because the
-project lane needs Cout cycles a pixel while the drain finishes one every T
-cycles, so the next strip's first group finds its accumulator slots still
-occupied. The hold slots a strip are the same for every G of 2 or more:
+layers with G of 2 or more take hold slots in every strip after the first,
+because the project lane needs Cout cycles a pixel while the drain finishes
+one every T cycles, so the next strip's first group finds its accumulator
+slots still occupied. The hold slots a strip are the same for every G of 2
+or more:
 
-==== ========== ==== ==== ========== ==================================
-C    Cin        Cout T    hold slots example, cycles a strip
-==== ========== ==== ==== ========== ==================================
-4    8          8    4    3          8-8-8: 88 for 64
-4    8, 16      16   8    1          16-16-16: 264 for 256
-4    8, 16, 24  24   12   1          24-128-24: 3,080 for 3,072
-5    8          8    5    5          8-8-8: 120 for 80
-5    8, 16      16   8    1          16-8-16: 136 for 128
-5    24         16   12   3          24-8-16: 216 for 192
-5    8, 16, 24  24   12   10         24-6-24: 272 for 192
-==== ========== ==== ==== ========== ==================================
+==== ============== ==== ==== ========== ======================================
+C    Cin            Cout T    hold slots example, cycles a strip
+==== ============== ==== ==== ========== ======================================
+4    8              8    4    3          8-8-8: 88 for 64
+4    8, residual    8    4    5          8-8-8 with the residual: 104 for 64
+4    8, 16          16   8    1          16-16-16: 264 for 256
+4    8, 16, 24      24   12   1          24-128-24: 3,080 for 3,072
+5    8              8    5    5          8-8-8: 120 for 80
+5    8, residual    8    5    7          8-8-8 with the residual: 136 for 80
+5    8, 16          16   8    1          16-8-16: 136 for 128
+5    24             16   12   3          24-8-16: 216 for 192
+5    8, 16, 24      24   12   10         24-6-24: 272 for 192
+==== ============== ==== ==== ========== ======================================
 
-Every other combination of Cin and Cout runs at G x T, and so does the
-32-128-32 workload.
+The residual changes only the 8-8-8 rows. The first strip of a row that
+follows a row ending past W can take fewer hold slots, down to none, the more
+of that row's last strip lies past W. Every other combination of Cin and Cout
+runs at G x T, and so does the 32-128-32 workload.
 
 Expand side
 -----------
