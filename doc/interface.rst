@@ -130,7 +130,13 @@ section Clocks, resets and modes):
 * Core reset. The rclk side learns of a core reset through the core's reset
   flag and its two-flop synchronizer, and sees it at the second rclk edge
   after the reset takes effect, or at the third where the synchronizer
-  resolves late. An access raised at an rclk edge before the reset takes
+  resolves late. A core reset that comes while the flag of the reset before
+  is being cleared, from the clk edge at which the core lowers it until the
+  core sees the rclk side's answer fall, raises the flag again only when that
+  clearing ends, and the rclk side sees it at the second or third rclk edge
+  after that. The core performs no access in between, so an access pending
+  then is performed after the reset, whenever it was raised. An access raised
+  at an rclk edge before the reset takes
   effect may have been performed before it. It returns its normal data if its
   ``reg_ack`` rises by the edge at which the rclk side sees the flag.
   Otherwise it is answered after the reset, with read data zero and no effect

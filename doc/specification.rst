@@ -440,7 +440,11 @@ until the other side has answered it:
   until the rclk side returns a synchronized answer and has dropped its
   request. Until then the core ignores requests. A core reset of any length,
   even shorter than an rclk period, is therefore seen by the rclk side, and an
-  old request cannot run again after it.
+  old request cannot run again after it. The core then lowers the flag and
+  still ignores requests until it sees the answer fall. A reset in that time
+  raises the flag again at its end, with a repeat mark that crosses through a
+  synchronizer of its own and tells the rclk side that no access has been
+  performed since the flag before.
 * The rclk side does the same with its own reset flag, and the core ignores
   requests while that flag is set.
 
@@ -449,7 +453,13 @@ Fate of a pending access:
 * Core reset. The rclk side learns of a core reset through the core's reset
   flag and its two-flop synchronizer, and sees it at the second rclk edge
   after the reset takes effect, or at the third where the synchronizer
-  resolves late. An access raised at an rclk edge before the reset takes
+  resolves late. A core reset that comes while the flag of the reset before
+  is being cleared, from the clk edge at which the core lowers it until the
+  core sees the rclk side's answer fall, raises the flag again only when that
+  clearing ends, and the rclk side sees it at the second or third rclk edge
+  after that. The core performs no access in between, so an access pending
+  then is performed after the reset, whenever it was raised. An access raised
+  at an rclk edge before the reset takes
   effect may have been performed before it. It returns its normal data if its
   ``reg_ack`` rises by the edge at which the rclk side sees the flag.
   Otherwise it is answered after the reset, with read data zero and no effect
