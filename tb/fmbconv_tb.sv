@@ -167,7 +167,8 @@ module fmbconv_tb;
 
   // +skip=NAME,NAME leaves out the named parts of a run: one_strip,
   // residual_ahead and restart (or one of its chains, restart_same and
-  // restart_shape) in the run shapes, reset_write in the run core_reset.
+  // restart_shape) in the run shapes, reset_write and reset_again in the run
+  // core_reset.
   string skip_list = "";
 
   initial void'($value$plusargs("skip=%s", skip_list));
@@ -1101,6 +1102,7 @@ module fmbconv_tb;
     finish_layer();
 
     if (!skipped("reset_write")) test_reset_write();
+    if (!skipped("reset_again")) test_reset_again();
   endtask
 
   // Register writes raised after a core reset has taken effect, each read
@@ -1232,6 +1234,57 @@ module fmbconv_tb;
       #0.1;
       write_and_read_back($sformatf("after a core reset across one clk edge, rst_n rising %0.1f ns before rrst_n",
                                     port_rise_at - core_rise_at));
+    end
+    watchdog_step = "";
+  endtask
+
+  // A second core reset soon after a first, and a write of WIDTH raised at
+  // the first or second rclk edge after the second takes effect. The second
+  // can fall while the flag of the first is still being answered; the write
+  // must wait all the same and be performed after the reset.
+  localparam int AGAIN_FIRST_GAP = 5;
+  localparam int AGAIN_LAST_GAP = 45;
+  localparam int AGAIN_LONG_CYCLES = 50;
+
+  task automatic test_reset_again();
+    int second_edges [3] = '{1, 2, AGAIN_LONG_CYCLES};
+    string ordinals [2] = '{"first", "second"};
+    string what;
+    watchdog_step = "reset_again";
+
+    // A case takes about 170 cycles; the watchdog allows each 400.
+    watchdog_cycles = cycle + 400 * 3 * (AGAIN_LAST_GAP - AGAIN_FIRST_GAP + 1) * 3 * 2;
+
+    for (int first_edges = 1; first_edges <= 3; first_edges++) begin
+      for (int gap = AGAIN_FIRST_GAP; gap <= AGAIN_LAST_GAP; gap++) begin
+        foreach (second_edges[i]) begin
+          for (int raise = 1; raise <= 2; raise++) begin
+            what = $sformatf("at the %s rclk edge after a core reset across %0d clk edges, %0d cycles after one across %0d",
+                             ordinals[raise - 1], second_edges[i], gap, first_edges);
+            repeat (2) @(posedge rclk);
+            core_reset_edges(first_edges);
+            fork
+              begin
+                repeat (gap) @(posedge clk);
+                #0.2;
+                rst_n = 1'b0;
+                repeat (second_edges[i]) @(posedge clk);
+                #0.2;
+                rst_n = 1'b1;
+              end
+              begin
+                repeat (gap + RESET_SETTLE_CYCLES) @(posedge clk);
+                repeat (raise) @(posedge rclk);
+                #0.1;
+
+                // Keep the value within W's 8 bits and off zero, the reset value.
+                if (reset_write_value > 255) reset_write_value = 1;
+                write_and_read_back(what);
+              end
+            join
+          end
+        end
+      end
     end
     watchdog_step = "";
   endtask
