@@ -11,8 +11,8 @@ the RTL is frozen, their fix is a stated rule or a test. Faults of method in
 the layout found after the first sign-off follow (P rows), and the items of
 release 1.1 follow (C rows). The weak points of release 1.1's sign-off,
 read as a hand-off, follow (D rows); release 1.2 fixes them. The SRAM clock
-gates of release 1.3 follow (G rows), and the repairs of release 1.3 come
-last (H rows).
+gates of release 1.3 follow (G rows), and the repairs of releases 1.3 and
+1.4 come last (H rows).
 
 .. list-table::
    :header-rows: 1
@@ -402,3 +402,16 @@ last (H rows).
        (specification, section Clocks, resets and modes).
      - bench run ``core_reset`` (writes raised after core resets of one to
        three edges, and 3 to 50 cycles into a long one, each read back)
+   * - H4
+     - A core reset during the flag exchange of the reset before raises the
+       flag only when that exchange ends, so the rclk side took a write
+       raised after the second reset had taken effect for an older one, and
+       acknowledged and lost it.
+     - high
+     - A flag raised again at the end of an exchange carries a repeat mark,
+       and the rclk side then begins any pending access again, since the core
+       has performed none since the flag before (specification, section
+       Clocks, resets and modes).
+     - bench run ``core_reset`` (second resets 5 to 45 cycles after the
+       first, writes raised at the first and second rclk edge after the
+       second reset takes effect, each read back)
