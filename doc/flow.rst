@@ -307,6 +307,21 @@ four buffers. ``reports/6_cts_copies.txt`` lists the copies and the buffers.
 Setup gains on the paths into the delayed groups, which mostly come from SRAM
 read data, and loses the same on their copies, which have no logic.
 
+Early leaves. The tree builder leaves a few lightly loaded leaves ahead of
+the rest, and the routed tree shows them earlier still. On the first layout
+of release 1.5 the own check read a skew of 68.4 ps against the goal of 65
+ps: most flops clocked at 225 to 250 ps and the delayed copy groups at up to
+285 ps, but leaves of 11 to 24 flops (the expand requantizer's lane, the
+window's operand bytes, a few ungated leaves) clocked at 216.7 to 222 ps.
+Tighter copy bounds did not help, since the latest group moved by whole
+buffers and the early leaves stayed (runs/030). Two steps now lift them.
+After the copies, every leaf whose earliest flop clocks more than 58 ps
+ahead of the latest clock pin on placement estimates gets a clock buffer
+behind it, before setup repair. In the first of the route stage's rounds,
+on the extracted wires, every leaf still more than 60 ps ahead gets one too,
+unless a path from its flops has less than 70 ps of setup slack, since no
+setup repair follows there.
+
 Hold is repaired after the tree on placement estimates and after routing on
 extracted wires, and no longer at global route. In release 1.2's base, 1,686
 of the 4,223 hold buffers came at global route, on that stage's estimates,
@@ -615,7 +630,8 @@ base with its last extraction: over the endpoints that sign-off read under
 200 ps, the flow read at most 4.6 ps better than sign-off (at
 ``u_out.act_out_valid``), so the margin is 50 + 4.6 ps, rounded up to 55 ps.
 The slower cells add delay to short paths too, so the recovery comes before
-the hold repair on extracted wires.
+the hold repair on extracted wires. On the first build with it, 9,343 of
+10,564 SLVT cells went back and the share fell from 17.5% to 2.8% (runs/023).
 
 Clock slew on extracted wires. The tree builder bounds the slew on its own
 estimate of the wires. In release 1.3's first layout one gated leaf of 46
@@ -623,8 +639,15 @@ project-array flops read 66.5 ps at SS once routed and 59.4 ps at TT at
 sign-off, 0.6 ps under the limit (runs/024). The route stage's hold rounds
 therefore also look at the slew of every clock pin at SS, and the driver of
 any pin over ``clock_max_slew`` takes the next stronger clock buffer
-(``stronger_clock_cells``) before the round's legalization and routing. On the first build with it, 9,343 of
-10,564 SLVT cells went back and the share fell from 17.5% to 2.8% (runs/023).
+(``stronger_clock_cells``) before the round's legalization and routing.
+
+Data slew on extracted wires. On the first layout of release 1.5, hold
+repair had left ``BUFx2`` cells driving six of the line buffer's write-data
+nets, each of which fans out to seven or eight SRAM inputs (56 to 64 fF), at
+up to 425 ps at SS against the libraries' 320 ps, and sign-off failed them.
+The hold rounds therefore also read the slew limits on every data net, and
+the driver of any net over its limit takes the next stronger buffer
+(``stronger_data_cells``; a delay cell takes ``BUFx2``) in the same round.
 
 ASAP7's technology LEF has no antenna rules. The route stage still runs the
 antenna check, which finds nothing, and no diodes are placed.

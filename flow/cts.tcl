@@ -141,6 +141,20 @@ if {[llength [info procs balance_clock_tree]]} {
 # Register copies
 source flow/clock_copies.tcl
 
+# Early leaves
+# The tree builder leaves a few lightly loaded leaves well ahead of the rest,
+# and the routed tree shows them earlier still. Each leaf of clk whose
+# earliest flop clocks more than clock_leaf_aim ahead of the latest clock pin
+# gets one clock buffer behind it, on placement estimates, so that setup
+# repair below sees the later launch.
+estimate_parasitics -placement
+set early_leaves [early_clock_leaves $clock_leaf_aim]
+foreach net $early_leaves {
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [$net getName] \
+        -buffer_name leaf_delay -net_name leaf_delay
+}
+puts "early leaves: [llength $early_leaves] clock buffers behind leaves over $clock_leaf_aim ps ahead"
+
 # Spare flops under dont_touch again
 foreach inst [$block getInsts] {
     if {[string match spare_c*_sdfh* [$inst getName]]} {

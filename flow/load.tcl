@@ -100,6 +100,51 @@ proc extract_wires {spef} {
     read_spef $spef
 }
 
+# Clock leaves of clk whose earliest flop clocks more than aim ahead of the
+# latest clock pin, SRAMs included. With a guard, a leaf is left out where a
+# path from one of its flops has less setup slack than that.
+proc early_clock_leaves {aim {guard ""}} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq "clk"} {
+            lappend pins $pin
+        }
+    }
+    set memory_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+    set latest -1e9
+    foreach pin [concat $pins $memory_pins] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    set earliest [dict create]
+    set launch_slack [dict create]
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![dict exists $earliest $net] || $arrival < [dict get $earliest $net]} {
+            dict set earliest $net $arrival
+        }
+        if {$guard ne ""} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set slack [get_property [sta::db_to_sta_pin $output] slack_max]
+                    if {![dict exists $launch_slack $net] || $slack < [dict get $launch_slack $net]} {
+                        dict set launch_slack $net $slack
+                    }
+                }
+            }
+        }
+    }
+    set leaves {}
+    dict for {net arrival} $earliest {
+        if {$arrival < $latest - $aim &&
+            ($guard eq "" || ![dict exists $launch_slack $net] || [dict get $launch_slack $net] >= $guard)} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
 read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists input_db] || [info exists input_path] || [info exists input_def]} {

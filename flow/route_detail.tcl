@@ -81,7 +81,7 @@ foreach entry [lsort -real -decreasing -index 0 $candidates] {
 }
 puts "route: $recovered of [llength $candidates] SLVT cells back to LVT"
 
-# Hold and clock slew on extracted wires
+# Hold, slew and early clock leaves on extracted wires
 # Hold is repaired on the extracted wires, with the fill taken out to make
 # room. Every net whose cells are new, moved or resized loses its wires and
 # is routed again. The new wires move a few other paths, so the round repeats
@@ -89,7 +89,10 @@ puts "route: $recovered of [llength $candidates] SLVT cells back to LVT"
 # The tree builder bounds the clock slew on its own estimate of the wires,
 # and a routed leaf can end over that bound. In the same rounds, the driver of
 # every clock pin whose slew at SS is over clock_max_slew takes the next
-# stronger cell of its kind.
+# stronger cell of its kind, and so does the driver of every data net over
+# the slew limit of the libraries. In the first round, a clock leaf still
+# more than routed_leaf_aim ahead of the latest clock pin gets a clock buffer
+# behind it, unless a path from its flops would then lose setup.
 proc slow_clock_drivers {limit stronger} {
     set drivers [dict create]
     set pins [concat [all_registers -clock_pins] \
@@ -113,6 +116,37 @@ proc slow_clock_drivers {limit stronger} {
     dict values $drivers
 }
 
+proc slow_data_drivers {stronger} {
+    set report [file join $::reports 8_route_slew_round.txt]
+    report_check_types -max_slew -violators > $report
+    set stream [open $report]
+    set lines [split [read $stream] \n]
+    close $stream
+    file delete $report
+    set drivers [dict create]
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)$} $line -> name]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+                if {![dict exists $stronger [[$driver getMaster] getName]]} {
+                    error "route: slew over the limit at $name, driven by a\
+                        [[$driver getMaster] getName] with no stronger cell"
+                }
+                dict set drivers [$driver getName] $driver
+            }
+        }
+    }
+    dict values $drivers
+}
+
 file delete -force $reports/8_route_drc.rpt
 # The finish stage reads the extraction of the last round.
 file delete -force {*}[glob -nocomplain $results/8_route_*.spef]
@@ -121,14 +155,20 @@ for {set round 1} {1} {incr round} {
     read_constraints
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set slow_drivers [slow_clock_drivers $clock_max_slew $stronger_clock_cells]
-    puts [format "route: worst hold %.1f ps on extracted wires, %d clock drivers over the slew bound, round %d" \
-        $hold [llength $slow_drivers] $round]
-    if {$hold >= $route_hold_floor && ![llength $slow_drivers]} {
+    set slow_data [slow_data_drivers $stronger_data_cells]
+    set early_leaves {}
+    if {$round == 1} {
+        set early_leaves [early_clock_leaves $routed_leaf_aim $leaf_launch_guard]
+    }
+    puts [format "route: worst hold %.1f ps on extracted wires, %d clock and %d data drivers over the slew bound,\
+        %d early clock leaves, round %d" $hold [llength $slow_drivers] [llength $slow_data] [llength $early_leaves] \
+        $round]
+    if {$hold >= $route_hold_floor && ![llength $slow_drivers] && ![llength $slow_data] && ![llength $early_leaves]} {
         break
     }
     if {$round > $route_hold_rounds} {
-        error [format "route: worst hold %.1f ps and %d clock drivers over the slew bound after %d rounds" \
-            $hold [llength $slow_drivers] $route_hold_rounds]
+        error [format "route: worst hold %.1f ps, %d clock and %d data drivers over the slew bound after %d rounds" \
+            $hold [llength $slow_drivers] [llength $slow_data] $route_hold_rounds]
     }
 
     remove_fillers
@@ -141,6 +181,16 @@ for {set round 1} {1} {incr round} {
         set master [[$driver getMaster] getName]
         puts "route: [$driver getName] $master to [dict get $stronger_clock_cells $master] for clock slew"
         replace_cell $driver [dict get $stronger_clock_cells $master]
+    }
+    foreach driver $slow_data {
+        set master [[$driver getMaster] getName]
+        puts "route: [$driver getName] $master to [dict get $stronger_data_cells $master] for slew"
+        replace_cell $driver [dict get $stronger_data_cells $master]
+    }
+    foreach net $early_leaves {
+        puts "route: clock buffer behind [$net getName], an early leaf"
+        insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [$net getName] \
+            -buffer_name leaf_delay -net_name leaf_delay
     }
     unset_dont_use [get_lib_cells $hold_delay_cells]
     repair_timing -hold -hold_margin $hold_margin

@@ -80,6 +80,23 @@ set stronger_clock_cells {
     BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
     BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 }
+# A data driver whose routed net misses the slew limit at SS takes the next
+# cell here. Hold repair can leave a small buffer or delay cell driving a bus
+# net that fans out to several SRAMs. The delay cells all have the same weak
+# output, so each goes to the smallest buffer.
+set stronger_data_cells {
+    HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L
+    HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L
+    HB3xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L
+    HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L
+    BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+}
 # Setup is repaired to a margin once the tree stands (doc/flow.rst, section
 # Clock tree): without one, repair acts only where slack is negative, and a
 # layout that happens to meet the clock keeps whatever slack it has.
@@ -101,6 +118,10 @@ set copy_max_buffers 4
 set copy_lead 10
 set copy_skew_budget 65
 set copy_buffer_step 12
+# A clock leaf whose earliest flop clocks more than this ahead of the latest
+# clock pin on placement estimates gets a clock buffer behind it, 7 ps under
+# the skew goal of 65 ps.
+set clock_leaf_aim 58
 set port_buffer BUFx2_ASAP7_75t_L
 
 # Routing
@@ -116,5 +137,11 @@ set route_setup_floor 40
 # Sign-off target of 6 ps plus the 2.4 ps by which the flow reads hold
 # optimistic at the worst endpoint (doc/flow.rst, section Clock tree)
 set route_hold_floor 8.4
+# On extracted wires, a leaf more than routed_leaf_aim ahead (5 ps under the
+# skew goal of 65 ps) gets a clock buffer too, if every path from its flops
+# has leaf_launch_guard of setup slack: recover_margin plus about what such a
+# buffer and its reroute added in the trials (12 to 18 ps).
+set routed_leaf_aim 60
+set leaf_launch_guard 70
 set route_hold_rounds 6
 set recover_margin 55
