@@ -56,6 +56,12 @@ Run    Stage reached            WNS    TNS Hold  Overflow DRC Area, um2
 028 A  whole sign-off, stopped .      .   .     .        .   .
 028    whole sign-off, 1.4      +59.1  0   +10.3 0        0   33,716
 029    release sign-off, 1.4    +59.1  0   +10.3 0        0   33,716
+030    whole sign-off, failed   +52.3  0   +9.8  0        0   33,723
+030 A  1.5 trial, route         +54.9  0   +10.4 0        0   33,725
+030 E  1.5 trial, route         +40.7  0   +10.3 0        0   .
+030 G  1.5 trial, route         +54.7  0   +10.3 0        0   33,718
+030 G  sign-off slack only      +56.0  0   +8.4  .        .   .
+031    whole sign-off, 1.5      +56.0  0   +8.4  0        0   33,718
 ====== ======================== ====== === ===== ======== === =========
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
@@ -107,7 +113,18 @@ the recorded sign-off. Run 029 (``--release``, commit d52843a) signs the
 same layout off again from a clean checkout of the record's commit: that is
 release 1.4 (runs/028).
 
-``signoff.csv`` holds the figures of run 028 for release 1.4, as the
+Runs 030 to 032 make release 1.5, the register write after a second core
+reset. The recorded sign-off 030 failed on data slew at five line-buffer
+write-data nets and on the own check of clock skew. Its letters are flow
+trials on the same RTL, one change at a time: A sizes up data drivers over
+the slew limit in the route rounds, E delays early clock leaves on the
+extracted wires (setup fell to +40.7 ps), and G, the flow of commit
+ad3591f, delays them on placement estimates before setup repair and on the
+extracted wires only where setup allows (runs/030). Run 031 is the recorded
+sign-off of G; the release run on the record's commit is run 032.
+
+``signoff.csv`` holds the figures of run 031 for release 1.5, as the
 sign-off command wrote them with ``--record``; every later run is held to
-them within 2%. Release 1.3's rows (run 026) are in its commit. The rows of release 1.2 (run 019) and of its base (run 018)
+them within 2%. Release 1.4's rows (run 028) are in its commit, and
+release 1.3's (run 026) in its own. The rows of release 1.2 (run 019) and of its base (run 018)
 are in that release's commit.
