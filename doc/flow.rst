@@ -484,8 +484,9 @@ setup margin, the threshold recovery) move cells in every layer, so a
 metal-only change on release 1.2 could not make it. Release 1.4 is built in
 one step as well: its repairs add registers and logic in six units, far more
 than a hand-mapped change on the spares is worth when the whole flow takes
-minutes (runs/028). Its spares and ties serve a later change of metal in the
-same way.
+minutes (runs/028). Release 1.5 adds a register and its synchronizer to the
+register crossing and is built in one step for the same reason (runs/030).
+The spares and ties serve a later change of metal in the same way.
 
 Constraints
 -----------

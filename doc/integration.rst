@@ -17,6 +17,20 @@ move with the layout.
 
 .. include:: integration/source.rst
 
+Release 1.5
+-----------
+
+Release 1.5 has release 1.4's ports, register map and version field (2), and
+repairs one fault of release 1.4: a register access raised after a core
+reset has taken effect is now performed after it also where that reset
+came while the flag of the reset before was still being cleared (interface,
+section Register port). A driver written to the interface needs no change,
+and it cannot tell the release from 1.4 by CAPABILITY. Every layer is new,
+so the GDS, the netlist, the parasitics and the timing models are new,
+while the abstract is still release 1.0's file, byte for byte. Power, setup
+and hold keep release 1.3's goals; the tables below give the figures of the
+build they were made from.
+
 Release 1.4
 -----------
 
@@ -28,9 +42,7 @@ reset has taken effect is performed after it (interface, sections Streams
 and Register port). A driver written to the interface needs no change, but
 it cannot tell the two releases apart by CAPABILITY. Every layer is new, so
 the GDS, the netlist, the parasitics and the timing models are new, while
-the abstract is still release 1.0's file, byte for byte. Power, setup and
-hold keep release 1.3's goals; the tables below give the figures of the
-build they were made from.
+the abstract is still release 1.0's file, byte for byte.
 
 Release 1.3
 -----------

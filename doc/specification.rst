@@ -579,6 +579,8 @@ repair took 1.6 mW off the rest. The table of release 1.3:
 Release 1.4 measured 94.3 mW on the same workload (run 028), with the SRAMs
 at 66.6 mW and their clock pins at 15.0 mW as before
 (``doc/power/sram_pins_1.4.rst``).
+Release 1.5 measured 95.6 mW (run 031), with the SRAMs at 66.5 mW and their
+clock pins at 15.0 mW (``doc/power/sram_pins_1.5.rst``).
 
 Holding a macro's address and data while it is idle does not pay here. The
 nets into the address, control and write-data pins of all twenty macros
