@@ -199,3 +199,39 @@ Liberty energies (``doc/power/sram_pins_1.5.rst``).
 Not checked: a synchronizer that resolves late (the bench's synchronizers
 resolve at once), glitch power, the SRAMs beyond their typical views, the
 block at the NPU top, and the new flow steps on any layout but this one.
+
+Run 032
+-------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit
+e927dec, which holds run 031's record and otherwise only documents and the
+hand-off tables, with an empty build folder, alone on the machine, 23:19 to
+23:51 UTC on 2026-12-22 (32 minutes with the build). The build gave the
+committed timing models and abstract, and the same DEF and netlist as run
+031, byte for byte. SHA-256 of the final files:
+
+::
+
+    ca84236bcf1ed0ceb93fedabafb334c30a6b66b364e11a9f6988e4e2d8ffec19  fmbconv.def
+    130b52a9126da775073a405a53e2ae799f26f4017ab995b5873fe0ce26dd7d5b  fmbconv.gds
+    bfa1ff73a3682064b326b7e4a076faf465a47eeda624854db602d9a872e6d50d  fmbconv.v
+
+The release bars pass with nothing open, and every figure of the record
+is met within its tolerance:
+
+::
+
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  rtl          7 of 7 items passed, 1389 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fmbconv: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The rtl check again rested 1,413 of 68,796 points on its random cycles.
+Every own check gave run 031's figures (SLVT 3.35%, insertion 286.1 ps,
+skew 62.0 ps, 1,843 hold cells, worst SRAM input +15.91 ps, bus table and
+floorplan 0 faults, scan flush of 16 chains, four-state check), and the
+equivalence job gave EQUIVALENT for the synthesis (26.4 s) and for the
+final netlist (23.5 s); make ended with exit 0. Commit e927dec is release
+1.5.

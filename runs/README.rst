@@ -62,6 +62,7 @@ Run    Stage reached            WNS    TNS Hold  Overflow DRC Area, um2
 030 G  1.5 trial, route         +54.7  0   +10.3 0        0   33,718
 030 G  sign-off slack only      +56.0  0   +8.4  .        .   .
 031    whole sign-off, 1.5      +56.0  0   +8.4  0        0   33,718
+032    release sign-off, 1.5    +56.0  0   +8.4  0        0   33,718
 ====== ======================== ====== === ===== ======== === =========
 
 Run 002's WNS of 0 means that no path failed; the stage did not record the
@@ -121,7 +122,9 @@ the slew limit in the route rounds, E delays early clock leaves on the
 extracted wires (setup fell to +40.7 ps), and G, the flow of commit
 ad3591f, delays them on placement estimates before setup repair and on the
 extracted wires only where setup allows (runs/030). Run 031 is the recorded
-sign-off of G; the release run on the record's commit is run 032.
+sign-off of G, and run 032 (``--release``, commit e927dec) signs the same
+layout off again from a clean checkout of the record's commit: that is
+release 1.5.
 
 ``signoff.csv`` holds the figures of run 031 for release 1.5, as the
 sign-off command wrote them with ``--record``; every later run is held to
