@@ -121,11 +121,11 @@ fifth where a synchronizer resolves late. In general the core's part of an
 access takes at most five clk cycles from the rclk edge after the one at
 which ``reg_req`` is raised or, if later, from the third rclk edge after
 three clk cycles from the rise of the previous access's ``reg_ack`` (the
-fourth after four where a synchronizer resolves late), and ``reg_ack`` rises
-at the third rclk edge after that part ends, one later where a synchronizer
-resolves late (with ``clk`` at 6 ns and ``rclk`` at 5 ns an access takes up
-to 9 rclk cycles, 11 if raised within four rclk cycles of the rise of the
-previous access's ``reg_ack``).
+fourth rclk edge after four clk cycles where a synchronizer resolves late),
+and ``reg_ack`` rises at the third rclk edge after that part ends, one later
+where a synchronizer resolves late (with ``clk`` at 6 ns and ``rclk`` at 5 ns
+an access takes up to 9 rclk cycles, 11 if raised within four rclk cycles of
+the rise of the previous access's ``reg_ack``).
 Accesses are performed one at a time in the order they are made.
 
 Resets at the register port (the same rules as in the specification,
